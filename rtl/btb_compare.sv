@@ -1,0 +1,108 @@
+module btb_compare
+  import btb_pkg::*;
+#(
+  parameter logic BANK = 1'b0
+) (
+  input  logic             clk,
+  input  logic [3:0][63:0] rdata,
+  input  logic [3:0]       forward_hit,
+  input  logic [3:0][63:0] forward_data,
+  input  logic             l2_bank0,
+  input  logic [3:0]       l2_offset,
+  input  logic [11:0]      l2_tag0,
+  input  logic [11:0]      l2_tag1,
+  input  logic             probe,
+  input  logic [11:0]      probe_tag,
+  input  logic [3:0]       probe_offset,
+  output logic             hit,
+  output logic [3:0]       way_select,
+  output btb_fields_t      fields,
+  output logic [3:0]       way_usable,
+  output logic [3:0]       way_parity_ok
+);
+
+  btb_entry_t [3:0] word;
+  logic [11:0]      tag;
+  logic [3:0]       first_offset;
+  logic [3:0]       match;
+  logic [3:0]       select;
+  logic [3:0]       parity_ok;
+  btb_fields_t [3:0] way_fields;
+  btb_fields_t      selected;
+
+  logic             hit_q;
+  logic [3:0]       select_q;
+  btb_fields_t      fields_q;
+  logic [3:0]       usable_q;
+  logic [3:0]       parity_ok_q;
+
+  // forward data is zero without a hit, so the 2:1 mux reduces to an AND-OR
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      word[w] = forward_data[w] | (rdata[w] & {64{~forward_hit[w]}});
+    end
+  end
+
+  // a probe looks for its own offset, lookup 0 for the first branch at or after the fetch offset
+  always_comb begin
+    if (probe) begin
+      tag = probe_tag;
+      first_offset = probe_offset;
+    end else if (l2_bank0 == BANK) begin
+      tag = l2_tag0;
+      first_offset = l2_offset;
+    end else begin
+      tag = l2_tag1;
+      first_offset = 4'd0;
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      match[w] = word[w].valid & (word[w].tag == tag) & (word[w].offset >= first_offset);
+      parity_ok[w] = ~(^word[w]);
+    end
+  end
+
+  // earliest branch, pairwise and in parallel
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      select[w] = match[w];
+      for (int v = 0; v < 4; v++) begin
+        if (v < w) begin
+          select[w] = select[w] & ~(match[v] & (word[v].offset <= word[w].offset));
+        end else if (v > w) begin
+          select[w] = select[w] & ~(match[v] & (word[v].offset < word[w].offset));
+        end
+      end
+    end
+  end
+
+  for (genvar w = 0; w < 4; w++) begin : g_way
+    assign way_fields[w] = word[w][50:1];
+  end
+
+  always_comb begin
+    selected = '0;
+    for (int w = 0; w < 4; w++) begin
+      selected = selected | (way_fields[w] & {50{select[w]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hit_q       <= |match;
+    select_q    <= select;
+    fields_q    <= selected;
+    parity_ok_q <= parity_ok;
+    for (int w = 0; w < 4; w++) begin
+      usable_q[w] <= word[w].valid & parity_ok[w];
+    end
+  end
+
+  assign hit           = hit_q;
+  assign way_select    = select_q;
+  assign fields        = fields_q;
+  assign way_usable    = usable_q;
+  assign way_parity_ok = parity_ok_q;
+
+endmodule

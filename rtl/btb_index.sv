@@ -1,0 +1,89 @@
+module btb_index
+  import btb_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        fetch_valid,
+  input  logic [47:0] fetch_addr,
+  input  logic [63:0] fetch_history,
+  // L1
+  output logic        l1_valid,
+  output logic        l1_bank0,
+  output logic [7:0]  l1_even_set,
+  output logic [7:0]  l1_odd_set,
+  output logic        l1_ota_bank,
+  output logic [7:0]  l1_ota_set,
+  // L2
+  output logic        l2_bank0,
+  output logic [3:0]  l2_offset,
+  output logic [11:0] l2_tag0,
+  output logic [11:0] l2_tag1,
+  output logic        l2_ota_bank,
+  output logic [11:0] l2_ota_tag
+);
+
+  logic        valid_q;
+  logic [47:1] addr_q;
+  logic [63:0] history_q;
+  logic [7:0]  even_set_q;
+  logic [7:0]  odd_set_q;
+  logic [8:0]  ota_index;
+  logic [8:0]  ota_index_q;
+
+  logic [33:0] upper0;
+  logic [33:0] upper1;
+  logic        block_carry;
+
+  logic        bank0_q;
+  logic [3:0]  offset_q;
+  logic [11:0] tag0_q;
+  logic [11:0] tag1_q;
+  logic        ota_bank_q;
+  logic [11:0] ota_tag_q;
+
+  // L0: only what the macros need at the end of L1
+  assign ota_index = fetch_addr[13:5] ^ history_fold9(fetch_history);
+
+  // the port itself qualifies the request, not core_reset_q, so that a fetch in the
+  // first cycle with rst_n high is taken and one in the first cycle with it low is not
+  always_ff @(posedge clk) begin
+    valid_q <= fetch_valid & rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    addr_q      <= fetch_addr[47:1];
+    history_q   <= fetch_history;
+    even_set_q  <= fetch_addr[13:6] + {7'b0, fetch_addr[5]};
+    odd_set_q   <= fetch_addr[13:6];
+    ota_index_q <= ota_index;
+  end
+
+  assign l1_valid    = valid_q;
+  assign l1_bank0    = addr_q[5];
+  assign l1_even_set = even_set_q;
+  assign l1_odd_set  = odd_set_q;
+  assign l1_ota_bank = ota_index_q[0];
+  assign l1_ota_set  = ota_index_q[8:1];
+
+  // L1: tag carry and folds, first used in L2
+  assign block_carry = &addr_q[13:5];
+  assign upper0 = addr_q[47:14];
+  assign upper1 = addr_q[47:14] + {33'b0, block_carry};
+
+  always_ff @(posedge clk) begin
+    bank0_q    <= addr_q[5];
+    offset_q   <= addr_q[4:1];
+    tag0_q     <= btb_tag(upper0);
+    tag1_q     <= btb_tag(upper1);
+    ota_bank_q <= ota_index_q[0];
+    ota_tag_q  <= btb_tag(upper0) ^ history_fold12(history_q);
+  end
+
+  assign l2_bank0    = bank0_q;
+  assign l2_offset   = offset_q;
+  assign l2_tag0     = tag0_q;
+  assign l2_tag1     = tag1_q;
+  assign l2_ota_bank = ota_bank_q;
+  assign l2_ota_tag  = ota_tag_q;
+
+endmodule

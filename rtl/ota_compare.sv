@@ -1,0 +1,98 @@
+module ota_compare
+  import btb_pkg::*;
+(
+  input  logic                  clk,
+  input  logic [1:0][3:0][63:0] rdata,
+  input  logic [1:0][3:0]       forward_hit,
+  input  logic [1:0][3:0][63:0] forward_data,
+  input  logic                  l2_ota_bank,
+  input  logic [11:0]           l2_ota_tag,
+  input  logic                  probe_bank,
+  input  logic [11:0]           probe_tag,
+  input  logic [1:0]            age_way,
+  // lookup
+  output logic                  hit,
+  output logic [3:0]            way_select,
+  output logic [4:0]            region,
+  output logic [34:0]           target,
+  output logic [3:0]            way_parity_ok,
+  // probe
+  output logic [3:0]            probe_usable,
+  output logic [3:0]            probe_useful,
+  output logic [3:0]            probe_match,
+  output logic [63:0]           age_word
+);
+
+  ota_entry_t [1:0][3:0] word;
+  ota_entry_t [3:0]      lookup_word;
+  ota_entry_t [3:0]      probe_word;
+  logic [3:0]            match;
+  logic [3:0]            parity_ok;
+  logic [3:0]            probe_parity_ok;
+  logic [3:0][40:1]      way_target;
+  logic [40:1]           selected;
+
+  logic                  hit_q;
+  logic [3:0]            select_q;
+  logic [40:1]           selected_q;
+  logic [3:0]            parity_ok_q;
+  logic [3:0]            probe_usable_q;
+  logic [3:0]            probe_useful_q;
+  logic [3:0]            probe_match_q;
+  logic [63:0]           age_word_q;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar w = 0; w < 4; w++) begin : g_way
+      assign word[b][w] = forward_data[b][w] | (rdata[b][w] & {64{~forward_hit[b][w]}});
+    end
+  end
+
+  // lookup in the bank of its hash
+  assign lookup_word = word[l2_ota_bank];
+
+  for (genvar w = 0; w < 4; w++) begin : g_lookup
+    assign match[w] = lookup_word[w].valid & (lookup_word[w].tag == l2_ota_tag);
+    assign parity_ok[w] = ~(^lookup_word[w]);
+    assign way_target[w] = lookup_word[w][40:1];
+  end
+
+  always_comb begin
+    selected = '0;
+    for (int w = 0; w < 4; w++) begin
+      selected = selected | (way_target[w] & {40{match[w]}});
+    end
+  end
+
+  // probe, in its own bank or sharing the lookup's read
+  assign probe_word = word[probe_bank];
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      probe_parity_ok[w] = ~(^probe_word[w]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hit_q       <= |match;
+    select_q    <= match;
+    selected_q  <= selected;
+    parity_ok_q <= parity_ok;
+    for (int w = 0; w < 4; w++) begin
+      probe_usable_q[w] <= probe_word[w].valid & probe_parity_ok[w];
+      probe_useful_q[w] <= probe_word[w].useful;
+      probe_match_q[w]  <= probe_word[w].valid & probe_parity_ok[w] & (probe_word[w].tag == probe_tag);
+    end
+    age_word_q <= probe_word[age_way];
+  end
+
+  assign hit           = hit_q;
+  assign way_select    = select_q;
+  assign region        = selected_q[40:36];
+  assign target        = selected_q[35:1];
+  assign way_parity_ok = parity_ok_q;
+  assign probe_usable  = probe_usable_q;
+  assign probe_useful  = probe_useful_q;
+  assign probe_match   = probe_match_q;
+  assign age_word      = age_word_q;
+
+endmodule

@@ -1,0 +1,5 @@
+include = "signoff/alaotra_btb.limits.toml"
+design = "design.json"
+
+[[macro]]
+name = "fakeram_256x64"
