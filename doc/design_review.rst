@@ -1,0 +1,115 @@
+=========================
+Alaotra-BTB Design Review
+=========================
+
+The plan was reviewed before any design work by working concrete cases through it: sizes against the
+floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own
+hazards. Each row below is a fault shown by a failing case, with the fix now in the Design Specification and the
+run that covers it. Rows 10 and 11 were found by a second reading of the fixed plan. The status column names the
+run whose result settles the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 8 30 17 12
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 1
+     - With one training in flight, a training needs four to six cycles against one offered every four. In
+       sequential fetch ``fetch_addr[5]`` never changes, so a probe of lookup 0's bank never wins it. In a
+       one-block loop with a settled history the OTA lookup stays on one bank, so OTA probes and drains never
+       issue.
+     - high
+     - Two trainings in flight, with a wait on a set conflict. BTB and OTA probes granted by their own banks. OTA
+       hits updated from the training without a read. A probe or drain displaces lookup 0 after two cycles, and
+       takes the OTA lookup's bank after 32. A goal of 0.25 trainings a cycle.
+     - ``FIGURE trainings_per_cycle`` in the workload; sequential fetch with a training every four cycles; a
+       one-block loop with constant history
+     - bench run workload, bench run seqfetch, bench run loop
+   * - 2
+     - An OTA lookup and an OTA probe of the other bank make sixteen reads in one cycle, but only twelve were
+       forwarded. A second training's probe of an OTA set with an allocation pending misses it, and allocates the
+       same tag into a second way or evicts an entry just marked useful.
+     - high
+     - Forwarding per macro: each of the sixteen macros matches its own set against the buffer. The unit table
+       and ``UB_DEPTH`` are redone at the first synthesis.
+     - one OTA set probed by two trainings with a push pending; no duplicate tag in a set afterwards
+     - bench run collide
+   * - 3
+     - A lookup displaced by an update and reported as a miss makes the fetch unit fall through a known taken
+       branch, a mispredict in up to half the cycles.
+     - medium
+     - ``pred_lookup[k]`` low means that block ``k`` was not looked up, and the fetch unit fetches it again.
+     - every displaced lookup reports no hit and is counted apart from misses
+     - bench run workload, bench run collide
+   * - 4
+     - A promotion pushes two entries in one cycle. With one free entry and ``train_ready`` high, one push has no
+       place and is dropped or overwrites another location, and forwarding stops being exact.
+     - medium
+     - A training issues only with two free entries beyond the two reserved by the training ahead.
+       ``train_ready`` depends on the skid buffer alone.
+     - OTA pushes held behind the OTA lookup's bank until the buffer is full, then back-to-back promotions
+     - bench run fullbuf
+   * - 5
+     - The first transfer after each reset is lost: an AHB transfer in the first cycle after ``hresetn`` rises
+       completes OKAY and is discarded, and a fetch in the first two cycles after ``rst_n`` rises gets no
+       prediction.
+     - high
+     - Both resets are synchronous in their own domain and registered once at the port, with no release
+       synchronizer.
+     - a fetch, a training and an AHB transfer in the first and second cycle after each reset
+     - bench run resets
+   * - 6
+     - A port takes a transfer as its logic enters reset: ``train_ready`` stays high in the cycle ``rst_n``
+       falls, and a BIST start written while the core enters reset completes OKAY with a busy bit that never
+       clears.
+     - high
+     - ``train_ready`` is gated by the registered reset. A command completes only on the core's acknowledge and
+       gets ERROR if the core is in reset or enters it first. Busy and done are read live from the core.
+     - a core reset in each cycle of a flush and a BIST handshake, an AHB reset during a status read, both
+       together, at the minimum lengths and from random states
+     - bench run resets, bench run ahb
+   * - 7
+     - Case analysis on the BIST select in both ``func`` and ``bist`` leaves the select's own path to every
+       collar mux untimed, though it switches with the clock running.
+     - medium
+     - The select is left free in ``func``, so its path and both mux inputs are timed. ``bist`` holds it at 1.
+     - the select's paths in the ``func`` timing report; BIST started in mid-traffic with the first March
+       element checked
+     - placed timing run record, bench run flushbist
+   * - 8
+     - L0 misses the 480 ps fetch budget: a 43-bit increment and three tag folds take about 640 ps against 524
+       ps. The L2 estimate was also optimistic.
+     - medium
+     - L0 keeps the 8-bit set increment, the odd set and the OTA index fold. The tag carry and the folds move to
+       L1. L2 is built in LVT.
+     - worst L0 and L2 paths at SS in the placed design
+     - placed timing run record
+   * - 9
+     - The 2% drop limit has no margin over the macro arms, which carry about 2.2 W/mm\ :sup:`2` from the macros
+       alone. Feeding every M9 strap every 50 um is more optimistic than any bump map.
+     - medium (estimate)
+     - Bumps 50 um apart for each rail with 16 um pads, fed on the M9 straps under each pad, stated as an
+       assumption for integration. M8 and M9 straps over the arms at twice the width.
+     - static drop of both rails with all sixteen macros at 3 mW, and the drop map
+     - IR drop run record
+   * - 10
+     - An indirect branch in a one-block loop, trained without an OTA hit: its OTA probe is on the OTA lookup's
+       bank and waits 32 cycles each time, so training falls to about 0.03 a cycle.
+     - high
+     - An OTA probe of the OTA lookup's bank and set shares that lookup's read. Only taken indirect trainings
+       without an OTA hit probe the OTA.
+     - the one-block loop, indirect variant, with a training every four cycles
+     - bench run loop
+   * - 11
+     - Trainings of one branch in a one-block loop: each is held until the previous one pushes and then waits
+       two more cycles for lookup 0's bank, five cycles a training against one arriving every four.
+     - high
+     - A training's bank wait is counted while it is held behind an older training of the same set, so it
+       probes in the first cycle after that push, three cycles a training.
+     - the one-block loop, direct variant, and sequential fetch, each with a training every four cycles
+     - bench run loop, bench run seqfetch
