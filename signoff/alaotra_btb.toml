@@ -1,5 +1,78 @@
 include = "signoff/alaotra_btb.limits.toml"
 design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# modes: each names its own SDC, which holds the test controls by case analysis
+[[mode]]
+name = "func"
+sdc = ["constraints/alaotra_btb_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/alaotra_btb_bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/alaotra_btb_shift.sdc"]
+
+# scan: SDFH flops replace the functional flops after the floorplan, and the chains are stitched
+# after global placement; the RTL has the ports, with scan_out tied low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+# crossings between clk and hclk, and the asynchronous BIST start pin; clk and hclk are timed
+# together in shift mode, where the tester drives both with one waveform
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+modes = ["func", "bist"]
+reason = "outside pin from the chip's test controller, taken in by u_mbist.u_start_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_reset_q*", "u_ahb.hreset_q*"]
+modes = ["func", "bist"]
+reason = "each domain's reset flag, seen by the other through u_ahb.u_core_reset_sync and u_ahb.u_hreset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.ctrl_q*"]
+modes = ["func", "bist"]
+reason = "quasi-static BTB and OTA enables, through u_ahb.u_enable_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.u_handshake.request_q*", "u_ahb.u_handshake.acknowledge_q*"]
+modes = ["func", "bist"]
+reason = "four-phase command handshake, request and acknowledge each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_handshake.dst_data*", "u_ahb.u_handshake.accepted_q*"]
+modes = ["func", "bist"]
+reason = "command payload and its verdict, held stable while the synchronized request or acknowledge is high"
+
+# the status sources of u_ahb.u_status_sync are plain registers of the core domain, each
+# read through its own two-stage synchronizer; the fail bits are stable while done is high
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_flush.*", "u_mbist.*"]
+to = ["u_ahb.u_status_sync.*"]
+modes = ["func", "bist"]
+reason = "busy, done and fail status of the core, read live by the AHB slave"
+
+[[allow]]
+what = "unread_input"
+names = ["train_hit", "train_way", "scan_en", "scan_in"]
+reason = "train_hit and train_way are hints that the trainer does not need, since its probe reads the set; the scan ports are read only once the flow has stitched the chains"

@@ -1,0 +1,6 @@
+.DEFAULT_GOAL := place
+
+include $(sort $(wildcard mk/*.mk))
+
+.PHONY: clean
+clean::

@@ -1,0 +1,18 @@
+read_db $::env(IN)
+source $::env(FLOW_DIR)/libraries.tcl
+read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/settings.tcl
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+
+write_db $::env(OUT)
