@@ -371,10 +371,12 @@ Indirect lookups
    a workload whose OTA bank changes at least once every 32 cycles, all OTA lookups are performed: 1.0 a cycle.
 
 Trainings
-   A BTB probe waits at most two cycles. An OTA probe issues at once on the bank that the OTA lookup leaves free
-   or on the lookup's set, and otherwise within 32 cycles. A training therefore holds its slot for at most
-   five cycles (two of waiting, then probe, L2 and push) outside the 32-cycle case, and the two slots retire at
-   least two trainings every five cycles, 0.4 a cycle. Trainings of one set are serialized, but a training held
+   A BTB probe waits at most two cycles for its bank. An OTA probe issues at once on the bank that the OTA lookup
+   leaves free or on the lookup's set, and otherwise within 32 cycles. With buffer room, a training therefore
+   holds its slot for at most five cycles (two of waiting, then probe, L2 and push) outside the 32-cycle case, and
+   the two slots retire at least two trainings every five cycles, 0.4 a cycle. Buffer credit can hold a probe
+   longer: in the pipeline model at a buffer of two, a probe waited up to eight cycles in its slot, and the
+   two-cycle figure holds only while the buffer has room for the training's pushes. Trainings of one set are serialized, but a training held
    behind an older one has counted its wait meanwhile and probes three cycles after the older one's probe
    (``P+3``), one every three cycles. Either way the trainer keeps up with one training every four cycles, and
    0.25 trainings a cycle are accepted.
