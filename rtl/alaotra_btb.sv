@@ -71,9 +71,8 @@ module alaotra_btb
   logic                          l1_ota_bank;
   logic [7:0]                    l1_ota_set;
   logic                          l2_bank0;
-  logic [3:0]                    l2_offset;
-  logic [11:0]                   l2_tag0;
-  logic [11:0]                   l2_tag1;
+  logic [1:0][11:0]              l2_bank_tag;
+  logic [1:0][3:0]               l2_bank_offset;
   logic                          l2_ota_bank;
   logic [11:0]                   l2_ota_tag;
 
@@ -101,6 +100,9 @@ module alaotra_btb
   logic [TARGETS-1:0][63:0]      drain_data;
 
   logic [TARGETS-1:0][7:0]       bank_set;
+  logic [TARGETS-1:0][7:0]       lookup_set;
+  logic [TARGETS-1:0][7:0]       probe_set;
+  logic [TARGETS-1:0]            probe_read;
   logic [TARGETS-1:0][63:0]      bank_wdata;
   logic [MACROS-1:0]             macro_ce;
   logic [MACROS-1:0]             macro_we;
@@ -120,6 +122,7 @@ module alaotra_btb
   logic [MACROS-1:0]             forward_hit;
   logic [MACROS-1:0][63:0]       forward_data;
 
+  logic                          push_cycle;
   logic                          push_btb_valid;
   logic                          push_btb_bank;
   logic [1:0]                    push_btb_way;
@@ -133,6 +136,7 @@ module alaotra_btb
 
   logic [11:0]                   btb_probe_tag;
   logic [3:0]                    btb_probe_offset;
+  logic [34:0]                   btb_probe_target;
   logic                          ota_probe_bank_l2;
   logic [11:0]                   ota_probe_tag;
   logic [1:0]                    age_way;
@@ -140,7 +144,7 @@ module alaotra_btb
   logic [1:0]                    bank_hit;
   logic [1:0][3:0]               bank_way_select;
   btb_fields_t [1:0]             bank_fields;
-  logic [1:0][3:0]               bank_way_usable;
+  probe_way_t [1:0][3:0]         bank_probe_ways;
   logic [1:0][3:0]               bank_parity_ok;
   logic [2:0][4:0]               read_region;
   logic [2:0][11:0]              read_upper;
@@ -155,9 +159,12 @@ module alaotra_btb
   logic [3:0]                    ota_probe_match;
   logic [63:0]                   ota_age_word;
 
-  logic [11:0]                   region_upper;
+  logic [11:0]                   region_match_upper;
+  logic                          region_hit;
+  logic [4:0]                    region_match;
+  logic [4:0]                    region_free;
   logic                          region_allocate;
-  logic [4:0]                    region;
+  logic [11:0]                   region_allocate_upper;
 
   logic                          core_btb_enable;
   logic                          core_ota_enable;
@@ -198,9 +205,8 @@ module alaotra_btb
     .l1_ota_bank  (l1_ota_bank),
     .l1_ota_set   (l1_ota_set),
     .l2_bank0     (l2_bank0),
-    .l2_offset    (l2_offset),
-    .l2_tag0      (l2_tag0),
-    .l2_tag1      (l2_tag1),
+    .l2_bank_tag   (l2_bank_tag),
+    .l2_bank_offset(l2_bank_offset),
     .l2_ota_bank  (l2_ota_bank),
     .l2_ota_tag   (l2_ota_tag)
   );
@@ -233,6 +239,9 @@ module alaotra_btb
     .drain_data       (drain_data),
     .drain_grant      (drain_grant),
     .bank_set         (bank_set),
+    .lookup_set       (lookup_set),
+    .probe_set        (probe_set),
+    .probe_read       (probe_read),
     .bank_wdata       (bank_wdata),
     .macro_ce         (macro_ce),
     .macro_we         (macro_we),
@@ -250,6 +259,7 @@ module alaotra_btb
     .rst           (core_reset_q),
     .clear         (blank),
     .test_mode     (test_mode),
+    .push_cycle    (push_cycle),
     .push_btb_valid(push_btb_valid),
     .push_btb_bank (push_btb_bank),
     .push_btb_way  (push_btb_way),
@@ -280,7 +290,9 @@ module alaotra_btb
     .entry_macro (entry_macro),
     .entry_set   (entry_set),
     .entry_data  (entry_data),
-    .bank_set    (bank_set),
+    .lookup_set  (lookup_set),
+    .probe_set   (probe_set),
+    .probe_read  (probe_read),
     .forward_hit (forward_hit),
     .forward_data(forward_data)
   );
@@ -312,46 +324,40 @@ module alaotra_btb
     end
   end
 
-  btb_compare #(
-    .BANK(1'b0)
-  ) u_cmp_even (
+  btb_compare u_cmp_even (
     .clk          (clk),
     .rdata        (macro_rdata[3:0]),
     .forward_hit  (forward_hit[3:0]),
     .forward_data (forward_data[3:0]),
-    .l2_bank0     (l2_bank0),
-    .l2_offset    (l2_offset),
-    .l2_tag0      (l2_tag0),
-    .l2_tag1      (l2_tag1),
+    .lookup_tag   (l2_bank_tag[0]),
+    .lookup_offset(l2_bank_offset[0]),
     .probe        (l2_btb_probe[0]),
     .probe_tag    (btb_probe_tag),
     .probe_offset (btb_probe_offset),
+    .probe_target (btb_probe_target),
     .hit          (bank_hit[0]),
     .way_select   (bank_way_select[0]),
     .fields       (bank_fields[0]),
-    .way_usable   (bank_way_usable[0]),
-    .way_parity_ok(bank_parity_ok[0])
+    .way_parity_ok(bank_parity_ok[0]),
+    .probe_ways   (bank_probe_ways[0])
   );
 
-  btb_compare #(
-    .BANK(1'b1)
-  ) u_cmp_odd (
+  btb_compare u_cmp_odd (
     .clk          (clk),
     .rdata        (macro_rdata[7:4]),
     .forward_hit  (forward_hit[7:4]),
     .forward_data (forward_data[7:4]),
-    .l2_bank0     (l2_bank0),
-    .l2_offset    (l2_offset),
-    .l2_tag0      (l2_tag0),
-    .l2_tag1      (l2_tag1),
+    .lookup_tag   (l2_bank_tag[1]),
+    .lookup_offset(l2_bank_offset[1]),
     .probe        (l2_btb_probe[1]),
     .probe_tag    (btb_probe_tag),
     .probe_offset (btb_probe_offset),
+    .probe_target (btb_probe_target),
     .hit          (bank_hit[1]),
     .way_select   (bank_way_select[1]),
     .fields       (bank_fields[1]),
-    .way_usable   (bank_way_usable[1]),
-    .way_parity_ok(bank_parity_ok[1])
+    .way_parity_ok(bank_parity_ok[1]),
+    .probe_ways   (bank_probe_ways[1])
   );
 
   ota_compare u_ota_cmp (
@@ -385,9 +391,12 @@ module alaotra_btb
     .clear       (blank),
     .read_region (read_region),
     .read_upper  (read_upper),
-    .match_upper (region_upper),
-    .allocate    (region_allocate),
-    .match_region(region)
+    .match_upper    (region_match_upper),
+    .match_hit      (region_hit),
+    .match_region   (region_match),
+    .allocate_region(region_free),
+    .allocate       (region_allocate),
+    .allocate_upper (region_allocate_upper)
   );
 
   btb_predict u_predict (
@@ -455,22 +464,22 @@ module alaotra_btb
     .ota_probe_grant  (ota_probe_grant),
     .btb_probe_tag    (btb_probe_tag),
     .btb_probe_offset (btb_probe_offset),
+    .btb_probe_target (btb_probe_target),
     .ota_probe_bank_l2(ota_probe_bank_l2),
     .ota_probe_tag    (ota_probe_tag),
     .age_way          (age_way),
-    .bank_hit         (bank_hit),
-    .bank_way_select  (bank_way_select),
-    .bank_fields      (bank_fields),
-    .bank_way_usable  (bank_way_usable),
-    .bank_parity_ok   (bank_parity_ok),
-    .bank_upper       (read_upper[1:0]),
+    .bank_probe_ways  (bank_probe_ways),
     .ota_probe_usable (ota_probe_usable),
     .ota_probe_useful (ota_probe_useful),
     .ota_probe_match  (ota_probe_match),
     .ota_age_word     (ota_age_word),
-    .region_upper     (region_upper),
-    .region_allocate  (region_allocate),
-    .region           (region),
+    .region_match_upper   (region_match_upper),
+    .region_hit           (region_hit),
+    .region_match         (region_match),
+    .region_free          (region_free),
+    .region_allocate      (region_allocate),
+    .region_allocate_upper(region_allocate_upper),
+    .push_cycle       (push_cycle),
     .push_btb_valid   (push_btb_valid),
     .push_btb_bank    (push_btb_bank),
     .push_btb_way     (push_btb_way),

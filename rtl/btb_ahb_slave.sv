@@ -107,10 +107,11 @@ module btb_ahb_slave (
     .q  (hreset_flag)
   );
 
-  // live core status
+  // live core status; not reset, so that a read in the first cycles after an AHB reset
+  // already shows the core as it is
   sync_2ff #(.WIDTH(21)) u_status_sync (
     .clk(hclk),
-    .rst(hreset_q),
+    .rst(1'b0),
     .d  ({core_init_busy, core_flush_busy, core_bist_busy, core_bist_done, core_bist_fail_any, core_bist_fail}),
     .q  (status_sync)
   );

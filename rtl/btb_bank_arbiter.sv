@@ -32,6 +32,9 @@ module btb_bank_arbiter
   output logic [TARGETS-1:0]           drain_grant,
   // macro pins, through the collar muxes
   output logic [TARGETS-1:0][7:0]      bank_set,
+  output logic [TARGETS-1:0][7:0]      lookup_set,
+  output logic [TARGETS-1:0][7:0]      probe_set,
+  output logic [TARGETS-1:0]           probe_read,
   output logic [TARGETS-1:0][63:0]     bank_wdata,
   output logic [MACROS-1:0]            macro_ce,
   output logic [MACROS-1:0]            macro_we,
@@ -68,8 +71,6 @@ module btb_bank_arbiter
   logic [TARGETS-1:0]      grant_read;
   logic [TARGETS-1:0]      grant_lookup;
   logic [TARGETS-1:0]      grant_probe;
-  logic [TARGETS-1:0][7:0] lookup_set;
-  logic [TARGETS-1:0][7:0] probe_set;
 
   logic             valid_q;
   logic             blank_q;
@@ -151,17 +152,33 @@ module btb_bank_arbiter
   assign probe_set[2] = ota_probe_set;
   assign probe_set[3] = ota_probe_set;
 
+  // the flush set, write and zero data come straight from the walker's registers
   always_comb begin
     for (int k = 0; k < TARGETS; k++) begin
-      bank_set[k] = ({8{flush_write}} & flush_set)
-                  | ({8{grant_lookup[k]}} & lookup_set[k])
-                  | ({8{grant_probe[k]}} & probe_set[k])
-                  | ({8{drain_grant[k]}} & drain_set[k]);
-      bank_wdata[k] = drain_data[k];
+      if (flush_write) begin
+        bank_set[k] = flush_set;
+      end else if (grant_probe[k]) begin
+        bank_set[k] = probe_set[k];
+      end else if (drain_grant[k]) begin
+        bank_set[k] = drain_set[k];
+      end else begin
+        bank_set[k] = lookup_set[k];
+      end
+      bank_wdata[k] = drain_data[k] & {64{~flush_write}};
       for (int w = 0; w < 4; w++) begin
         macro_we[4 * k + w] = flush_write | (drain_grant[k] & (drain_way[k] == w[1:0]));
-        macro_ce[4 * k + w] = grant_read[k] | macro_we[4 * k + w];
+        macro_ce[4 * k + w] = flush_write | grant_read[k] | drain_grant[k];
       end
+    end
+  end
+
+  // the forward's read select leaves out blank, since nothing reads the forward during a flush or BIST
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      probe_read[b] = btb_probe_request & (btb_probe_bank == b[0])
+                    & (btb_probe_aged | (~first_here[b] & ~(drain_request[b] & btb_drain_aged[b])));
+      probe_read[2 + b] = ota_probe_request & (ota_probe_bank == b[0]) & ~ota_shared[b]
+                        & (ota_probe_aged | (~ota_lookup_here[b] & ~(drain_request[2 + b] & ota_drain_aged[b])));
     end
   end
 

@@ -15,9 +15,8 @@ module btb_index
   output logic [7:0]  l1_ota_set,
   // L2
   output logic        l2_bank0,
-  output logic [3:0]  l2_offset,
-  output logic [11:0] l2_tag0,
-  output logic [11:0] l2_tag1,
+  output logic [1:0][11:0] l2_bank_tag,
+  output logic [1:0][3:0]  l2_bank_offset,
   output logic        l2_ota_bank,
   output logic [11:0] l2_ota_tag
 );
@@ -35,9 +34,10 @@ module btb_index
   logic        block_carry;
 
   logic        bank0_q;
-  logic [3:0]  offset_q;
-  logic [11:0] tag0_q;
-  logic [11:0] tag1_q;
+  logic [11:0] tag0;
+  logic [11:0] tag1;
+  logic [1:0][11:0] bank_tag_q;
+  logic [1:0][3:0]  bank_offset_q;
   logic        ota_bank_q;
   logic [11:0] ota_tag_q;
 
@@ -70,19 +70,23 @@ module btb_index
   assign upper0 = addr_q[47:14];
   assign upper1 = addr_q[47:14] + {33'b0, block_carry};
 
+  assign tag0 = btb_tag(upper0);
+  assign tag1 = btb_tag(upper1);
+
+  // each bank's tag and first offset, so that L2 starts its compare from a register
   always_ff @(posedge clk) begin
-    bank0_q    <= addr_q[5];
-    offset_q   <= addr_q[4:1];
-    tag0_q     <= btb_tag(upper0);
-    tag1_q     <= btb_tag(upper1);
+    bank0_q          <= addr_q[5];
+    bank_tag_q[0]    <= addr_q[5] ? tag1 : tag0;
+    bank_tag_q[1]    <= addr_q[5] ? tag0 : tag1;
+    bank_offset_q[0] <= addr_q[5] ? 4'd0 : addr_q[4:1];
+    bank_offset_q[1] <= addr_q[5] ? addr_q[4:1] : 4'd0;
     ota_bank_q <= ota_index_q[0];
     ota_tag_q  <= btb_tag(upper0) ^ history_fold12(history_q);
   end
 
   assign l2_bank0    = bank0_q;
-  assign l2_offset   = offset_q;
-  assign l2_tag0     = tag0_q;
-  assign l2_tag1     = tag1_q;
+  assign l2_bank_tag    = bank_tag_q;
+  assign l2_bank_offset = bank_offset_q;
   assign l2_ota_bank = ota_bank_q;
   assign l2_ota_tag  = ota_tag_q;
 

@@ -38,6 +38,17 @@ package btb_pkg;
     logic [34:0] target;
   } btb_fields_t;
 
+  // per-way result of a probe, registered at the end of L2
+  typedef struct packed {
+    logic        match;
+    logic        usable;
+    logic        same_target;
+    logic [4:0]  region;
+    logic [2:0]  branch_type;
+    logic [1:0]  hysteresis;
+    logic        polymorphic;
+  } probe_way_t;
+
   function automatic logic [11:0] btb_tag(input logic [33:0] upper);
     btb_tag = upper[11:0] ^ upper[23:12] ^ {2'b00, upper[33:24]};
   endfunction
@@ -59,6 +70,13 @@ package btb_pkg;
 
   function automatic logic [1:0] encode4(input logic [3:0] onehot);
     encode4 = {onehot[3] | onehot[2], onehot[3] | onehot[1]};
+  endfunction
+
+  function automatic logic [3:0] lowest4(input logic [3:0] request);
+    lowest4[0] = request[0];
+    lowest4[1] = request[1] & ~request[0];
+    lowest4[2] = request[2] & ~(|request[1:0]);
+    lowest4[3] = request[3] & ~(|request[2:0]);
   endfunction
 
 endpackage

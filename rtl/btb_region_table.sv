@@ -5,10 +5,14 @@ module btb_region_table (
   // L3 read ports: even bank, odd bank, OTA
   input  logic [2:0][4:0]  read_region,
   output logic [2:0][11:0] read_upper,
-  // trainer: match or allocate target[47:36], written with its push
+  // trainer match of target[47:36] in L2, with the result and allocation in L3
   input  logic [11:0]      match_upper,
+  output logic             match_hit,
+  output logic [4:0]       match_region,
+  output logic [4:0]       allocate_region,
+  // allocation, written with the push
   input  logic             allocate,
-  output logic [4:0]       match_region
+  input  logic [11:0]      allocate_upper
 );
 
   logic [31:0]       valid_q;
@@ -19,7 +23,12 @@ module btb_region_table (
   logic [4:0]        hit_region;
   logic [4:0]        free_region;
   logic              any_free;
-  logic              miss;
+
+  logic              hit_q;
+  logic [4:0]        hit_region_q;
+  logic              written_q;
+  logic [4:0]        written_region_q;
+  logic              written_same_q;
 
   always_comb begin
     for (int p = 0; p < 3; p++) begin
@@ -27,6 +36,7 @@ module btb_region_table (
     end
   end
 
+  // L2 match against the table as it stands
   always_comb begin
     hit_region = '0;
     for (int r = 0; r < 32; r++) begin
@@ -34,6 +44,29 @@ module btb_region_table (
       hit_region = hit_region | (r[4:0] & {5{hit[r]}});
     end
   end
+
+  always_ff @(posedge clk) begin
+    hit_q          <= |hit;
+    hit_region_q   <= hit_region;
+    written_same_q <= allocate_upper == match_upper;
+  end
+
+  // an allocation at the end of the match cycle is applied in L3. A value is never held twice, so
+  // an allocation of the matched value is the only way to gain a hit.
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      written_q <= 1'b0;
+    end else begin
+      written_q <= allocate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_region_q <= allocate_region;
+  end
+
+  assign match_hit = written_q ? (written_same_q | (hit_q & (hit_region_q != written_region_q))) : hit_q;
+  assign match_region = (written_q & written_same_q) ? written_region_q : hit_region_q;
 
   // lowest invalid entry, else the round-robin victim
   always_comb begin
@@ -47,24 +80,14 @@ module btb_region_table (
     end
   end
 
-  assign miss = ~(|hit);
-
-  always_comb begin
-    if (~miss) begin
-      match_region = hit_region;
-    end else if (any_free) begin
-      match_region = free_region;
-    end else begin
-      match_region = victim_q;
-    end
-  end
+  assign allocate_region = any_free ? free_region : victim_q;
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
       valid_q  <= '0;
       victim_q <= '0;
-    end else if (allocate & miss) begin
-      valid_q[match_region] <= 1'b1;
+    end else if (allocate) begin
+      valid_q[allocate_region] <= 1'b1;
       if (~any_free) begin
         victim_q <= victim_q + 5'd1;
       end
@@ -72,8 +95,8 @@ module btb_region_table (
   end
 
   always_ff @(posedge clk) begin
-    if (allocate & miss) begin
-      upper_q[match_region] <= match_upper;
+    if (allocate) begin
+      upper_q[allocate_region] <= allocate_upper;
     end
   end
 

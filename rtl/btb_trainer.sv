@@ -1,65 +1,65 @@
 module btb_trainer
   import btb_pkg::*;
 (
-  input  logic                clk,
-  input  logic                rst,
-  input  logic                blank,
-  input  logic                test_mode,
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   blank,
+  input  logic                   test_mode,
   // training link
-  input  logic                train_valid,
-  output logic                train_ready,
-  input  logic [47:0]         train_pc,
-  input  logic [47:0]         train_target,
-  input  logic [2:0]          train_type,
-  input  logic                train_taken,
-  input  logic [63:0]         train_history,
-  input  logic                train_slot,
-  input  logic                train_ota_hit,
-  input  logic [1:0]          train_ota_way,
+  input  logic                   train_valid,
+  output logic                   train_ready,
+  input  logic [47:0]            train_pc,
+  input  logic [47:0]            train_target,
+  input  logic [2:0]             train_type,
+  input  logic                   train_taken,
+  input  logic [63:0]            train_history,
+  input  logic                   train_slot,
+  input  logic                   train_ota_hit,
+  input  logic [1:0]             train_ota_way,
   // L1 requests
-  input  logic [4:0]          free_count,
-  output logic                btb_probe_request,
-  output logic                btb_probe_bank,
-  output logic [7:0]          btb_probe_set,
-  output logic                btb_probe_aged,
-  input  logic                btb_probe_grant,
-  output logic                ota_probe_request,
-  output logic                ota_probe_bank,
-  output logic [7:0]          ota_probe_set,
-  output logic                ota_probe_aged,
-  input  logic                ota_probe_grant,
+  input  logic [4:0]             free_count,
+  output logic                   btb_probe_request,
+  output logic                   btb_probe_bank,
+  output logic [7:0]             btb_probe_set,
+  output logic                   btb_probe_aged,
+  input  logic                   btb_probe_grant,
+  output logic                   ota_probe_request,
+  output logic                   ota_probe_bank,
+  output logic [7:0]             ota_probe_set,
+  output logic                   ota_probe_aged,
+  input  logic                   ota_probe_grant,
   // L2
-  output logic [11:0]         btb_probe_tag,
-  output logic [3:0]          btb_probe_offset,
-  output logic                ota_probe_bank_l2,
-  output logic [11:0]         ota_probe_tag,
-  output logic [1:0]          age_way,
+  output logic [11:0]            btb_probe_tag,
+  output logic [3:0]             btb_probe_offset,
+  output logic [34:0]            btb_probe_target,
+  output logic                   ota_probe_bank_l2,
+  output logic [11:0]            ota_probe_tag,
+  output logic [1:0]             age_way,
   // L3 probe results
-  input  logic [1:0]          bank_hit,
-  input  logic [1:0][3:0]     bank_way_select,
-  input  btb_fields_t [1:0]   bank_fields,
-  input  logic [1:0][3:0]     bank_way_usable,
-  input  logic [1:0][3:0]     bank_parity_ok,
-  input  logic [1:0][11:0]    bank_upper,
-  input  logic [3:0]          ota_probe_usable,
-  input  logic [3:0]          ota_probe_useful,
-  input  logic [3:0]          ota_probe_match,
-  input  logic [63:0]         ota_age_word,
+  input  probe_way_t [1:0][3:0]  bank_probe_ways,
+  input  logic [3:0]             ota_probe_usable,
+  input  logic [3:0]             ota_probe_useful,
+  input  logic [3:0]             ota_probe_match,
+  input  logic [63:0]            ota_age_word,
   // region table
-  output logic [11:0]         region_upper,
-  output logic                region_allocate,
-  input  logic [4:0]          region,
+  output logic [11:0]            region_match_upper,
+  input  logic                   region_hit,
+  input  logic [4:0]             region_match,
+  input  logic [4:0]             region_free,
+  output logic                   region_allocate,
+  output logic [11:0]            region_allocate_upper,
   // pushes
-  output logic                push_btb_valid,
-  output logic                push_btb_bank,
-  output logic [1:0]          push_btb_way,
-  output logic [7:0]          push_btb_set,
-  output logic [63:0]         push_btb_data,
-  output logic                push_ota_valid,
-  output logic                push_ota_bank,
-  output logic [1:0]          push_ota_way,
-  output logic [7:0]          push_ota_set,
-  output logic [63:0]         push_ota_data
+  output logic                   push_cycle,
+  output logic                   push_btb_valid,
+  output logic                   push_btb_bank,
+  output logic [1:0]             push_btb_way,
+  output logic [7:0]             push_btb_set,
+  output logic [63:0]            push_btb_data,
+  output logic                   push_ota_valid,
+  output logic                   push_ota_bank,
+  output logic [1:0]             push_ota_way,
+  output logic [7:0]             push_ota_set,
+  output logic [63:0]            push_ota_data
 );
 
   typedef struct packed {
@@ -85,97 +85,124 @@ module btb_trainer
     logic [1:0]  ota_way;
   } work_t;
 
-  localparam logic [1:0] OP_OTA = 2'd0;
-  localparam logic [1:0] OP_BTB = 2'd1;
-  localparam logic [1:0] OP_REWRITE = 2'd2;
+  // BTB probe result after the way select
+  typedef struct packed {
+    logic        match;
+    logic [1:0]  way;
+    logic        same_target;
+    logic [4:0]  region;
+    logic [2:0]  branch_type;
+    logic [1:0]  hysteresis;
+    logic        polymorphic;
+  } btb_found_t;
+
+  typedef struct packed {
+    logic [3:0]  usable;
+    logic [3:0]  useful;
+    logic [3:0]  match;
+    logic [63:0] age_word;
+    logic [1:0]  age_way;
+  } ota_found_t;
 
   // skid buffer
-  logic [1:0]       skid_valid_q;
-  logic             skid_head_q;
-  training_t [1:0]  skid_q;
-  logic             skid_write_index;
-  logic             accept;
-  logic             store;
-  logic [1:0]       skid_clk;
-  training_t        head;
+  logic [1:0]        skid_valid_q;
+  logic              skid_head_q;
+  training_t [1:0]   skid_q;
+  logic              skid_write_index;
+  logic              accept;
+  logic              store;
+  logic [1:0]        skid_clk;
+  logic              move;
+  logic              fill_index;
+  work_t [1:0]       entry_fill;
+  work_t             fill;
 
   // trainings in flight
-  logic [1:0]       slot_valid_q;
-  logic [1:0]       pending_ota_q;
-  logic [1:0]       pending_btb_q;
-  logic [1:0]       pending_rewrite_q;
-  logic [1:0]       reserved_q;
-  logic [1:0][5:0]  wait_q;
-  logic             oldest_q;
-  work_t [1:0]      work_q;
-  logic [1:0]       work_clk;
-  logic [1:0][3:0]  captured_usable_q;
-  logic [1:0][3:0]  captured_useful_q;
-  logic [1:0][3:0]  captured_match_q;
-  logic [1:0][63:0] captured_age_word_q;
-  logic [1:0][1:0]  captured_age_way_q;
+  logic [1:0]        slot_valid_q;
+  logic [1:0]        pending_btb_q;
+  logic [1:0]        pending_ota_q;
+  logic [1:0]        pending_rewrite_q;
+  logic [1:0]        probed_btb_q;
+  logic [1:0]        reserved_q;
+  logic [1:0][5:0]   wait_q;
+  logic              oldest_q;
+  work_t [1:0]       work_q;
+  logic [1:0]        work_clk;
 
-  logic             move;
-  logic             fill_index;
-  work_t            fill;
-  logic [42:0]      fetch_block;
-  logic [8:0]       fill_ota_index;
-
-  logic [1:0]       conflict;
-  logic [1:0]       credit;
-  logic [1:0]       eligible;
-  logic [1:0][1:0]  slot_op;
-  logic             choose_any;
-  logic             choose;
-  logic [1:0]       choose_op;
-  logic [5:0]       chosen_wait;
-  logic [1:0][5:0]  wait_next;
-  logic             issue;
-  logic [1:0]       issued;
-  logic [1:0]       retired;
-  logic [1:0]       next_valid;
+  logic [1:0]        has_work;
+  logic [1:0]        conflict;
+  logic [1:0]        credit;
+  logic              choose;
+  logic              go;
+  logic [5:0]        chosen_wait;
+  logic [1:0]        saturated;
+  logic              btb_issue;
+  logic              ota_issue;
+  logic              rewrite_issue;
+  logic              any_issue;
+  logic              last_issue;
+  logic [1:0]        retired;
+  logic [1:0]        next_valid;
 
   // probe pipeline
-  logic             l2_valid_q;
-  logic             l2_slot_q;
-  logic [1:0]       l2_op_q;
-  logic             l3_valid_q;
-  logic             l3_slot_q;
-  logic [1:0]       l3_op_q;
-  logic [1:0]       l3_age_way_q;
-  logic [1:0][1:0]  age_pointer_q;
-  logic [1:0][1:0]  victim_pointer_q;
+  logic              l2_issue_q;
+  logic              l2_btb_q;
+  logic              l2_ota_q;
+  logic              l2_last_q;
+  logic              l2_slot_q;
+  work_t             l2_job_q;
+  logic              l3_btb_q;
+  logic              l3_ota_q;
+  logic              l3_last_q;
+  logic              l3_slot_q;
+  work_t             l3_job_q;
+  logic              l3_probed_btb_q;
+  logic [1:0]        l3_age_way_q;
+
+  // results of a probe that issued before its training's last one. Only the training that issues
+  // can have a probe outstanding, so one copy serves both slots.
+  btb_found_t        kept_btb_q;
+  ota_found_t        kept_ota_q;
+  logic              same_sets_q;
+
+  logic [1:0][1:0]   age_pointer_q;
+  logic [1:0][1:0]   age_pointer_next;
+  logic [1:0][1:0]   victim_pointer_q;
 
   // L3 decision
-  work_t            job;
-  logic             probe_bank;
-  btb_fields_t      found;
-  logic             btb_match;
-  logic [1:0]       match_way;
-  logic [1:0]       victim_way;
-  logic             target_equal;
-  logic             indirect;
-  logic             poly_rule;
-  logic             finish_btb;
-  logic             finish_rewrite;
-  btb_entry_t       btb_word;
-  logic             btb_write;
-  logic             btb_new_target;
-  logic             btb_allocate;
-  logic             ota_allocate;
-  logic [3:0]       ota_free;
-  logic [3:0]       ota_choice;
-  logic             ota_age;
-  ota_entry_t       ota_word;
-  ota_entry_t       aged_word;
-  logic [1:0]       ota_way;
-
-  function automatic logic [3:0] lowest4(input logic [3:0] request);
-    lowest4[0] = request[0];
-    lowest4[1] = request[1] & ~request[0];
-    lowest4[2] = request[2] & ~(|request[1:0]);
-    lowest4[3] = request[3] & ~(|request[2:0]);
-  endfunction
+  work_t             job;
+  probe_way_t [3:0]  ways;
+  logic [3:0]        way_match;
+  logic [3:0]        way_usable;
+  btb_found_t        fresh_btb;
+  btb_found_t        found;
+  ota_found_t        fresh_ota;
+  ota_found_t        ota;
+  logic [4:0]        region;
+  logic              target_equal;
+  logic              indirect;
+  logic              poly_rule;
+  logic              finish_btb;
+  logic              finish_rewrite;
+  logic              btb_write;
+  logic              btb_new_target;
+  logic              btb_allocate;
+  logic              ota_allocate;
+  logic [1:0]        hysteresis;
+  logic              polymorphic;
+  logic [2:0]        branch_type;
+  logic [1:0]        victim_way;
+  btb_entry_t        btb_word;
+  logic              btb_static_parity;
+  logic              ota_static_parity;
+  logic              region_parity;
+  logic [3:0]        ota_free;
+  logic [3:0]        ota_choice;
+  logic              ota_age;
+  ota_entry_t        ota_word;
+  ota_entry_t        aged_word;
+  logic [1:0]        ota_way;
+  logic              aging;
 
   // skid buffer: train_ready depends on its occupancy alone
   assign train_ready = ~(&skid_valid_q) & ~rst & ~blank;
@@ -183,7 +210,6 @@ module btb_trainer
   // a not-taken branch changes nothing, so it is accepted and dropped
   assign store = accept & train_taken;
   assign skid_write_index = skid_valid_q[skid_head_q] ? ~skid_head_q : skid_head_q;
-  assign head = skid_q[skid_head_q];
   assign move = skid_valid_q[skid_head_q] & ~(&slot_valid_q) & ~blank;
   assign fill_index = slot_valid_q[0];
 
@@ -203,6 +229,10 @@ module btb_trainer
   end
 
   for (genvar e = 0; e < 2; e++) begin : g_skid
+    training_t   entry_q;
+    logic [42:0] fetch_block;
+    logic [8:0]  ota_index;
+
     clock_gate u_gate (
       .clk        (clk),
       .enable     (store & (skid_write_index == e[0])),
@@ -210,42 +240,50 @@ module btb_trainer
       .gated_clk  (skid_clk[e])
     );
 
-    training_t entry_q;
-
     always_ff @(posedge skid_clk[e]) begin
       entry_q <= {train_pc[47:1], train_target[47:1], train_type, train_history, train_slot, train_ota_hit,
                   train_ota_way};
     end
 
     assign skid_q[e] = entry_q;
+
+    // indices of a training: BTB from its own block, OTA from the fetch block and its history
+    assign fetch_block = entry_q.pc[47:5] - {42'b0, entry_q.slot};
+    assign ota_index = fetch_block[8:0] ^ history_fold9(entry_q.history);
+
+    always_comb begin
+      entry_fill[e].btb_bank    = entry_q.pc[5];
+      entry_fill[e].btb_set     = entry_q.pc[13:6];
+      entry_fill[e].btb_tag     = btb_tag(entry_q.pc[47:14]);
+      entry_fill[e].offset      = entry_q.pc[4:1];
+      entry_fill[e].ota_bank    = ota_index[0];
+      entry_fill[e].ota_set     = ota_index[8:1];
+      entry_fill[e].ota_tag     = btb_tag(fetch_block[42:9]) ^ history_fold12(entry_q.history);
+      entry_fill[e].target      = entry_q.target;
+      entry_fill[e].branch_type = entry_q.branch_type;
+      entry_fill[e].ota_way     = entry_q.ota_way;
+    end
   end
 
-  // indices of a training: BTB from its own block, OTA from the fetch block and its history
-  assign fetch_block = head.pc[47:5] - {42'b0, head.slot};
-  assign fill_ota_index = fetch_block[8:0] ^ history_fold9(head.history);
+  assign fill = entry_fill[skid_head_q];
 
-  always_comb begin
-    fill.btb_bank    = head.pc[5];
-    fill.btb_set     = head.pc[13:6];
-    fill.btb_tag     = btb_tag(head.pc[47:14]);
-    fill.offset      = head.pc[4:1];
-    fill.ota_bank    = fill_ota_index[0];
-    fill.ota_set     = fill_ota_index[8:1];
-    fill.ota_tag     = btb_tag(fetch_block[42:9]) ^ history_fold12(head.history);
-    fill.target      = head.target;
-    fill.branch_type = head.branch_type;
-    fill.ota_way     = head.ota_way;
+  // set conflict between the two slots, compared as a training moves in
+  always_ff @(posedge clk) begin
+    if (move) begin
+      same_sets_q <= ((fill.btb_bank == work_q[~fill_index].btb_bank) & (fill.btb_set == work_q[~fill_index].btb_set))
+                   | ((fill.ota_bank == work_q[~fill_index].ota_bank) & (fill.ota_set == work_q[~fill_index].ota_set));
+    end
   end
 
   for (genvar s = 0; s < 2; s++) begin : g_work
+    work_t job_q;
+
     clock_gate u_gate (
       .clk        (clk),
       .enable     (move & (fill_index == s[0])),
       .test_enable(test_mode),
       .gated_clk  (work_clk[s])
     );
-
-    work_t job_q;
 
     always_ff @(posedge work_clk[s]) begin
       job_q <= fill;
@@ -254,60 +292,41 @@ module btb_trainer
     assign work_q[s] = job_q;
   end
 
-  // issue: the older training first, one operation a cycle
+  // issue, one training a cycle, the older one while it has a probe left
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      conflict[s] = slot_valid_q[1 - s] & (oldest_q != s[0])
-                  & (((work_q[s].btb_bank == work_q[1 - s].btb_bank) & (work_q[s].btb_set == work_q[1 - s].btb_set))
-                   | ((work_q[s].ota_bank == work_q[1 - s].ota_bank) & (work_q[s].ota_set == work_q[1 - s].ota_set)));
-      credit[s] = reserved_q[s] | (free_count >= (reserved_q[1 - s] ? 5'd4 : 5'd2));
-      eligible[s] = slot_valid_q[s] & (pending_ota_q[s] | pending_btb_q[s] | pending_rewrite_q[s])
-                  & ~conflict[s] & credit[s] & ~blank;
-      if (pending_ota_q[s]) begin
-        slot_op[s] = OP_OTA;
-      end else if (pending_btb_q[s]) begin
-        slot_op[s] = OP_BTB;
-      end else begin
-        slot_op[s] = OP_REWRITE;
-      end
+      has_work[s] = slot_valid_q[s] & (pending_btb_q[s] | pending_ota_q[s] | pending_rewrite_q[s]);
+      conflict[s] = slot_valid_q[1 - s] & (oldest_q != s[0]) & same_sets_q;
+      credit[s] = reserved_q[s]
+                | (free_count >= ((reserved_q[1 - s] & slot_valid_q[1 - s]) ? 5'd4 : 5'd2));
     end
   end
 
-  assign choose_any = |eligible;
-  assign choose = eligible[oldest_q] ? oldest_q : ~oldest_q;
-  assign choose_op = slot_op[choose];
+  assign saturated = {wait_q[1][5], wait_q[0][5]};
 
-  assign btb_probe_request = choose_any & (choose_op == OP_BTB);
+  assign choose = has_work[oldest_q] ? oldest_q : ~oldest_q;
+  assign go = has_work[choose] & ~conflict[choose] & credit[choose];
+
+  assign btb_probe_request = go & pending_btb_q[choose];
   assign btb_probe_bank    = work_q[choose].btb_bank;
   assign btb_probe_set     = work_q[choose].btb_set;
   assign chosen_wait       = wait_q[choose];
   assign btb_probe_aged    = |chosen_wait[5:1];
-  assign ota_probe_request = choose_any & (choose_op == OP_OTA);
+  assign ota_probe_request = go & pending_ota_q[choose];
   assign ota_probe_bank    = work_q[choose].ota_bank;
   assign ota_probe_set     = work_q[choose].ota_set;
   assign ota_probe_aged    = chosen_wait[5];
 
-  always_comb begin
-    case (choose_op)
-      OP_OTA:  issue = choose_any & ota_probe_grant;
-      OP_BTB:  issue = choose_any & btb_probe_grant;
-      default: issue = choose_any;
-    endcase
-  end
+  // the two probes of a training issue together when both banks grant them
+  assign btb_issue     = btb_probe_request & btb_probe_grant;
+  assign ota_issue     = ota_probe_request & ota_probe_grant;
+  assign rewrite_issue = go & pending_rewrite_q[choose] & ~blank;
+  assign any_issue     = btb_issue | ota_issue | rewrite_issue;
+  assign last_issue    = any_issue & (btb_issue | ~pending_btb_q[choose]) & (ota_issue | ~pending_ota_q[choose]);
 
-  // waiting counts saturate at 32
-  for (genvar s = 0; s < 2; s++) begin : g_wait
-    assign wait_next[s] = wait_q[s] + {5'b0, ~wait_q[s][5]};
-  end
-
-  assign issued[0] = issue & ~choose;
-  assign issued[1] = issue & choose;
-
-  // a training retires at its last push
-  assign finish_btb = l3_valid_q & (l3_op_q == OP_BTB);
-  assign finish_rewrite = l3_valid_q & (l3_op_q == OP_REWRITE);
-  assign retired[0] = (finish_btb | finish_rewrite) & ~l3_slot_q;
-  assign retired[1] = (finish_btb | finish_rewrite) & l3_slot_q;
+  // a training retires at its push
+  assign retired[0] = l3_last_q & ~l3_slot_q;
+  assign retired[1] = l3_last_q & l3_slot_q;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -318,9 +337,10 @@ module btb_trainer
   always_ff @(posedge clk) begin
     if (rst | blank) begin
       slot_valid_q      <= '0;
-      pending_ota_q     <= '0;
       pending_btb_q     <= '0;
+      pending_ota_q     <= '0;
       pending_rewrite_q <= '0;
+      probed_btb_q      <= '0;
       reserved_q        <= '0;
       wait_q            <= '0;
       oldest_q          <= 1'b0;
@@ -328,22 +348,31 @@ module btb_trainer
       slot_valid_q <= next_valid;
       for (int s = 0; s < 2; s++) begin
         if (move & (fill_index == s[0])) begin
-          pending_ota_q[s]     <= fill.branch_type[2] & ~head.ota_hit;
-          pending_btb_q[s]     <= ~(fill.branch_type[2] & head.ota_hit);
-          pending_rewrite_q[s] <= fill.branch_type[2] & head.ota_hit;
+          pending_btb_q[s]     <= ~(fill.branch_type[2] & skid_q[skid_head_q].ota_hit);
+          pending_ota_q[s]     <= fill.branch_type[2] & ~skid_q[skid_head_q].ota_hit;
+          pending_rewrite_q[s] <= fill.branch_type[2] & skid_q[skid_head_q].ota_hit;
+          probed_btb_q[s]      <= ~(fill.branch_type[2] & skid_q[skid_head_q].ota_hit);
           reserved_q[s]        <= 1'b0;
           wait_q[s]            <= '0;
-        end else if (issued[s]) begin
-          if (slot_op[s] == OP_OTA) begin
-            pending_ota_q[s] <= 1'b0;
-          end else begin
-            pending_btb_q[s]     <= 1'b0;
-            pending_rewrite_q[s] <= 1'b0;
+        end else begin
+          if (choose == s[0]) begin
+            if (btb_issue) begin
+              pending_btb_q[s] <= 1'b0;
+            end
+            if (ota_issue) begin
+              pending_ota_q[s] <= 1'b0;
+            end
+            if (rewrite_issue) begin
+              pending_rewrite_q[s] <= 1'b0;
+            end
+            if (any_issue) begin
+              reserved_q[s] <= 1'b1;
+            end
           end
-          reserved_q[s] <= 1'b1;
-          wait_q[s]     <= '0;
-        end else if (slot_valid_q[s] & (pending_ota_q[s] | pending_btb_q[s] | pending_rewrite_q[s])) begin
-          wait_q[s] <= wait_next[s];
+          // the wait runs from the first cycle in the slot until the last probe, saturating at 32
+          if (has_work[s] & ~saturated[s]) begin
+            wait_q[s] <= wait_q[s] + 6'd1;
+          end
         end
       end
       if (move & next_valid[~fill_index]) begin
@@ -357,116 +386,180 @@ module btb_trainer
   // probe pipeline
   always_ff @(posedge clk) begin
     if (rst | blank) begin
-      l2_valid_q <= 1'b0;
-      l3_valid_q <= 1'b0;
+      l2_issue_q <= 1'b0;
+      l2_btb_q   <= 1'b0;
+      l2_ota_q   <= 1'b0;
+      l2_last_q  <= 1'b0;
+      l3_btb_q   <= 1'b0;
+      l3_ota_q   <= 1'b0;
+      l3_last_q  <= 1'b0;
     end else begin
-      l2_valid_q <= issue;
-      l3_valid_q <= l2_valid_q;
+      l2_issue_q <= any_issue;
+      l2_btb_q   <= btb_issue;
+      l2_ota_q   <= ota_issue;
+      l2_last_q  <= last_issue;
+      l3_btb_q   <= l2_btb_q;
+      l3_ota_q   <= l2_ota_q;
+      l3_last_q  <= l2_last_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    l2_slot_q    <= choose;
-    l2_op_q      <= choose_op;
-    l3_slot_q    <= l2_slot_q;
-    l3_op_q      <= l2_op_q;
+    if (any_issue) begin
+      l2_slot_q <= choose;
+      l2_job_q  <= work_q[choose];
+    end
+    if (l2_issue_q) begin
+      l3_slot_q       <= l2_slot_q;
+      l3_job_q        <= l2_job_q;
+      l3_probed_btb_q <= probed_btb_q[l2_slot_q];
+    end
     l3_age_way_q <= age_way;
   end
 
-  assign btb_probe_tag     = work_q[l2_slot_q].btb_tag;
-  assign btb_probe_offset  = work_q[l2_slot_q].offset;
-  assign ota_probe_bank_l2 = work_q[l2_slot_q].ota_bank;
-  assign ota_probe_tag     = work_q[l2_slot_q].ota_tag;
-  // the OTA bank's aging pointer as it stands in the probe's L2 cycle
-  assign age_way           = age_pointer_q[work_q[l2_slot_q].ota_bank];
+  assign btb_probe_tag      = l2_job_q.btb_tag;
+  assign btb_probe_offset   = l2_job_q.offset;
+  assign btb_probe_target   = l2_job_q.target[35:1];
+  assign ota_probe_bank_l2  = l2_job_q.ota_bank;
+  assign ota_probe_tag      = l2_job_q.ota_tag;
+  assign region_match_upper = l2_job_q.target[47:36];
 
-  // OTA probe result, kept until the training's BTB probe decides
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      if (l3_valid_q & (l3_op_q == OP_OTA) & (l3_slot_q == s[0])) begin
-        captured_usable_q[s]   <= ota_probe_usable;
-        captured_useful_q[s]   <= ota_probe_useful;
-        captured_match_q[s]    <= ota_probe_match;
-        captured_age_word_q[s] <= ota_age_word;
-        captured_age_way_q[s]  <= l3_age_way_q;
+  // aging pointer as the push will find it, with an aging push at the end of this cycle applied
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      age_pointer_next[b] = age_pointer_q[b];
+      if (aging & (job.ota_bank == b[0])) begin
+        age_pointer_next[b] = ota.age_way + 2'd1;
       end
     end
   end
 
-  // L3: the training policy
-  assign job = work_q[l3_slot_q];
-  assign probe_bank = job.btb_bank;
-  assign found = bank_fields[probe_bank];
-  assign btb_match = bank_hit[probe_bank] & (|(bank_way_select[probe_bank] & bank_parity_ok[probe_bank]))
-                   & (found.offset == job.offset);
-  assign match_way = encode4(bank_way_select[probe_bank]);
-  assign victim_way = (&bank_way_usable[probe_bank]) ? victim_pointer_q[probe_bank]
-                                                     : encode4(lowest4(~bank_way_usable[probe_bank]));
-  assign target_equal = (bank_upper[probe_bank] == job.target[47:36]) & (found.target == job.target[35:1]);
+  assign age_way = age_pointer_next[l2_job_q.ota_bank];
+
+  // probe results of this cycle, or those kept from an earlier probe
+  assign job = l3_job_q;
+  assign ways = bank_probe_ways[job.btb_bank];
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      way_match[w]  = ways[w].match;
+      way_usable[w] = ways[w].usable;
+    end
+  end
+
+  always_comb begin
+    logic [3:0] select;
+    select = lowest4(way_match);
+    victim_way = (&way_usable) ? victim_pointer_q[job.btb_bank] : encode4(lowest4(~way_usable));
+    fresh_btb = '0;
+    fresh_btb.match = |way_match;
+    fresh_btb.way = fresh_btb.match ? encode4(select) : victim_way;
+    for (int w = 0; w < 4; w++) begin
+      if (select[w]) begin
+        fresh_btb.same_target = ways[w].same_target;
+        fresh_btb.region      = ways[w].region;
+        fresh_btb.branch_type = ways[w].branch_type;
+        fresh_btb.hysteresis  = ways[w].hysteresis;
+        fresh_btb.polymorphic = ways[w].polymorphic;
+      end
+    end
+  end
+
+  assign fresh_ota.usable   = ota_probe_usable;
+  assign fresh_ota.useful   = ota_probe_useful;
+  assign fresh_ota.match    = ota_probe_match;
+  assign fresh_ota.age_word = ota_age_word;
+  assign fresh_ota.age_way  = l3_age_way_q;
+
+  always_ff @(posedge clk) begin
+    if (l3_btb_q) begin
+      kept_btb_q <= fresh_btb;
+    end
+    if (l3_ota_q) begin
+      kept_ota_q <= fresh_ota;
+    end
+  end
+
+  assign found = l3_btb_q ? fresh_btb : kept_btb_q;
+  assign ota = l3_ota_q ? fresh_ota : kept_ota_q;
+
+  // training policy
+  assign finish_btb = l3_last_q & l3_probed_btb_q;
+  assign finish_rewrite = l3_last_q & ~l3_probed_btb_q;
+  assign region = region_hit ? region_match : region_free;
+  assign target_equal = found.same_target & region_hit & (found.region == region_match);
   assign indirect = job.branch_type[2];
   assign poly_rule = found.polymorphic & indirect;
 
   always_comb begin
-    btb_word.valid       = 1'b1;
-    btb_word.tag         = job.btb_tag;
-    btb_word.branch_type = found.branch_type;
-    btb_word.offset      = found.offset;
-    btb_word.hysteresis  = found.hysteresis;
-    btb_word.polymorphic = found.polymorphic;
-    btb_word.region      = found.region;
-    btb_word.target      = found.target;
-    btb_word.parity      = 1'b0;
+    branch_type    = found.branch_type;
+    hysteresis     = found.hysteresis;
+    polymorphic    = found.polymorphic;
     btb_write      = 1'b1;
     btb_new_target = 1'b0;
     btb_allocate   = 1'b0;
     ota_allocate   = 1'b0;
-    if (~btb_match) begin
-      btb_word.branch_type = job.branch_type;
-      btb_word.offset      = job.offset;
-      btb_word.hysteresis  = 2'd1;
-      btb_word.polymorphic = 1'b0;
-      btb_new_target       = 1'b1;
-      btb_allocate         = 1'b1;
+    if (~found.match) begin
+      branch_type    = job.branch_type;
+      hysteresis     = 2'd1;
+      polymorphic    = 1'b0;
+      btb_new_target = 1'b1;
+      btb_allocate   = 1'b1;
     end else if (poly_rule) begin
       if (target_equal) begin
         if (found.hysteresis == 2'd3) begin
-          btb_word.polymorphic = 1'b0;
+          polymorphic = 1'b0;
         end else begin
-          btb_word.hysteresis = found.hysteresis + 2'd1;
+          hysteresis = found.hysteresis + 2'd1;
         end
       end else begin
-        btb_word.hysteresis = 2'd0;
-        btb_new_target      = 1'b1;
-        ota_allocate        = 1'b1;
+        hysteresis     = 2'd0;
+        btb_new_target = 1'b1;
+        ota_allocate   = 1'b1;
       end
     end else if (target_equal) begin
-      btb_word.hysteresis = found.hysteresis + {1'b0, found.hysteresis != 2'd3};
-      btb_write           = found.hysteresis != 2'd3;
+      hysteresis = found.hysteresis + {1'b0, found.hysteresis != 2'd3};
+      btb_write  = found.hysteresis != 2'd3;
     end else if (~indirect) begin
-      btb_word.hysteresis = 2'd1;
-      btb_new_target      = 1'b1;
+      hysteresis     = 2'd1;
+      btb_new_target = 1'b1;
     end else if (found.hysteresis != 2'd0) begin
-      btb_word.hysteresis = found.hysteresis - 2'd1;
-      btb_new_target      = 1'b1;
+      hysteresis     = found.hysteresis - 2'd1;
+      btb_new_target = 1'b1;
     end else begin
-      btb_word.polymorphic = 1'b1;
-      btb_new_target       = 1'b1;
-      ota_allocate         = 1'b1;
+      polymorphic    = 1'b1;
+      btb_new_target = 1'b1;
+      ota_allocate   = 1'b1;
     end
-    if (btb_new_target) begin
-      btb_word.region = region;
-      btb_word.target = job.target[35:1];
-    end
-    btb_word.parity = parity_bit(btb_word[63:1]);
+  end
+
+  // a kept target is the training's own, so tag, offset, region and target never come from the probe
+  assign region_parity = region_hit ? (^region_match) : (^region_free);
+  assign btb_static_parity = parity_bit({1'b1, job.btb_tag, 3'b000, job.offset, 2'b00, 1'b0, 5'b00000,
+                                         job.target[35:1]});
+  assign ota_static_parity = parity_bit({1'b1, job.ota_tag, 1'b0, 9'b0, 5'b00000, job.target[35:1]});
+
+  always_comb begin
+    btb_word.valid       = 1'b1;
+    btb_word.tag         = job.btb_tag;
+    btb_word.branch_type = branch_type;
+    btb_word.offset      = job.offset;
+    btb_word.hysteresis  = hysteresis;
+    btb_word.polymorphic = polymorphic;
+    btb_word.region      = region;
+    btb_word.target      = job.target[35:1];
+    btb_word.parity      = btb_static_parity ^ region_parity ^ (^{branch_type, hysteresis, polymorphic});
   end
 
   // OTA allocation: the tag's own way, else the lowest invalid or not useful way, else age one way
-  assign ota_free = ~captured_usable_q[l3_slot_q] | ~captured_useful_q[l3_slot_q];
-  assign ota_age = ~(|captured_match_q[l3_slot_q]) & ~(|ota_free);
-  assign ota_choice = (|captured_match_q[l3_slot_q]) ? lowest4(captured_match_q[l3_slot_q]) : lowest4(ota_free);
+  assign ota_free = ~ota.usable | ~ota.useful;
+  assign ota_age = ~(|ota.match) & ~(|ota_free);
+  assign ota_choice = (|ota.match) ? lowest4(ota.match) : lowest4(ota_free);
+  assign aging = finish_btb & ota_age & found.match & indirect & ~target_equal & (found.polymorphic
+               | (found.hysteresis == 2'd0));
 
   always_comb begin
-    aged_word = captured_age_word_q[l3_slot_q];
+    aged_word = ota.age_word;
     aged_word.useful = 1'b0;
     aged_word.parity = ~aged_word.parity;
   end
@@ -475,26 +568,27 @@ module btb_trainer
     ota_word = '0;
     ota_word.valid  = 1'b1;
     ota_word.tag    = job.ota_tag;
-    ota_word.useful = finish_rewrite;
+    ota_word.useful = ~l3_probed_btb_q;
     ota_word.region = region;
     ota_word.target = job.target[35:1];
-    ota_word.parity = parity_bit(ota_word[63:1]);
-    if (finish_rewrite) begin
+    ota_word.parity = ota_static_parity ^ region_parity ^ ~l3_probed_btb_q;
+    if (~l3_probed_btb_q) begin
       ota_way = job.ota_way;
     end else if (ota_age) begin
       ota_word = aged_word;
-      ota_way = captured_age_way_q[l3_slot_q];
+      ota_way = ota.age_way;
     end else begin
       ota_way = encode4(ota_choice);
     end
   end
 
-  assign region_upper = job.target[47:36];
-  assign region_allocate = (finish_btb & btb_new_target) | finish_rewrite;
+  assign region_allocate_upper = job.target[47:36];
+  assign region_allocate = ((finish_btb & btb_new_target) | finish_rewrite) & ~region_hit;
 
+  assign push_cycle     = l3_last_q;
   assign push_btb_valid = finish_btb & btb_write;
   assign push_btb_bank  = job.btb_bank;
-  assign push_btb_way   = btb_match ? match_way : victim_way;
+  assign push_btb_way   = found.way;
   assign push_btb_set   = job.btb_set;
   assign push_btb_data  = btb_word;
   assign push_ota_valid = finish_rewrite | (finish_btb & ota_allocate);
@@ -510,11 +604,9 @@ module btb_trainer
       age_pointer_q    <= '0;
     end else begin
       if (finish_btb & btb_allocate) begin
-        victim_pointer_q[probe_bank] <= victim_pointer_q[probe_bank] + 2'd1;
+        victim_pointer_q[job.btb_bank] <= victim_pointer_q[job.btb_bank] + 2'd1;
       end
-      if (finish_btb & ota_allocate & ota_age) begin
-        age_pointer_q[job.ota_bank] <= captured_age_way_q[l3_slot_q] + 2'd1;
-      end
+      age_pointer_q <= age_pointer_next;
     end
   end
 

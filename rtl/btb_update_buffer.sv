@@ -8,6 +8,7 @@ module btb_update_buffer
   input  logic                         clear,
   input  logic                         test_mode,
   // pushes from the trainer, at most one for each array
+  input  logic                         push_cycle,
   input  logic                         push_btb_valid,
   input  logic                         push_btb_bank,
   input  logic [1:0]                   push_btb_way,
@@ -40,18 +41,25 @@ module btb_update_buffer
   // ahead[i][j]: entry j was allocated before entry i
   logic [DEPTH-1:0][DEPTH-1:0]   ahead;
 
+  logic [TARGETS-1:0][DEPTH-1:0] oldest_q;
   logic [TARGETS-1:0][DEPTH-1:0] target_valid;
-  logic [TARGETS-1:0][DEPTH-1:0] oldest;
+  logic [TARGETS-1:0][DEPTH-1:0] second;
+  logic [TARGETS-1:0][DEPTH-1:0] oldest_next;
   logic [DEPTH-1:0]              draining;
+  logic [2:0]                    drained;
+  logic [4:0]                    free_q;
 
-  logic [3:0]                    btb_macro;
-  logic [3:0]                    ota_macro;
+  logic [DEPTH-1:0]              btb_slot;
+  logic [DEPTH-1:0]              ota_slot;
+  logic [DEPTH-1:0]              btb_here;
+  logic [DEPTH-1:0]              ota_here;
   logic [DEPTH-1:0]              btb_match;
   logic [DEPTH-1:0]              ota_match;
+  logic                          btb_new;
+  logic                          ota_new;
   logic [DEPTH-1:0]              btb_alloc;
   logic [DEPTH-1:0]              ota_alloc;
-  logic [DEPTH-1:0]              btb_write;
-  logic [DEPTH-1:0]              ota_write;
+  logic [DEPTH-1:0]              write;
   logic [DEPTH-1:0]              entry_clk;
 
   function automatic logic [DEPTH-1:0] lowest(input logic [DEPTH-1:0] request);
@@ -64,20 +72,37 @@ module btb_update_buffer
     end
   endfunction
 
-  // age order, one flop for each pair
+  function automatic logic [DEPTH-1:0] highest(input logic [DEPTH-1:0] request);
+    logic [DEPTH-1:0] taken;
+    taken = '0;
+    highest = '0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      highest[i] = request[i] & ~(|taken);
+      taken[i] = request[i];
+    end
+  endfunction
+
+  // a BTB push takes the lowest free entry and an OTA push the highest, so both are known from
+  // registered state. The credit rule leaves two free entries for a push cycle.
+  assign btb_slot = lowest(~valid_q);
+  assign ota_slot = highest(~valid_q);
+
+  // age order, one flop for each pair. Both free slots are aged as if taken in every push cycle,
+  // which only reorders free entries.
   for (genvar i = 0; i < DEPTH; i++) begin : g_row
     for (genvar j = 0; j < DEPTH; j++) begin : g_column
       if (i < j) begin : g_pair
         logic first_q;
 
-        // a new entry is younger than every other, and a BTB push is older than an OTA push of the same cycle
         always_ff @(posedge clk) begin
-          if (btb_alloc[i] & ota_alloc[j]) begin
-            first_q <= 1'b1;
-          end else if (btb_alloc[i] | ota_alloc[i]) begin
-            first_q <= 1'b0;
-          end else if (btb_alloc[j] | ota_alloc[j]) begin
-            first_q <= 1'b1;
+          if (push_cycle) begin
+            if (btb_slot[i] & ota_slot[j]) begin
+              first_q <= 1'b1;
+            end else if (btb_slot[i] | ota_slot[i]) begin
+              first_q <= 1'b0;
+            end else if (btb_slot[j] | ota_slot[j]) begin
+              first_q <= 1'b1;
+            end
           end
         end
 
@@ -89,11 +114,34 @@ module btb_update_buffer
     end
   end
 
-  // oldest entry for each array and bank
+  // oldest entry of each array and bank, held in a register
+  always_comb begin
+    draining = '0;
+    for (int k = 0; k < TARGETS; k++) begin
+      draining = draining | (oldest_q[k] & {DEPTH{drain_grant[k]}});
+    end
+  end
+
   for (genvar k = 0; k < TARGETS; k++) begin : g_target
+    logic [DEPTH-1:0] remaining;
+    logic [DEPTH-1:0] new_entry;
+
     for (genvar i = 0; i < DEPTH; i++) begin : g_candidate
-      assign target_valid[k][i] = valid_q[i] & (target_q[i] == k) & ~clear;
-      assign oldest[k][i] = target_valid[k][i] & ~(|(target_valid[k] & ahead[i]));
+      assign target_valid[k][i] = valid_q[i] & (target_q[i] == k);
+      assign remaining[i] = target_valid[k][i] & ~oldest_q[k][i];
+      assign second[k][i] = remaining[i] & ~(|(remaining & ahead[i]));
+    end
+
+    // a new entry is the youngest, so it is the oldest only of an otherwise empty target
+    assign new_entry = (btb_alloc & {DEPTH{k == {1'b0, push_btb_bank}}})
+                     | (ota_alloc & {DEPTH{k == {1'b1, push_ota_bank}}});
+
+    always_comb begin
+      if (drain_grant[k]) begin
+        oldest_next[k] = (|remaining) ? second[k] : new_entry;
+      end else begin
+        oldest_next[k] = (|oldest_q[k]) ? oldest_q[k] : new_entry;
+      end
     end
 
     always_comb begin
@@ -101,37 +149,39 @@ module btb_update_buffer
       drain_way[k] = '0;
       drain_data[k] = '0;
       for (int i = 0; i < DEPTH; i++) begin
-        drain_set[k] = drain_set[k] | (set_q[i] & {8{oldest[k][i]}});
-        drain_way[k] = drain_way[k] | (way_q[i] & {2{oldest[k][i]}});
-        drain_data[k] = drain_data[k] | (data_q[i] & {64{oldest[k][i]}});
+        drain_set[k] = drain_set[k] | (set_q[i] & {8{oldest_q[k][i]}});
+        drain_way[k] = drain_way[k] | (way_q[i] & {2{oldest_q[k][i]}});
+        drain_data[k] = drain_data[k] | (data_q[i] & {64{oldest_q[k][i]}});
       end
     end
 
-    assign drain_request[k] = |target_valid[k];
+    assign drain_request[k] = |oldest_q[k];
   end
 
-  always_comb begin
-    draining = '0;
-    for (int k = 0; k < TARGETS; k++) begin
-      draining = draining | (oldest[k] & {DEPTH{drain_grant[k]}});
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      oldest_q <= '0;
+    end else begin
+      oldest_q <= oldest_next;
     end
   end
 
   // coalescing push: never into the entry that drains in this cycle
-  assign btb_macro = {1'b0, push_btb_bank, push_btb_way};
-  assign ota_macro = {1'b1, push_ota_bank, push_ota_way};
-
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      btb_match[i] = valid_q[i] & ~draining[i] & (entry_macro[i] == btb_macro) & (set_q[i] == push_btb_set);
-      ota_match[i] = valid_q[i] & ~draining[i] & (entry_macro[i] == ota_macro) & (set_q[i] == push_ota_set);
+      btb_here[i] = valid_q[i] & (target_q[i] == {1'b0, push_btb_bank}) & (set_q[i] == push_btb_set);
+      ota_here[i] = valid_q[i] & (target_q[i] == {1'b1, push_ota_bank}) & (set_q[i] == push_ota_set);
+      btb_match[i] = btb_here[i] & (way_q[i] == push_btb_way) & ~draining[i];
+      ota_match[i] = ota_here[i] & (way_q[i] == push_ota_way) & ~draining[i];
     end
   end
 
-  assign btb_alloc = lowest(~valid_q) & {DEPTH{push_btb_valid & ~(|btb_match)}};
-  assign ota_alloc = lowest(~valid_q & ~btb_alloc) & {DEPTH{push_ota_valid & ~(|ota_match)}};
-  assign btb_write = btb_alloc | (btb_match & {DEPTH{push_btb_valid}});
-  assign ota_write = ota_alloc | (ota_match & {DEPTH{push_ota_valid}});
+  assign btb_new = push_btb_valid & ~(|btb_match);
+  assign ota_new = push_ota_valid & ~(|ota_match);
+  assign btb_alloc = btb_slot & {DEPTH{btb_new}};
+  assign ota_alloc = ota_slot & {DEPTH{ota_new}};
+  assign write = btb_alloc | ota_alloc | (btb_match & {DEPTH{push_btb_valid}})
+               | (ota_match & {DEPTH{push_ota_valid}});
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
@@ -141,28 +191,50 @@ module btb_update_buffer
     end
   end
 
+  // free entries, counted ahead
+  always_comb begin
+    drained = '0;
+    for (int k = 0; k < TARGETS; k++) begin
+      drained = drained + {2'b0, drain_grant[k] & (|oldest_q[k])};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      free_q <= 5'(DEPTH);
+    end else begin
+      free_q <= free_q + {2'b0, drained} - {4'b0, btb_new} - {4'b0, ota_new};
+    end
+  end
+
+  assign free_count = free_q;
+
   // entry data on gated clocks: an entry is written only by a push
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic [3:0]  location_q;
     logic [7:0]  location_set_q;
     logic [63:0] word_q;
+    logic        from_ota;
+
+    // the data select follows the entry's array, or for a free entry its slot, never the push decision
+    assign from_ota = valid_q[i] ? location_q[3] : ~btb_slot[i];
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (btb_write[i] | ota_write[i]),
+      .enable     (write[i]),
       .test_enable(test_mode),
       .gated_clk  (entry_clk[i])
     );
 
     always_ff @(posedge entry_clk[i]) begin
-      if (btb_write[i]) begin
-        location_q     <= btb_macro;
-        location_set_q <= push_btb_set;
-        word_q         <= push_btb_data;
-      end else begin
-        location_q     <= ota_macro;
+      if (from_ota) begin
+        location_q     <= {1'b1, push_ota_bank, push_ota_way};
         location_set_q <= push_ota_set;
         word_q         <= push_ota_data;
+      end else begin
+        location_q     <= {1'b0, push_btb_bank, push_btb_way};
+        location_set_q <= push_btb_set;
+        word_q         <= push_btb_data;
       end
     end
 
@@ -171,13 +243,6 @@ module btb_update_buffer
     assign way_q[i]    = location_q[1:0];
     assign set_q[i]    = location_set_q;
     assign data_q[i]   = word_q;
-  end
-
-  always_comb begin
-    free_count = 5'(DEPTH);
-    for (int i = 0; i < DEPTH; i++) begin
-      free_count = free_count - {4'b0, valid_q[i]};
-    end
   end
 
   assign entry_valid = valid_q;

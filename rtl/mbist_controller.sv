@@ -26,8 +26,11 @@ module mbist_controller (
   // march elements: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
-  // last op to fail capture: collar input register, macro, compare, sticky bit
-  localparam logic [2:0] DRAIN_CYCLES = 3'd5;
+  // the sticky bits are final four cycles into the drain, after the collar input register, the read
+  // and two compare stages. They are captured then, and done follows four cycles later, so that the
+  // synchronized fail bits settle ahead of done on the AHB side.
+  localparam logic [3:0] CAPTURE_CYCLE = 4'd4;
+  localparam logic [3:0] DRAIN_CYCLES = 4'd8;
 
   typedef enum logic [1:0] {
     STATE_IDLE,
@@ -44,7 +47,7 @@ module mbist_controller (
   logic [2:0]  element_q;
   logic [7:0]  address_q;
   logic        second_q;
-  logic [2:0]  drain_q;
+  logic [3:0]  drain_q;
 
   logic        descending;
   logic        paired;
@@ -102,7 +105,7 @@ module mbist_controller (
       element_q    <= 3'd0;
       address_q    <= 8'd0;
       second_q     <= 1'b0;
-      drain_q      <= 3'd0;
+      drain_q      <= 4'd0;
     end else begin
       case (state_q)
         STATE_IDLE: begin
@@ -110,7 +113,7 @@ module mbist_controller (
           element_q    <= 3'd0;
           address_q    <= 8'd0;
           second_q     <= 1'b0;
-          drain_q      <= 3'd0;
+          drain_q      <= 4'd0;
           if (start) begin
             state_q <= STATE_RUN;
           end
@@ -139,7 +142,7 @@ module mbist_controller (
         end
 
         STATE_DRAIN: begin
-          drain_q <= drain_q + 3'd1;
+          drain_q <= drain_q + 4'd1;
           if (drain_q == DRAIN_CYCLES) begin
             state_q <= STATE_IDLE;
           end
@@ -192,7 +195,7 @@ module mbist_controller (
     end
   end
 
-  // result, fail bits settle a cycle before done rises
+  // result
   always_ff @(posedge clk) begin
     if (rst) begin
       done_q     <= 1'b0;
@@ -210,7 +213,7 @@ module mbist_controller (
       if (state_q == STATE_RUN && clear_q) begin
         fail_any_q <= 1'b0;
         fail_q     <= '0;
-      end else if (state_q == STATE_DRAIN && drain_q == DRAIN_CYCLES - 3'd1) begin
+      end else if (state_q == STATE_DRAIN && drain_q == CAPTURE_CYCLE) begin
         fail_any_q <= |collar_fail;
         fail_q     <= collar_fail;
       end

@@ -24,12 +24,15 @@ module ota_compare
 );
 
   ota_entry_t [1:0][3:0] word;
-  ota_entry_t [3:0]      lookup_word;
+  logic [1:0][3:0]       word_parity_ok;
   ota_entry_t [3:0]      probe_word;
+  logic [1:0][3:0]       bank_match;
+  logic [1:0][3:0]       bank_select;
   logic [3:0]            match;
+  logic [3:0]            select;
   logic [3:0]            parity_ok;
   logic [3:0]            probe_parity_ok;
-  logic [3:0][40:1]      way_target;
+  logic [1:0][3:0][40:1] way_target;
   logic [40:1]           selected;
 
   logic                  hit_q;
@@ -41,40 +44,44 @@ module ota_compare
   logic [3:0]            probe_match_q;
   logic [63:0]           age_word_q;
 
+  // parity of all eight words, ahead of the bank muxes
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar w = 0; w < 4; w++) begin : g_way
       assign word[b][w] = forward_data[b][w] | (rdata[b][w] & {64{~forward_hit[b][w]}});
+      assign word_parity_ok[b][w] = ~(^word[b][w]);
     end
   end
 
-  // lookup in the bank of its hash
-  assign lookup_word = word[l2_ota_bank];
+  // lookup in the bank of its hash, compared in both banks so that the bank select comes last. One
+  // tag can sit in two ways after a rewrite from a stale way, and the lowest one is taken.
+  for (genvar b = 0; b < 2; b++) begin : g_lookup
+    for (genvar w = 0; w < 4; w++) begin : g_way
+      assign bank_match[b][w] = word[b][w].valid & (word[b][w].tag == l2_ota_tag);
+    end
 
-  for (genvar w = 0; w < 4; w++) begin : g_lookup
-    assign match[w] = lookup_word[w].valid & (lookup_word[w].tag == l2_ota_tag);
-    assign parity_ok[w] = ~(^lookup_word[w]);
-    assign way_target[w] = lookup_word[w][40:1];
+    assign bank_select[b] = lowest4(bank_match[b]) & {4{l2_ota_bank == b[0]}};
   end
 
-  always_comb begin
-    selected = '0;
-    for (int w = 0; w < 4; w++) begin
-      selected = selected | (way_target[w] & {40{match[w]}});
+  assign match = bank_match[l2_ota_bank];
+  assign select = bank_select[0] | bank_select[1];
+  assign parity_ok = word_parity_ok[l2_ota_bank];
+
+  for (genvar b = 0; b < 2; b++) begin : g_select
+    for (genvar w = 0; w < 4; w++) begin : g_way
+      assign way_target[b][w] = word[b][w][40:1] & {40{bank_select[b][w]}};
     end
   end
+
+  assign selected = way_target[0][0] | way_target[0][1] | way_target[0][2] | way_target[0][3]
+                  | way_target[1][0] | way_target[1][1] | way_target[1][2] | way_target[1][3];
 
   // probe, in its own bank or sharing the lookup's read
   assign probe_word = word[probe_bank];
-
-  always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      probe_parity_ok[w] = ~(^probe_word[w]);
-    end
-  end
+  assign probe_parity_ok = word_parity_ok[probe_bank];
 
   always_ff @(posedge clk) begin
     hit_q       <= |match;
-    select_q    <= match;
+    select_q    <= select;
     selected_q  <= selected;
     parity_ok_q <= parity_ok;
     for (int w = 0; w < 4; w++) begin
