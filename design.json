@@ -23,14 +23,34 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.072, "target_ns": 1.072},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 1.072,
+      "target_ns": 1.072
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "alaotra_btb_tb",
-    "files": ["tb/alaotra_btb_tb.sv"],
+    "files": [
+      "tb/alaotra_btb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -43,14 +63,30 @@
       "+test=policy",
       "+test=flushbist",
       "+test=ahb",
-      "+test=resets"
+      "+test=resets +verilator+rand+reset+2",
+      "+test=collide +seed=2",
+      "+test=policy +seed=3",
+      "+test=resets +seed=4 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/btb_ref.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/alaotra_btb_func.sdc"]},
-  "goal": {"figure": "bench_lookups_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/alaotra_btb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,60 @@
+# testbench runs under Verilator, and the four-state reset check under Icarus
+
+SIM_DIR := build/tb
+SIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_PLUSARGS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+SIM_KIT_RAM = $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
+
+.PHONY: sim sim-build sim-icarus
+
+# the kit model ORs a write into the old word; a corrected copy overwrites it
+$(SIM_DIR)/fakeram_256x64.v: $(SIM_KIT_RAM)
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
+	mkdir -p $(SIM_DIR)
+	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $< > $@
+	grep -q 'mem\[addr_in\] <= wd_in;' $@ || { rm -f $@; echo "write correction did not apply"; exit 1; }
+
+# the kit's clock gate is modelled by tb/icg_cell_model.sv in these simulations
+$(SIM_DIR)/obj/Valaotra_btb_tb: $(SIM_DIR)/fakeram_256x64.v tb/icg_cell_model.sv $(SIM_RTL) tb/alaotra_btb_tb.sv
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	  --top-module alaotra_btb_tb -Mdir $(SIM_DIR)/obj -j 4 \
+	  $(SIM_DIR)/fakeram_256x64.v tb/icg_cell_model.sv $(SIM_RTL) tb/alaotra_btb_tb.sv > $(SIM_DIR)/build.log 2>&1 \
+	  || { tail -40 $(SIM_DIR)/build.log; exit 1; }
+
+sim-build: $(SIM_DIR)/obj/Valaotra_btb_tb
+
+# the resets run also starts from random flop and memory contents
+sim: $(SIM_DIR)/obj/Valaotra_btb_tb
+	@test -n "$(SIM_PLUSARGS)" || { echo "no bench runs in design.json"; exit 1; }
+	@failed=0; start=$$(date +%s.%N); \
+	for run in $(SIM_PLUSARGS); do \
+	  args=$$(echo "$$run" | tr ',' ' '); name=$$(echo "$$run" | tr -d '+' | tr '=,' '__'); \
+	  case "$$args" in *test=resets*) args="$$args +verilator+rand+reset+2 +verilator+seed+7";; esac; \
+	  t0=$$(date +%s.%N); \
+	  timeout 120 $(SIM_DIR)/obj/Valaotra_btb_tb $$args +period_ns=1.072 > $(SIM_DIR)/$$name.log 2>&1; \
+	  t1=$$(date +%s.%N); \
+	  if grep -v '^- ' $(SIM_DIR)/$$name.log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$name.log; \
+	  then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	  printf '%-28s %s %6.2f s\n' "$$run" "$$verdict" $$(awk "BEGIN{print $$t1 - $$t0}"); \
+	  grep -h '^FIGURE\|BENCH FAIL' $(SIM_DIR)/$$name.log | head -n 5 | sed 's/^/    /'; \
+	done; \
+	printf 'all runs %6.2f s\n' $$(awk "BEGIN{print $$(date +%s.%N) - $$start}"); \
+	exit $$failed
+
+# four-state: no control output is X or Z once reset has acted; the second run drops the core reset and must fail
+# Icarus cannot parse the model's edge-sensitive path delay, so its specify block is dropped
+$(SIM_DIR)/icarus/fakeram_256x64.v: $(SIM_DIR)/fakeram_256x64.v
+	mkdir -p $(SIM_DIR)/icarus
+	sed '/^ *specify/,/^ *endspecify/d' $< > $@
+	! grep -q specify $@
+
+$(SIM_DIR)/icarus/xcheck.vvp: $(SIM_DIR)/icarus/fakeram_256x64.v tb/icg_cell_model.sv $(SIM_RTL) tb/alaotra_btb_xcheck_tb.sv
+	iverilog -g2012 -o $@ -s alaotra_btb_xcheck_tb $(SIM_DIR)/icarus/fakeram_256x64.v tb/icg_cell_model.sv $(SIM_RTL) \
+	  tb/alaotra_btb_xcheck_tb.sv > $(SIM_DIR)/icarus/build.log 2>&1 || { cat $(SIM_DIR)/icarus/build.log; exit 1; }
+
+sim-icarus: $(SIM_DIR)/icarus/xcheck.vvp
+	vvp -n $< > $(SIM_DIR)/icarus/xcheck.log 2>&1; grep '^XCHECK\|^checked' $(SIM_DIR)/icarus/xcheck.log
+	test "$$(grep '^XCHECK' $(SIM_DIR)/icarus/xcheck.log | tail -n 1)" = "XCHECK PASS"
+	vvp -n $< +skip_core_reset > $(SIM_DIR)/icarus/xcheck_bad.log 2>&1; grep '^XCHECK' $(SIM_DIR)/icarus/xcheck_bad.log
+	grep -q '^XCHECK FAIL' $(SIM_DIR)/icarus/xcheck_bad.log
+	@echo "four-state check passes on the RTL and fails without the core reset"
