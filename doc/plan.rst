@@ -617,34 +617,36 @@ integration.
 Units
 =====
 
-The cell counts below are estimates at ``UB_DEPTH`` 16 with forwarding on all sixteen macros. The buffer depth is
-the sizing parameter: it is set at the first synthesis to come nearest 48,000 cells, which by these estimates is
-a depth of 12 or 13. The right-hand column is filled from the first synthesis run, which records the chosen
-depth and the count of each module.
+The cell counts below are the plan's estimates at ``UB_DEPTH`` 16, with forwarding on all sixteen macros, beside
+the counts of a synthesis that keeps the module boundaries (ORFS at the slow corner, LVT and RVT, RTL of commit
+``fbc31df``). The buffer depth is the sizing parameter, set at the first synthesis to come nearest 48,000 cells.
+The flat synthesis that the flow uses, which optimizes across the boundaries, gives 47,448 cells at ``UB_DEPTH``
+16, so the depth stays at 16.
 
 ========================================= ============================================= ============ ===============
 Module                                    Contents                                      Estimate     Synthesized
 ========================================= ============================================= ============ ===============
-``alaotra_btb``                           top, instances only                           0            not yet run
-``btb_index``                             L0 registers, increment, folds                1,500        not yet run
-``btb_bank_arbiter``                      per-bank arbitration, wait counters           800          not yet run
-``btb_update_buffer``                     entries, coalescing push, drain select        5,000        not yet run
-``btb_forward``                           match and forward data for 16 macro reads     29,000       not yet run
-``btb_compare`` (x2), ``ota_compare``     L2 compare and select                         5,000        not yet run
-``btb_region_table``                      32 entries, three read ports, match           2,500        not yet run
-``btb_predict``                           L3 and output registers                       2,000        not yet run
-``btb_trainer``                           skid buffer, slots, policy                    4,000        not yet run
-``btb_flush``                             walker                                        200          not yet run
-``mbist_controller``, ``mbist_collar``    March C- engine, muxes, comparators           4,500        not yet run
+``alaotra_btb``                           top, instances only                           0            12
+``btb_index``                             L0 registers, increment, folds                1,500        528
+``btb_bank_arbiter``                      per-bank arbitration, wait counters           800          760
+``btb_update_buffer``                     entries, coalescing push, drain select        5,000        11,932
+``btb_forward``                           match and forward data for 16 macro reads     29,000       26,529
+``btb_compare`` (x2), ``ota_compare``     L2 compare and select                         5,000        6,493
+``btb_region_table``                      32 entries, three read ports, match           2,500        4,480
+``btb_predict``                           L3 and output registers                       2,000        762
+``btb_trainer``                           skid buffer, slots, policy                    4,000        3,486
+``btb_flush``                             walker                                        200          63
+``mbist_controller``, ``mbist_collar``    March C- engine, muxes, comparators           4,500        4,098
 (x16)
-``btb_ahb_slave``                         AHB-Lite slave, registers, crossings          1,000        not yet run
-``sync_2ff``, ``cdc_handshake``,          wrappers                                      300          not yet run
-``clock_gate``, ``sram_256x64``
-**Total**                                                                               **55,800**   not yet run
+``btb_ahb_slave``, ``cdc_handshake``      AHB-Lite slave, registers, crossings          1,000        270
+``sync_2ff``, ``clock_gate``,             wrappers                                      300          187
+``sram_256x64``
+**Total**                                                                               **55,800**   **59,600**
 ========================================= ============================================= ============ ===============
 
-The forward estimate is about 110 cells for each macro and buffer entry (an 8-bit set compare and a 64-bit
-one-hot select) plus 65 flops for each macro. It scales with ``UB_DEPTH``.
+The update buffer is larger than planned because each entry's data select, location and age are computed from
+registered state, so that the late training decision only gates enables (the 1.072 ns budget of the trainer's
+third stage).
 
 Protocol models
 ===============

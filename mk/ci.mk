@@ -1,3 +1,6 @@
+FLOW ?= build/flow
+THREADS ?= 8
+
 SIGNOFF_CONFIG := signoff/alaotra_btb.toml
 CI_CHECKS := lock,design,bench
 
