@@ -1192,6 +1192,18 @@ module alaotra_btb_tb;
     end
   endfunction
 
+  // which lookups each fetch performed, for the arbitration checks
+  typedef struct {
+    longint    edge_n;
+    bit [1:0]  lookup;
+    bit        ota_lookup;
+    bit        ota_hit;
+    bit [1:0]  ota_way;
+    bit [47:0] target0;
+  } trace_t;
+  bit     trace_on;
+  trace_t trace[$];
+
   // statistics window
   bit     stats_on;
   longint stat_fetches;
@@ -1296,6 +1308,8 @@ module alaotra_btb_tb;
       f.have_pred = 1;
       check_prediction(f, p, m - LATENCY);
       if (f.id >= 0) result_by_id[f.id] = f;
+      if (trace_on) trace.push_back('{edge_n: m - LATENCY, lookup: p.lookup, ota_lookup: p.ota_lookup,
+                                      ota_hit: p.ota_hit, ota_way: p.ota_way, target0: p.target[0]});
       if (stats_on) begin
         stat_fetches++;
         stat_lookups += p.lookup[0] + p.lookup[1];
@@ -2156,6 +2170,186 @@ module alaotra_btb_tb;
     outcome_fixed = 0;
     retarget_pct = 100;
     loop_phase("polymorphic", c, 64'h3c3c_9999_0000_7777, 1200);
+
+    // displacement patterns of single trainings under the two-cycle and 32-cycle rules
+    unit_on = 0;
+    outcome_fixed = 1;
+    retarget_pct = 0;
+    btb_displacement(1);
+    btb_displacement(0);
+    ota_probe_displacement(1);
+    ota_probe_displacement(0);
+    ota_drain_displacement();
+  endtask
+
+  longint displaced0[$];
+  longint displaced1[$];
+  longint displaced_ota[$];
+
+  // one-block loop at addr with a constant history, traced once the pipeline is full
+  task automatic trace_loop(input bit [47:0] addr, input bit [63:0] history);
+    list_addr.delete();
+    list_history.delete();
+    list_addr.push_back(addr);
+    list_history.push_back(history);
+    list_pos = 0;
+    fetch_idle_pct = 0;
+    fetch_mode = M_LIST;
+    clk_wait(LATENCY + 8);
+    trace.delete();
+    trace_on = 1;
+  endtask
+
+  // fetch edges whose lookup 0, lookup 1 or OTA lookup was displaced
+  task automatic trace_stop(input string what);
+    trace_on = 0;
+    fetch_mode = M_IDLE;
+    displaced0.delete();
+    displaced1.delete();
+    displaced_ota.delete();
+    foreach (trace[i]) begin
+      if (i > 0 && trace[i].edge_n != trace[i - 1].edge_n + 1)
+        fail($sformatf("%s: the bench left a gap in the fetch stream at edge %0d", what, trace[i].edge_n));
+      if (!trace[i].lookup[0]) displaced0.push_back(trace[i].edge_n);
+      if (!trace[i].lookup[1]) displaced1.push_back(trace[i].edge_n);
+      if (!trace[i].ota_lookup) displaced_ota.push_back(trace[i].edge_n);
+    end
+    if (trace.size() == 0) fail($sformatf("%s: no fetch traced", what));
+    else $display("%s: fetches %0d to %0d, lookup 0 displaced at %p, lookup 1 at %p, OTA lookup at %p",
+                  what, trace[0].edge_n, trace[trace.size() - 1].edge_n, displaced0, displaced1, displaced_ota);
+  endtask
+
+  // lookup 0 held on the trained bank: the probe displaces it once after waiting, the entry is pushed
+  // two cycles after the probe and its drain displaces lookup 0 after two more cycles of waiting
+  task automatic btb_displacement(input bit bank);
+    bit [42:0] loop_block;
+    bit [42:0] branch_block;
+    bit [47:0] pc;
+    bit [47:0] target;
+    longint accepted;
+    string what;
+    what = $sformatf("loop, BTB bank %0d under lookup 0", bank);
+    loop_block = {12'h0b5, 22'($urandom), 8'h40, bank};
+    branch_block = {12'h0b6, 22'($urandom), 8'h91, bank};
+    pc = {branch_block, 4'd3, 1'b0};
+    target = {12'h0b6, 24'($urandom), 11'($urandom), 1'b0};
+    trace_loop({loop_block, 5'b0}, 64'h0);
+    train_wait(plain_training(pc, K_JUMP, 1, target, 64'h0));
+    accepted = last_accept_edge;
+    clk_wait(60);
+    trace_stop(what);
+    if (displaced1.size() != 0 || displaced_ota.size() != 0)
+      fail($sformatf("%s: lookup 1 or the OTA lookup displaced, though the training uses neither bank", what));
+    if (displaced0.size() != 2)
+      fail($sformatf("%s: lookup 0 displaced %0d times, expected twice (probe, then drain)", what, displaced0.size()));
+    else begin
+      if (displaced0[0] < accepted)
+        fail($sformatf("%s: lookup 0 displaced at fetch edge %0d, before the training was accepted at edge %0d",
+                       what, displaced0[0], accepted));
+      if (displaced0[1] - displaced0[0] != 5)
+        fail($sformatf("%s: drain displaced lookup 0 %0d cycles after the probe, expected 5 (push at P+2, two cycles of waiting)",
+                       what, displaced0[1] - displaced0[0]));
+    end
+    settle();
+    expect_predict(what, {branch_block, 5'b0}, 64'h0, pc, 1, target, -1);
+  endtask
+
+  // lookup 0 on BTB bank 1, lookup 1 on bank 0, and an indirect training for bank 0 whose OTA set is
+  // on the OTA lookup's bank (other set) or on the free bank
+  task automatic ota_probe_displacement(input bit same_bank);
+    bit [42:0] loop_block;
+    bit [63:0] loop_history;
+    bit [8:0] loop_index;
+    bit [42:0] branch_block;
+    bit [8:0] index;
+    bit [63:0] history;
+    bit [47:0] pc;
+    bit [47:0] target;
+    longint accepted;
+    string what;
+    what = same_bank ? "loop, OTA probe on the lookup's bank" : "loop, OTA probe on the free bank";
+    loop_block = {12'h0b7, 22'($urandom), 9'h0a5};
+    loop_history = rand64();
+    loop_index = ota_index(loop_block, loop_history);
+    branch_block = {12'h0b8, 22'($urandom), 9'h03c};
+    if (same_bank) index = {loop_index[8:1] ^ 8'h5a, loop_index[0]};
+    else index = {8'($urandom), ~loop_index[0]};
+    history = history_for(branch_block, index, rand64());
+    pc = {branch_block, 4'd9, 1'b0};
+    target = {12'h0b8, 24'($urandom), 11'($urandom), 1'b0};
+    trace_loop({loop_block, 5'b0}, loop_history);
+    train_wait(plain_training(pc, K_IJUMP, 1, target, history));
+    accepted = last_accept_edge;
+    clk_wait(90);
+    trace_stop(what);
+    if (displaced0.size() != 0) fail($sformatf("%s: lookup 0 displaced, though the training uses the other BTB bank", what));
+    if (displaced1.size() != 2)
+      fail($sformatf("%s: lookup 1 displaced %0d times, expected twice (BTB probe, then drain)", what, displaced1.size()));
+    if (same_bank) begin
+      if (displaced_ota.size() != 1)
+        fail($sformatf("%s: OTA lookup displaced %0d times, expected once by the probe after 32 cycles", what, displaced_ota.size()));
+      else begin
+        if (displaced_ota[0] < accepted + 32)
+          fail($sformatf("%s: OTA lookup displaced at fetch edge %0d, %0d edges after the training was accepted, before the 32-cycle rule allows",
+                         what, displaced_ota[0], displaced_ota[0] - accepted));
+        if (displaced1.size() == 2 && displaced1[1] != displaced_ota[0] + 3)
+          fail($sformatf("%s: BTB drain displaced lookup 1 at edge %0d, expected 3 after the OTA probe at %0d",
+                         what, displaced1[1], displaced_ota[0]));
+      end
+    end else begin
+      if (displaced_ota.size() != 0)
+        fail($sformatf("%s: OTA lookup displaced %0d times by a probe of the other bank", what, displaced_ota.size()));
+      if (displaced1.size() == 2 && displaced1[1] - displaced1[0] != 3)
+        fail($sformatf("%s: drain %0d cycles after the BTB probe, expected 3 (both probes issue at once, push at P+2)",
+                       what, displaced1[1] - displaced1[0]));
+    end
+    settle();
+    expect_predict(what, {branch_block, 5'b0}, 64'h0, pc, 1, target, 0);
+  endtask
+
+  // OTA rewrites into the lookup's OTA bank, all pending at once: each drains after waiting 32 cycles
+  // and displaces the OTA lookup once, so every write shows, 33 cycles apart
+  task automatic ota_drain_displacement();
+    bit [42:0] loop_block;
+    bit [63:0] loop_history;
+    bit [8:0] loop_index;
+    bit [7:0] used[$];
+    int writes;
+    string what;
+    what = "loop, OTA drains under the OTA lookup";
+    writes = 12;
+    loop_block = {12'h0b9, 22'($urandom), 9'h1c3};
+    loop_history = rand64();
+    loop_index = ota_index(loop_block, loop_history);
+    used.delete();
+    used.push_back(loop_index[8:1]);
+    trace_loop({loop_block, 5'b0}, loop_history);
+    for (int j = 0; j < writes; j++) begin
+      bit [42:0] block;
+      bit [7:0] set;
+      training_t t;
+      do set = 8'($urandom); while (set inside {used});
+      used.push_back(set);
+      block = {12'h0ba, 22'($urandom), 9'(j * 2 + 101)};
+      t = plain_training({block, 4'd6, 1'b0}, K_IJUMP, 1, {12'h0ba, 24'($urandom), 11'($urandom), 1'b0},
+                         history_for(block, {set, loop_index[0]}, rand64()));
+      t.ota_hit = 1;
+      t.ota_way = 2'(j);
+      offer(t);
+    end
+    while (accepted_serial < train_serial) @(posedge clk);
+    clk_wait(writes * 33 + 80);
+    trace_stop(what);
+    if (displaced0.size() != 0 || displaced1.size() != 0)
+      fail($sformatf("%s: a block lookup displaced by OTA rewrites, which neither probe nor write the BTB", what));
+    if (displaced_ota.size() != writes)
+      fail($sformatf("%s: OTA lookup displaced %0d times, expected one drain for each of %0d rewrites",
+                     what, displaced_ota.size(), writes));
+    for (int i = 1; i < displaced_ota.size(); i++)
+      if (displaced_ota[i] - displaced_ota[i - 1] != 33)
+        fail($sformatf("%s: drains %0d and %0d displaced the OTA lookup %0d cycles apart, expected 33",
+                       what, i - 1, i, displaced_ota[i] - displaced_ota[i - 1]));
+    settle();
   endtask
 
   // collisions on one set of each array
@@ -2251,6 +2445,75 @@ module alaotra_btb_tb;
       $display("collide: first of two same-set OTA trainings: hit %0d target %h OTA %0d", hit, target, ota);
     end
     ota_duplicate_case();
+    ota_bank_read_case();
+  endtask
+
+  // way 2 of one OTA set number in both banks; lookups hit bank 0 while bank 1's way 2 is pending and
+  // then drained, so its word is in the forward register and on the macro's read data
+  task automatic ota_bank_read_case();
+    bit [42:0] xblk;
+    bit [47:0] xpc;
+    bit [7:0] set;
+    bit [63:0] hp;
+    bit [63:0] h0;
+    bit [63:0] h1;
+    bit [47:0] t0;
+    bit [47:0] t1;
+    training_t t;
+    fetch_c f;
+    string what;
+    what = "collide, OTA way 2 in both banks";
+    xblk = {12'h0c6, 31'($urandom)};
+    xpc = {xblk, 4'd4, 1'b0};
+    set = 8'($urandom);
+    hp = history_for(xblk, {set ^ 8'h81, 1'b0}, rand64());
+    h0 = history_for(xblk, {set, 1'b0}, rand64());
+    h1 = history_for(xblk, {set, 1'b1}, rand64());
+    t0 = {12'h0c9, 36'h0_0000_0040};
+    t1 = {12'h0c9, 36'hf_ffff_fffe};
+
+    // promotion, then a rewrite into way 2 of each bank
+    fetch_train({xblk, 5'b0}, hp, xpc, K_ICALL, 1, {12'h0c9, 36'h0_0010_0000}, f);
+    fetch_train({xblk, 5'b0}, hp, xpc, K_ICALL, 1, {12'h0c9, 36'h0_0020_0000}, f);
+    fetch_train({xblk, 5'b0}, hp, xpc, K_ICALL, 1, {12'h0c9, 36'h0_0030_0000}, f);
+    settle();
+    t = plain_training(xpc, K_ICALL, 1, t0, h0);
+    t.ota_hit = 1;
+    t.ota_way = 2;
+    train_wait(t);
+    t = plain_training(xpc, K_ICALL, 1, t1, h1);
+    t.ota_hit = 1;
+    t.ota_way = 2;
+    train_wait(t);
+    settle();
+    fetch_wait({xblk, 5'b0}, h0, f);
+    if (!f.pred.ota_hit || f.pred.ota_way != 2 || f.pred.target[0] != t0)
+      fail($sformatf("%s: bank 0 expected an override from way 2 to %h, got hit %0d way %0d target %h",
+                     what, t0, f.pred.ota_hit, f.pred.ota_way, f.pred.target[0]));
+    fetch_wait({xblk, 5'b0}, h1, f);
+    if (!f.pred.ota_hit || f.pred.ota_way != 2 || f.pred.target[0] != t1)
+      fail($sformatf("%s: bank 1 expected an override from way 2 to %h, got hit %0d way %0d target %h",
+                     what, t1, f.pred.ota_hit, f.pred.ota_way, f.pred.target[0]));
+
+    // bank 1 rewritten while every cycle looks up bank 0
+    trace_loop({xblk, 5'b0}, h0);
+    for (int i = 0; i < 4; i++) begin
+      t = plain_training(xpc, K_ICALL, 1, t1, h1);
+      t.ota_hit = 1;
+      t.ota_way = 2;
+      train_wait(t);
+      clk_wait(5);
+    end
+    clk_wait(20);
+    trace_stop(what);
+    foreach (trace[i])
+      if (trace[i].lookup != 2'b11 || !trace[i].ota_lookup || !trace[i].ota_hit || trace[i].ota_way != 2 || trace[i].target0 != t0) begin
+        fail($sformatf("%s: fetch at edge %0d: lookup %b OTA lookup %0d hit %0d way %0d target %h, expected 11 1 1 2 %h",
+                       what, trace[i].edge_n, trace[i].lookup, trace[i].ota_lookup, trace[i].ota_hit, trace[i].ota_way,
+                       trace[i].target0, t0));
+        break;
+      end
+    settle();
   endtask
 
   // OTA-hit rewrite that leaves one tag in two ways: the compare takes the lower way
@@ -2703,7 +2966,7 @@ module alaotra_btb_tb;
     longint accepted_earlier;
     int macro;
     bit [33:0] group;
-    watchdog_limit = 40000;
+    watchdog_limit = 140000;
     vis = 160;
     build_program(24);
     power_up();
@@ -2788,6 +3051,15 @@ module alaotra_btb_tb;
     if (trainings_accepted == accepted_earlier) fail("flushbist: training did not resume after BIST");
     unit_on = 0;
     settle();
+
+    // inject into each macro in turn: exactly its fail bit is set
+    fetch_mode = M_IDLE;
+    for (int m = 0; m < 16; m++) begin
+      bist_command(1, 4'(m), 0, fails);
+      if (fails != 16'(1 << m) || bist_fail !== 1'b1)
+        fail($sformatf("flushbist: inject into macro %0d gives BIST_FAIL %h and bist_fail %b", m, fails, bist_fail));
+    end
+    write_ok(REG_BIST, 32'h0);
   endtask
 
   // AHB-Lite slave
@@ -3194,6 +3466,7 @@ module alaotra_btb_tb;
     unit_queue_limit = 2;
     offered_count = 0;
     stats_on = 0;
+    trace_on = 0;
     first_pred_latency = -1;
     walk_history = 0;
     for (int i = 0; i < 512; i++) begin
