@@ -543,8 +543,8 @@ Scan
 ====
 
 Scan has eight chains, stitched by location after placement, whose lengths are within 5% of each other (the
-longest at most 5% above the shortest). Chain 7 holds the ``hclk`` flops first, then a ``DLLx1`` lockup latch
-clocked by ``hclk``, then ``clk`` flops. No chain ends on the first stage of a synchronizer. Clock gates are ICG
+longest at most 5% above the shortest). Chain 7 holds ``clk`` flops first, then a ``DLLx1`` lockup latch
+clocked by ``clk``, then the ``hclk`` flops. No chain ends on the first stage of a synchronizer. Clock gates are ICG
 cells behind the ``clock_gate`` wrapper, and their SE pin is driven by ``test_mode``. The macros are outside the
 chains. Cells are LVT by default, SLVT only where a path needs it (at most 35% of cells) and RVT where slack
 allows.
