@@ -29,7 +29,7 @@ run whose result settles the row.
        takes the OTA lookup's bank after 32. A goal of 0.25 trainings a cycle.
      - ``FIGURE trainings_per_cycle`` in the workload; sequential fetch with a training every four cycles; a
        one-block loop with constant history
-     - bench run workload, bench run seqfetch, bench run loop
+     - bench runs workload, seqfetch and loop pass at 0.25 trainings a cycle (commit f81db27)
    * - 2
      - An OTA lookup and an OTA probe of the other bank make sixteen reads in one cycle, but only twelve were
        forwarded. A second training's probe of an OTA set with an allocation pending misses it, and allocates the
@@ -38,14 +38,14 @@ run whose result settles the row.
      - Forwarding per macro: each of the sixteen macros matches its own set against the buffer. The unit table
        and ``UB_DEPTH`` are redone at the first synthesis.
      - one OTA set probed by two trainings with a push pending; no duplicate tag in a set afterwards
-     - bench run collide
+     - bench run collide passes (commit f81db27)
    * - 3
      - A lookup displaced by an update and reported as a miss makes the fetch unit fall through a known taken
        branch, a mispredict in up to half the cycles.
      - medium
      - ``pred_lookup[k]`` low means that block ``k`` was not looked up, and the fetch unit fetches it again.
      - every displaced lookup reports no hit and is counted apart from misses
-     - bench run workload, bench run collide
+     - bench runs workload and collide pass (commit f81db27)
    * - 4
      - A promotion pushes two entries in one cycle. With one free entry and ``train_ready`` high, one push has no
        place and is dropped or overwrites another location, and forwarding stops being exact.
@@ -53,7 +53,7 @@ run whose result settles the row.
      - A training issues only with two free entries beyond the two reserved by the training ahead.
        ``train_ready`` depends on the skid buffer alone.
      - OTA pushes held behind the OTA lookup's bank until the buffer is full, then back-to-back promotions
-     - bench run fullbuf
+     - bench run fullbuf passes (commit f81db27)
    * - 5
      - The first transfer after each reset is lost: an AHB transfer in the first cycle after ``hresetn`` rises
        completes OKAY and is discarded, and a fetch in the first two cycles after ``rst_n`` rises gets no
@@ -62,7 +62,7 @@ run whose result settles the row.
      - Both resets are synchronous in their own domain and registered once at the port, with no release
        synchronizer.
      - a fetch, a training and an AHB transfer in the first and second cycle after each reset
-     - bench run resets
+     - bench run resets passes (commit f81db27)
    * - 6
      - A port takes a transfer as its logic enters reset: ``train_ready`` stays high in the cycle ``rst_n``
        falls, and a BIST start written while the core enters reset completes OKAY with a busy bit that never
@@ -72,7 +72,7 @@ run whose result settles the row.
        gets ERROR if the core is in reset or enters it first. Busy and done are read live from the core.
      - a core reset in each cycle of a flush and a BIST handshake, an AHB reset during a status read, both
        together, at the minimum lengths and from random states
-     - bench run resets, bench run ahb
+     - bench runs resets and ahb pass (commit f81db27)
    * - 7
      - Case analysis on the BIST select in both ``func`` and ``bist`` leaves the select's own path to every
        collar mux untimed, though it switches with the clock running.
@@ -80,7 +80,7 @@ run whose result settles the row.
      - The select is left free in ``func``, so its path and both mux inputs are timed. ``bist`` holds it at 1.
      - the select's paths in the ``func`` timing report; BIST started in mid-traffic with the first March
        element checked
-     - placed timing run record, bench run flushbist
+     - bench run flushbist passes (commit f81db27); the select's paths appear in the func report of run place_restructured
    * - 8
      - L0 misses the 480 ps fetch budget: a 43-bit increment and three tag folds take about 640 ps against 524
        ps. The L2 estimate was also optimistic.
@@ -88,7 +88,7 @@ run whose result settles the row.
      - L0 keeps the 8-bit set increment, the odd set and the OTA index fold. The tag carry and the folds move to
        L1. L2 is built in LVT.
      - worst L0 and L2 paths at SS in the placed design
-     - placed timing run record
+     - run place_restructured: L0 worst path +135 ps, L2 worst path -13.8 ps (placement, estimate)
    * - 9
      - The 2% drop limit has no margin over the macro arms, which carry about 2.2 W/mm\ :sup:`2` from the macros
        alone. Feeding every M9 strap every 50 um is more optimistic than any bump map.
@@ -96,7 +96,7 @@ run whose result settles the row.
      - Bumps 50 um apart for each rail with 16 um pads, fed on the M9 straps under each pad, stated as an
        assumption for integration. M8 and M9 straps over the arms at twice the width.
      - static drop of both rails with all sixteen macros at 3 mW, and the drop map
-     - IR drop run record
+     - open: the drop analysis has not run yet
    * - 10
      - An indirect branch in a one-block loop, trained without an OTA hit: its OTA probe is on the OTA lookup's
        bank and waits 32 cycles each time, so training falls to about 0.03 a cycle.
@@ -104,7 +104,7 @@ run whose result settles the row.
      - An OTA probe of the OTA lookup's bank and set shares that lookup's read. Only taken indirect trainings
        without an OTA hit probe the OTA.
      - the one-block loop, indirect variant, with a training every four cycles
-     - bench run loop
+     - bench run loop passes (commit f81db27)
    * - 11
      - Trainings of one branch in a one-block loop: each is held until the previous one pushes and then waits
        two more cycles for lookup 0's bank, five cycles a training against one arriving every four.
@@ -112,4 +112,4 @@ run whose result settles the row.
      - A training's bank wait is counted while it is held behind an older training of the same set, so it
        probes in the first cycle after that push, three cycles a training.
      - the one-block loop, direct variant, and sequential fetch, each with a training every four cycles
-     - bench run loop, bench run seqfetch
+     - bench runs loop and seqfetch pass (commit f81db27)
