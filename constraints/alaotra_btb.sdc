@@ -6,6 +6,8 @@ create_clock -name clk -period 1072 [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# clock edges held to sign-off's clock slew limit at every corner, the slow one included
+set_max_transition -clock_path 60 [all_clocks]
 
 # on-chip variation
 set_timing_derate -early 0.95

@@ -13,8 +13,10 @@ ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_R
   DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 ORFS_RESULTS := $(FLOW)/orfs/results/asap7/alaotra_btb/base
 ORFS_REPORTS := $(FLOW)/orfs/reports/asap7/alaotra_btb/base
-OPENROAD := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) openroad -no_init -exit
-FLOW_SDC := $(CURDIR)/constraints/alaotra_btb.sdc
+REPAIR_TNS ?= 100
+OPENROAD := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) REPAIR_TNS=$(REPAIR_TNS) \
+  openroad -no_init -exit
+FLOW_SDC := $(CURDIR)/constraints/alaotra_btb_flow.sdc
 TCL_COMMON := flow/libraries.tcl flow/settings.tcl
 
 # A stage runs again only when the content of its inputs changes: each stage's .inputs file holds
@@ -39,7 +41,7 @@ $(FLOW)/synth.v: $(FLOW)/synth.inputs
 synth: $(FLOW)/synth.v
 
 # floorplan, scan flops and power grid
-$(eval $(call content,floorplan,$(FLOW)/synth.v flow/floorplan.tcl $(TCL_COMMON) constraints/alaotra_btb.sdc))
+$(eval $(call content,floorplan,$(FLOW)/synth.v flow/floorplan.tcl $(TCL_COMMON) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc))
 $(FLOW)/floorplan.odb: $(FLOW)/floorplan.inputs
 	NETLIST=$(FLOW)/synth.v SDC=$(FLOW_SDC) OUT=$@ $(OPENROAD) flow/floorplan.tcl > $(FLOW)/floorplan.log 2>&1 \
 	  || (tail -20 $(FLOW)/floorplan.log; false)
@@ -56,14 +58,14 @@ $(FLOW)/grid.odb: $(FLOW)/grid.inputs
 floorplan: $(FLOW)/grid.odb
 
 # global placement and scan stitching
-$(eval $(call content,gpl,$(FLOW)/grid.odb flow/gpl.tcl flow/stitch.tcl $(TCL_COMMON) constraints/alaotra_btb.sdc))
+$(eval $(call content,gpl,$(FLOW)/grid.odb flow/gpl.tcl flow/stitch.tcl $(TCL_COMMON) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc))
 $(FLOW)/gpl.odb: $(FLOW)/gpl.inputs
 	IN=$(FLOW)/grid.odb SDC=$(FLOW_SDC) OUT=$@ $(OPENROAD) flow/gpl.tcl > $(FLOW)/gpl.log 2>&1 \
 	  || (tail -20 $(FLOW)/gpl.log; false)
 gpl: $(FLOW)/gpl.odb
 
 # timing repair and detailed placement
-$(eval $(call content,place,$(FLOW)/gpl.odb flow/place.tcl $(TCL_COMMON) constraints/alaotra_btb.sdc))
+$(eval $(call content,place,$(FLOW)/gpl.odb flow/place.tcl $(TCL_COMMON) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc))
 $(FLOW)/place.odb: $(FLOW)/place.inputs
 	IN=$(FLOW)/gpl.odb SDC=$(FLOW_SDC) OUT=$@ $(OPENROAD) flow/place.tcl > $(FLOW)/place.log 2>&1 \
 	  || (tail -20 $(FLOW)/place.log; false)
@@ -96,3 +98,121 @@ check-slvt: $(FLOW)/place.odb
 
 clean::
 	rm -rf $(FLOW)
+
+# clock tree, with timing repair against the propagated tree
+POST_CTS_TCL := $(TCL_COMMON) flow/clock_settings.tcl flow/figures.tcl
+$(eval $(call content,cts,$(FLOW)/place.odb flow/cts.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc,$(REPAIR_TNS)))
+$(FLOW)/cts.odb: $(FLOW)/cts.inputs
+	IN=$(FLOW)/place.odb SDC=$(FLOW_SDC) OUT=$@ $(OPENROAD) flow/cts.tcl > $(FLOW)/cts.log 2>&1 \
+	  || (tail -20 $(FLOW)/cts.log; false)
+cts: $(FLOW)/cts.odb
+
+# global route with repair, then detailed route and fill
+$(eval $(call content,grt,$(FLOW)/cts.odb flow/grt.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc,$(REPAIR_TNS)))
+$(FLOW)/grt.odb: $(FLOW)/grt.inputs
+	IN=$(FLOW)/cts.odb SDC=$(FLOW_SDC) OUT=$@ REPORTS=$(FLOW) $(OPENROAD) flow/grt.tcl > $(FLOW)/grt.log 2>&1 \
+	  || (tail -20 $(FLOW)/grt.log; false)
+grt: $(FLOW)/grt.odb
+
+$(eval $(call content,route,$(FLOW)/grt.odb flow/drt.tcl))
+$(FLOW)/route.odb: $(FLOW)/route.inputs
+	IN=$(FLOW)/grt.odb OUT=$@ REPORTS=$(FLOW) $(OPENROAD) flow/drt.tcl > $(FLOW)/route.log 2>&1 \
+	  || (tail -20 $(FLOW)/route.log; false)
+
+$(eval $(call content,fill,$(FLOW)/route.odb flow/fill.tcl))
+$(FLOW)/fill.odb: $(FLOW)/fill.inputs
+	IN=$(FLOW)/route.odb OUT=$@ $(OPENROAD) flow/fill.tcl > $(FLOW)/fill.log 2>&1 \
+	  || (tail -20 $(FLOW)/fill.log; false)
+route: $(FLOW)/fill.odb
+
+# parasitics of a routed database, in a session that writes no database
+$(FLOW)/%.spef: $(FLOW)/%.odb flow/extract.tcl
+	IN=$< OUT=$@ $(OPENROAD) flow/extract.tcl > $(FLOW)/$*_extract.log 2>&1 \
+	  || (tail -20 $(FLOW)/$*_extract.log; false)
+
+# ECO on the routed database for the last violations
+$(eval $(call content,eco,$(FLOW)/fill.odb $(FLOW)/fill.spef flow/eco.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc,$(REPAIR_TNS)))
+$(FLOW)/final.odb: $(FLOW)/eco.inputs
+	IN=$(FLOW)/fill.odb SPEF=$(FLOW)/fill.spef SDC=$(FLOW_SDC) OUT=$@ REPORTS=$(FLOW) $(OPENROAD) flow/eco.tcl \
+	  > $(FLOW)/eco.log 2>&1 || (tail -20 $(FLOW)/eco.log; false)
+eco: $(FLOW)/final.odb
+
+# final reports by mode at both corners, on extracted parasitics
+FINAL_MODES := func bist shift
+$(foreach mode,$(FINAL_MODES),$(eval $(call content,final_$(mode),$(FLOW)/final.odb $(FLOW)/final.spef \
+  flow/final_report.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/alaotra_btb_$(mode).sdc)))
+$(FLOW)/final_%.rpt: $(FLOW)/final_%.inputs
+	IN=$(FLOW)/final.odb SPEF=$(FLOW)/final.spef SDC=$(CURDIR)/constraints/alaotra_btb_$*.sdc MODE=$* \
+	  $(OPENROAD) flow/final_report.tcl > $@ 2>&1 || (tail -20 $@; false)
+
+# GDS with the platform's layer map, the cells kept as instances
+$(FLOW)/final.def $(FLOW)/fill.def: $(FLOW)/%.def: $(FLOW)/%.odb
+	IN=$< OUT=$@ $(OPENROAD) flow/write_def.tcl > /dev/null
+$(FLOW)/%.gds: $(FLOW)/%.def flow/stream.py
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -rd layout_def=$< -rd layout_gds=$@ -rd top=alaotra_btb -r flow/stream.py \
+	  > $(FLOW)/$*_stream.log 2>&1 || (tail -20 $(FLOW)/$*_stream.log; false)
+$(FLOW)/final.png: $(FLOW)/final.def flow/layout_image.py
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -rd layout_def=$< -rd image=$@ -r flow/layout_image.py
+
+gds: $(FLOW)/final.gds
+final: $(FLOW)/final.gds $(foreach mode,$(FINAL_MODES),$(FLOW)/final_$(mode).rpt) $(FLOW)/final.png
+
+# hand-off views: the timing views come from the functional constraints without port drivers,
+# which write_timing_model would otherwise count into every arc
+VIEWS := $(FLOW)/views
+VIEW_CORNERS := slow typical fast
+SDC_FILES := $(wildcard constraints/*.sdc)
+$(VIEWS)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+$(VIEWS)/alaotra_btb_%.lib: $(FLOW)/final.odb $(FLOW)/final.spef flow/timing_view.tcl flow/settings.tcl \
+  $(patsubst constraints/%,$(VIEWS)/sdc/%,$(SDC_FILES))
+	IN=$(FLOW)/final.odb SPEF=$(FLOW)/final.spef SDC=$(VIEWS)/sdc/alaotra_btb_func.sdc CORNER=$* OUT=$@ \
+	  $(OPENROAD) flow/timing_view.tcl > $(VIEWS)/timing_view_$*.log 2>&1 || (tail -20 $(VIEWS)/timing_view_$*.log; false)
+$(VIEWS)/alaotra_btb.lef: $(FLOW)/final.odb flow/abstract.tcl
+	@mkdir -p $(@D)
+	IN=$< VIEWS=$(VIEWS) $(OPENROAD) flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1 || (tail -20 $(VIEWS)/abstract.log; false)
+$(VIEWS)/alaotra_btb.gds: $(FLOW)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/alaotra_btb.spef: $(FLOW)/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEWS)/alaotra_btb.gds $(VIEWS)/alaotra_btb.lef $(VIEWS)/alaotra_btb.spef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/alaotra_btb_$(corner).lib) $(patsubst constraints/%,$(VIEWS)/%,$(SDC_FILES))
+
+.PHONY: cts grt route eco gds final views
+
+# feed points of the grid under the bumps, for the drop analysis; the file is committed
+bumps: $(FLOW)/grid.odb scripts/bumps.py
+	openroad -no_init -exit -python scripts/bumps.py $(FLOW)/grid.odb signoff/bumps.toml
+.PHONY: bumps
+
+# clock skew, insertion delay and clock-path slew of the final layout, by mode and corner
+SIGNOFF_CONFIG ?= signoff/alaotra_btb.toml
+CHECK_CORNERS := slow typical fast
+CLOCK_CHECKS := $(foreach mode,$(FINAL_MODES),$(foreach corner,$(CHECK_CORNERS),$(FLOW)/clocks_$(mode)_$(corner).rpt))
+$(FLOW)/clocks_%.rpt: $(FLOW)/final.odb $(FLOW)/final.spef scripts/check_clocks.tcl $(SDC_FILES)
+	IN=$(FLOW)/final.odb SPEF=$(FLOW)/final.spef SDC=$(CURDIR)/constraints/alaotra_btb_$(word 1,$(subst _, ,$*)).sdc \
+	  MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -exit scripts/check_clocks.tcl > $@.new 2>&1; status=$$?; mv $@.new $@.log; \
+	  grep -E '^(clock|FAIL|check-clocks)' $@.log; [ $$status -eq 0 ] && cp $@.log $@
+check-clocks: $(CLOCK_CHECKS)
+.PHONY: check-clocks
+
+# the whole build to GDS and views, the sign-off command and the project's own checks; a failed
+# check does not stop the others, and the target fails at the end
+signoff: $(FLOW)/synth.v final views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) CHECK_ODB=$(FLOW)/final.odb check-floorplan || status=1; \
+	openroad -no_init -exit -python scripts/check_slvt.py $(FLOW)/final.odb || status=1; \
+	$(MAKE) -k check-clocks || status=1; \
+	$(MAKE) SCAN_ODB=$(FLOW)/final.odb scan-sim || status=1; \
+	$(MAKE) sim-icarus || status=1; \
+	exit $$status
+.PHONY: signoff

@@ -1,3 +1,7 @@
 run,date,commit or state,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,area um2,notes
 pnr_place,2026-12-24,f408dc6 with the working tree's flow,place,-348.2,-1391845,,0,,7335,copy of the first synthesis netlist; flow SDC at SS with placement parasitics; trial global route 34% usage; utilization 58.0% of the L
 place_restructured,2026-12-24,fbc31df,place,-28.4,-513,,0,,6738,RTL restructured for the trainer push and forward paths; flow SDC at SS with placement parasitics; utilization 56.1% of the L; trial global route 32.8% usage
+pnr_gate_clones,2026-12-24,f408dc6 with the working tree's flow,cts (probe),-645.1,-1766231,-128.0,,,,clock gates split into 148 clones fed above the leaves; gated registers moved late; rejected
+pnr_cts,2026-12-24,f408dc6 with the working tree's flow,cts,-318.7,,13.5,,,7870,REPAIR_TNS=0; SRAM clocks on own leaf buffers and port buffers; 5164 hold buffers; WNS on the flow SDC read afresh; utilization 59.7%
+pnr_grt,2026-12-24,f408dc6 with the working tree's flow,grt,-353.9,-724498,20.0,0,,7907,REPAIR_TNS=0; global-route parasitics; 37.6% usage; 0 antenna violations; 20 slew violations left
+pnr_route_trial,2026-12-24,f408dc6 with the working tree's flow,detailed route (running),,,,,6121,,trial on a netlist 350 ps from its clock; 24626 / 6016 / 6121 markers after iterations 0 to 2; 20 to 24 GB; not finished when recorded

@@ -1,4 +1,4 @@
-include = "signoff/alaotra_btb.limits.toml"
+include = ["signoff/alaotra_btb.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,0 +1,81 @@
+read_db $::env(IN)
+source $::env(FLOW_DIR)/libraries.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/clock_settings.tcl
+source $::env(FLOW_DIR)/figures.tcl
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF)
+}
+set block [ord::get_db_block]
+report_corners "eco, before"
+
+set violations [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
+  || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
+if {!$violations} {
+  puts "eco: no setup, hold, slew or capacitance violation, so the routed database is kept"
+  write_db $::env(OUT)
+  exit
+}
+
+# each instance's master, place and nets before the repair
+proc snapshot {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} continue
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { lappend nets [$net getName] }
+    }
+    dict set found [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $found
+}
+set before [snapshot $block]
+
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns $repair_tns -verbose
+# hold is repaired even where it costs setup, since a netlist far from its clock would otherwise
+# refuse every hold buffer on a path that shares a driver with a failing setup path
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
+detailed_placement
+check_placement -verbose
+
+# nets of every new, removed, resized or moved instance lose their wires, so that the router
+# connects them afresh; a resized cell's pins can sit elsewhere in its new outline
+set after [snapshot $block]
+set touched {}
+dict for {name state} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+    foreach net [lindex $state 3] { dict set touched $net 1 }
+    if {[dict exists $before $name]} { foreach net [lindex [dict get $before $name] 3] { dict set touched $net 1 } }
+  }
+}
+dict for {name state} $before {
+  if {![dict exists $after $name]} { foreach net [lindex $state 3] { dict set touched $net 1 } }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "eco: [expr {[dict size $after] - [dict size $before]}] instances more, $rerouted nets rerouted"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/eco_congestion.rpt
+detailed_route -output_drc $::env(REPORTS)/eco_violations.rpt -or_seed 1 -verbose 1
+check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt
+
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+write_db $::env(OUT)
