@@ -91,6 +91,7 @@ module alaotra_btb
   logic                          ota_probe_bank;
   logic [7:0]                    ota_probe_set;
   logic                          ota_probe_aged;
+  logic                          ota_probe_same_set;
   logic                          ota_probe_grant;
 
   logic [TARGETS-1:0]            drain_request;
@@ -118,19 +119,20 @@ module alaotra_btb
   logic [UB_DEPTH-1:0][3:0]      entry_macro;
   logic [UB_DEPTH-1:0][7:0]      entry_set;
   logic [UB_DEPTH-1:0][63:0]     entry_data;
-  logic [4:0]                    free_count;
+  logic                          free_two;
+  logic                          free_four;
   logic [MACROS-1:0]             forward_hit;
   logic [MACROS-1:0][63:0]       forward_data;
 
   logic                          push_cycle;
   logic                          push_btb_valid;
   logic                          push_btb_bank;
-  logic [1:0]                    push_btb_way;
+  logic [3:0]                    push_btb_way;
   logic [7:0]                    push_btb_set;
   logic [63:0]                   push_btb_data;
   logic                          push_ota_valid;
   logic                          push_ota_bank;
-  logic [1:0]                    push_ota_way;
+  logic [3:0]                    push_ota_way;
   logic [7:0]                    push_ota_set;
   logic [63:0]                   push_ota_data;
 
@@ -139,7 +141,9 @@ module alaotra_btb
   logic [34:0]                   btb_probe_target;
   logic                          ota_probe_bank_l2;
   logic [11:0]                   ota_probe_tag;
-  logic [1:0]                    age_way;
+  logic [1:0]                    age_way_held;
+  logic [1:0]                    age_way_moved;
+  logic                          age_moved;
 
   logic [1:0]                    bank_hit;
   logic [1:0][3:0]               bank_way_select;
@@ -232,6 +236,7 @@ module alaotra_btb
     .ota_probe_bank   (ota_probe_bank),
     .ota_probe_set    (ota_probe_set),
     .ota_probe_aged   (ota_probe_aged),
+    .ota_probe_same_set(ota_probe_same_set),
     .ota_probe_grant  (ota_probe_grant),
     .drain_request    (drain_request),
     .drain_set        (drain_set),
@@ -279,7 +284,8 @@ module alaotra_btb
     .entry_macro   (entry_macro),
     .entry_set     (entry_set),
     .entry_data    (entry_data),
-    .free_count    (free_count)
+    .free_two      (free_two),
+    .free_four     (free_four)
   );
 
   btb_forward #(
@@ -369,7 +375,9 @@ module alaotra_btb
     .l2_ota_tag   (l2_ota_tag),
     .probe_bank   (ota_probe_bank_l2),
     .probe_tag    (ota_probe_tag),
-    .age_way      (age_way),
+    .age_way_held (age_way_held),
+    .age_way_moved(age_way_moved),
+    .age_moved    (age_moved),
     .hit          (ota_hit),
     .way_select   (ota_way_select),
     .region       (ota_region),
@@ -451,7 +459,9 @@ module alaotra_btb
     .train_slot       (train_slot),
     .train_ota_hit    (train_ota_hit),
     .train_ota_way    (train_ota_way),
-    .free_count       (free_count),
+    .free_two         (free_two),
+    .free_four        (free_four),
+    .l1_ota_set       (l1_ota_set),
     .btb_probe_request(btb_probe_request),
     .btb_probe_bank   (btb_probe_bank),
     .btb_probe_set    (btb_probe_set),
@@ -461,13 +471,16 @@ module alaotra_btb
     .ota_probe_bank   (ota_probe_bank),
     .ota_probe_set    (ota_probe_set),
     .ota_probe_aged   (ota_probe_aged),
+    .ota_probe_same_set(ota_probe_same_set),
     .ota_probe_grant  (ota_probe_grant),
     .btb_probe_tag    (btb_probe_tag),
     .btb_probe_offset (btb_probe_offset),
     .btb_probe_target (btb_probe_target),
     .ota_probe_bank_l2(ota_probe_bank_l2),
     .ota_probe_tag    (ota_probe_tag),
-    .age_way          (age_way),
+    .age_way_held     (age_way_held),
+    .age_way_moved    (age_way_moved),
+    .age_moved        (age_moved),
     .bank_probe_ways  (bank_probe_ways),
     .ota_probe_usable (ota_probe_usable),
     .ota_probe_useful (ota_probe_useful),

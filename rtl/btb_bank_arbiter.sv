@@ -23,6 +23,7 @@ module btb_bank_arbiter
   input  logic                         ota_probe_bank,
   input  logic [7:0]                   ota_probe_set,
   input  logic                         ota_probe_aged,
+  input  logic                         ota_probe_same_set,
   output logic                         ota_probe_grant,
   // drains
   input  logic [TARGETS-1:0]           drain_request,
@@ -125,7 +126,7 @@ module btb_bank_arbiter
     for (int b = 0; b < 2; b++) begin
       ota_lookup_here[b] = l1_valid & (l1_ota_bank == b[0]);
       ota_probe_here[b] = ~blank & ota_probe_request & (ota_probe_bank == b[0]);
-      ota_shared[b] = ota_lookup_here[b] & (ota_probe_set == l1_ota_set);
+      ota_shared[b] = ota_lookup_here[b] & ota_probe_same_set;
       ota_drain_here[b] = ~blank & drain_request[2 + b];
       ota_grant_probe[b] = ota_probe_here[b] & ~ota_shared[b]
                          & (ota_probe_aged | (~ota_lookup_here[b] & ~(ota_drain_here[b] & ota_drain_aged[b])));

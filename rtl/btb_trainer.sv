@@ -17,7 +17,9 @@ module btb_trainer
   input  logic                   train_ota_hit,
   input  logic [1:0]             train_ota_way,
   // L1 requests
-  input  logic [4:0]             free_count,
+  input  logic                   free_two,
+  input  logic                   free_four,
+  input  logic [7:0]             l1_ota_set,
   output logic                   btb_probe_request,
   output logic                   btb_probe_bank,
   output logic [7:0]             btb_probe_set,
@@ -27,6 +29,7 @@ module btb_trainer
   output logic                   ota_probe_bank,
   output logic [7:0]             ota_probe_set,
   output logic                   ota_probe_aged,
+  output logic                   ota_probe_same_set,
   input  logic                   ota_probe_grant,
   // L2
   output logic [11:0]            btb_probe_tag,
@@ -34,7 +37,9 @@ module btb_trainer
   output logic [34:0]            btb_probe_target,
   output logic                   ota_probe_bank_l2,
   output logic [11:0]            ota_probe_tag,
-  output logic [1:0]             age_way,
+  output logic [1:0]             age_way_held,
+  output logic [1:0]             age_way_moved,
+  output logic                   age_moved,
   // L3 probe results
   input  probe_way_t [1:0][3:0]  bank_probe_ways,
   input  logic [3:0]             ota_probe_usable,
@@ -52,12 +57,12 @@ module btb_trainer
   output logic                   push_cycle,
   output logic                   push_btb_valid,
   output logic                   push_btb_bank,
-  output logic [1:0]             push_btb_way,
+  output logic [3:0]             push_btb_way,
   output logic [7:0]             push_btb_set,
   output logic [63:0]            push_btb_data,
   output logic                   push_ota_valid,
   output logic                   push_ota_bank,
-  output logic [1:0]             push_ota_way,
+  output logic [3:0]             push_ota_way,
   output logic [7:0]             push_ota_set,
   output logic [63:0]            push_ota_data
 );
@@ -88,7 +93,7 @@ module btb_trainer
   // BTB probe result after the way select
   typedef struct packed {
     logic        match;
-    logic [1:0]  way;
+    logic [3:0]  way;
     logic        same_target;
     logic [4:0]  region;
     logic [2:0]  branch_type;
@@ -126,6 +131,7 @@ module btb_trainer
   logic [1:0]        reserved_q;
   logic [1:0][5:0]   wait_q;
   logic              oldest_q;
+  logic              choose_q;
   work_t [1:0]       work_q;
   logic [1:0]        work_clk;
 
@@ -133,6 +139,18 @@ module btb_trainer
   logic [1:0]        conflict;
   logic [1:0]        credit;
   logic              choose;
+  logic              chosen_fill;
+  logic              probe_btb_bank_q;
+  logic [7:0]        probe_btb_set_q;
+  logic              probe_ota_bank_q;
+  logic [7:0]        probe_ota_set_q;
+  logic [1:0]        valid_next;
+  logic [1:0]        pending_btb_next;
+  logic [1:0]        pending_ota_next;
+  logic [1:0]        pending_rewrite_next;
+  logic              oldest_next;
+  logic [1:0]        has_work_next;
+  logic              choose_next;
   logic              go;
   logic [5:0]        chosen_wait;
   logic [1:0]        saturated;
@@ -158,6 +176,7 @@ module btb_trainer
   work_t             l3_job_q;
   logic              l3_probed_btb_q;
   logic [1:0]        l3_age_way_q;
+  logic [1:0]        age_way;
 
   // results of a probe that issued before its training's last one. Only the training that issues
   // can have a probe outstanding, so one copy serves both slots.
@@ -191,7 +210,7 @@ module btb_trainer
   logic [1:0]        hysteresis;
   logic              polymorphic;
   logic [2:0]        branch_type;
-  logic [1:0]        victim_way;
+  logic [3:0]        victim_way;
   btb_entry_t        btb_word;
   logic              btb_static_parity;
   logic              ota_static_parity;
@@ -201,7 +220,7 @@ module btb_trainer
   logic              ota_age;
   ota_entry_t        ota_word;
   ota_entry_t        aged_word;
-  logic [1:0]        ota_way;
+  logic [3:0]        ota_way;
   logic              aging;
 
   // skid buffer: train_ready depends on its occupancy alone
@@ -297,25 +316,26 @@ module btb_trainer
     for (int s = 0; s < 2; s++) begin
       has_work[s] = slot_valid_q[s] & (pending_btb_q[s] | pending_ota_q[s] | pending_rewrite_q[s]);
       conflict[s] = slot_valid_q[1 - s] & (oldest_q != s[0]) & same_sets_q;
-      credit[s] = reserved_q[s]
-                | (free_count >= ((reserved_q[1 - s] & slot_valid_q[1 - s]) ? 5'd4 : 5'd2));
+      credit[s] = reserved_q[s] | ((reserved_q[1 - s] & slot_valid_q[1 - s]) ? free_four : free_two);
     end
   end
 
   assign saturated = {wait_q[1][5], wait_q[0][5]};
 
-  assign choose = has_work[oldest_q] ? oldest_q : ~oldest_q;
+  // the older training with work left issues, chosen a cycle ahead from the next slot state
+  assign choose = choose_q;
   assign go = has_work[choose] & ~conflict[choose] & credit[choose];
 
   assign btb_probe_request = go & pending_btb_q[choose];
-  assign btb_probe_bank    = work_q[choose].btb_bank;
-  assign btb_probe_set     = work_q[choose].btb_set;
+  assign btb_probe_bank    = probe_btb_bank_q;
+  assign btb_probe_set     = probe_btb_set_q;
   assign chosen_wait       = wait_q[choose];
   assign btb_probe_aged    = |chosen_wait[5:1];
   assign ota_probe_request = go & pending_ota_q[choose];
-  assign ota_probe_bank    = work_q[choose].ota_bank;
-  assign ota_probe_set     = work_q[choose].ota_set;
+  assign ota_probe_bank    = probe_ota_bank_q;
+  assign ota_probe_set     = probe_ota_set_q;
   assign ota_probe_aged    = chosen_wait[5];
+  assign ota_probe_same_set = probe_ota_set_q == l1_ota_set;
 
   // the two probes of a training issue together when both banks grant them
   assign btb_issue     = btb_probe_request & btb_probe_grant;
@@ -334,51 +354,93 @@ module btb_trainer
     end
   end
 
+  always_comb begin
+    valid_next           = next_valid;
+    pending_btb_next     = pending_btb_q;
+    pending_ota_next     = pending_ota_q;
+    pending_rewrite_next = pending_rewrite_q;
+    oldest_next          = oldest_q;
+    for (int s = 0; s < 2; s++) begin
+      if (move & (fill_index == s[0])) begin
+        pending_btb_next[s]     = ~(fill.branch_type[2] & skid_q[skid_head_q].ota_hit);
+        pending_ota_next[s]     = fill.branch_type[2] & ~skid_q[skid_head_q].ota_hit;
+        pending_rewrite_next[s] = fill.branch_type[2] & skid_q[skid_head_q].ota_hit;
+      end else if (choose == s[0]) begin
+        if (btb_issue) begin
+          pending_btb_next[s] = 1'b0;
+        end
+        if (ota_issue) begin
+          pending_ota_next[s] = 1'b0;
+        end
+        if (rewrite_issue) begin
+          pending_rewrite_next[s] = 1'b0;
+        end
+      end
+    end
+    if (move & next_valid[~fill_index]) begin
+      oldest_next = ~fill_index;
+    end else if (next_valid[0] ^ next_valid[1]) begin
+      oldest_next = next_valid[1];
+    end
+    if (rst | blank) begin
+      valid_next           = '0;
+      pending_btb_next     = '0;
+      pending_ota_next     = '0;
+      pending_rewrite_next = '0;
+      oldest_next          = 1'b0;
+    end
+  end
+
+  assign has_work_next = valid_next & (pending_btb_next | pending_ota_next | pending_rewrite_next);
+  assign choose_next = has_work_next[oldest_next] ? oldest_next : ~oldest_next;
+
+  // the probe's banks and sets are registered copies of the chosen slot's, so that the forward
+  // compares start from flops
+  assign chosen_fill = move & (fill_index == choose_next);
+
+  always_ff @(posedge clk) begin
+    if (chosen_fill) begin
+      probe_btb_bank_q <= fill.btb_bank;
+      probe_btb_set_q  <= fill.btb_set;
+      probe_ota_bank_q <= fill.ota_bank;
+      probe_ota_set_q  <= fill.ota_set;
+    end else begin
+      probe_btb_bank_q <= work_q[choose_next].btb_bank;
+      probe_btb_set_q  <= work_q[choose_next].btb_set;
+      probe_ota_bank_q <= work_q[choose_next].ota_bank;
+      probe_ota_set_q  <= work_q[choose_next].ota_set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_valid_q      <= valid_next;
+    pending_btb_q     <= pending_btb_next;
+    pending_ota_q     <= pending_ota_next;
+    pending_rewrite_q <= pending_rewrite_next;
+    oldest_q          <= oldest_next;
+    choose_q          <= choose_next;
+  end
+
   always_ff @(posedge clk) begin
     if (rst | blank) begin
-      slot_valid_q      <= '0;
-      pending_btb_q     <= '0;
-      pending_ota_q     <= '0;
-      pending_rewrite_q <= '0;
-      probed_btb_q      <= '0;
-      reserved_q        <= '0;
-      wait_q            <= '0;
-      oldest_q          <= 1'b0;
+      probed_btb_q <= '0;
+      reserved_q   <= '0;
+      wait_q       <= '0;
     end else begin
-      slot_valid_q <= next_valid;
       for (int s = 0; s < 2; s++) begin
         if (move & (fill_index == s[0])) begin
-          pending_btb_q[s]     <= ~(fill.branch_type[2] & skid_q[skid_head_q].ota_hit);
-          pending_ota_q[s]     <= fill.branch_type[2] & ~skid_q[skid_head_q].ota_hit;
-          pending_rewrite_q[s] <= fill.branch_type[2] & skid_q[skid_head_q].ota_hit;
-          probed_btb_q[s]      <= ~(fill.branch_type[2] & skid_q[skid_head_q].ota_hit);
-          reserved_q[s]        <= 1'b0;
-          wait_q[s]            <= '0;
+          probed_btb_q[s] <= ~(fill.branch_type[2] & skid_q[skid_head_q].ota_hit);
+          reserved_q[s]   <= 1'b0;
+          wait_q[s]       <= '0;
         end else begin
-          if (choose == s[0]) begin
-            if (btb_issue) begin
-              pending_btb_q[s] <= 1'b0;
-            end
-            if (ota_issue) begin
-              pending_ota_q[s] <= 1'b0;
-            end
-            if (rewrite_issue) begin
-              pending_rewrite_q[s] <= 1'b0;
-            end
-            if (any_issue) begin
-              reserved_q[s] <= 1'b1;
-            end
+          if ((choose == s[0]) & any_issue) begin
+            reserved_q[s] <= 1'b1;
           end
           // the wait runs from the first cycle in the slot until the last probe, saturating at 32
           if (has_work[s] & ~saturated[s]) begin
             wait_q[s] <= wait_q[s] + 6'd1;
           end
         end
-      end
-      if (move & next_valid[~fill_index]) begin
-        oldest_q <= ~fill_index;
-      end else if (next_valid[0] ^ next_valid[1]) begin
-        oldest_q <= next_valid[1];
       end
     end
   end
@@ -434,7 +496,12 @@ module btb_trainer
     end
   end
 
-  assign age_way = age_pointer_next[l2_job_q.ota_bank];
+  // the probe in L2 reads the word at its bank's pointer, or at the next way when the push ahead of
+  // it ages that bank. Both words are selected ahead of the late aging decision.
+  assign age_way_held  = age_pointer_q[l2_job_q.ota_bank];
+  assign age_way_moved = ota.age_way + 2'd1;
+  assign age_moved     = aging & (job.ota_bank == l2_job_q.ota_bank);
+  assign age_way       = age_moved ? age_way_moved : age_way_held;
 
   // probe results of this cycle, or those kept from an earlier probe
   assign job = l3_job_q;
@@ -450,10 +517,10 @@ module btb_trainer
   always_comb begin
     logic [3:0] select;
     select = lowest4(way_match);
-    victim_way = (&way_usable) ? victim_pointer_q[job.btb_bank] : encode4(lowest4(~way_usable));
+    victim_way = (&way_usable) ? (4'b0001 << victim_pointer_q[job.btb_bank]) : lowest4(~way_usable);
     fresh_btb = '0;
     fresh_btb.match = |way_match;
-    fresh_btb.way = fresh_btb.match ? encode4(select) : victim_way;
+    fresh_btb.way = fresh_btb.match ? select : victim_way;
     for (int w = 0; w < 4; w++) begin
       if (select[w]) begin
         fresh_btb.same_target = ways[w].same_target;
@@ -573,12 +640,12 @@ module btb_trainer
     ota_word.target = job.target[35:1];
     ota_word.parity = ota_static_parity ^ region_parity ^ ~l3_probed_btb_q;
     if (~l3_probed_btb_q) begin
-      ota_way = job.ota_way;
+      ota_way = 4'b0001 << job.ota_way;
     end else if (ota_age) begin
       ota_word = aged_word;
-      ota_way = ota.age_way;
+      ota_way = 4'b0001 << ota.age_way;
     end else begin
-      ota_way = encode4(ota_choice);
+      ota_way = ota_choice;
     end
   end
 

@@ -11,12 +11,12 @@ module btb_update_buffer
   input  logic                         push_cycle,
   input  logic                         push_btb_valid,
   input  logic                         push_btb_bank,
-  input  logic [1:0]                   push_btb_way,
+  input  logic [3:0]                   push_btb_way,
   input  logic [7:0]                   push_btb_set,
   input  logic [63:0]                  push_btb_data,
   input  logic                         push_ota_valid,
   input  logic                         push_ota_bank,
-  input  logic [1:0]                   push_ota_way,
+  input  logic [3:0]                   push_ota_way,
   input  logic [7:0]                   push_ota_set,
   input  logic [63:0]                  push_ota_data,
   // drains, one for each array and bank
@@ -30,12 +30,14 @@ module btb_update_buffer
   output logic [DEPTH-1:0][3:0]        entry_macro,
   output logic [DEPTH-1:0][7:0]        entry_set,
   output logic [DEPTH-1:0][63:0]       entry_data,
-  output logic [4:0]                   free_count
+  output logic                         free_two,
+  output logic                         free_four
 );
 
   logic [DEPTH-1:0]              valid_q;
   logic [DEPTH-1:0][1:0]         target_q;
   logic [DEPTH-1:0][1:0]         way_q;
+  logic [DEPTH-1:0][3:0]         way_select;
   logic [DEPTH-1:0][7:0]         set_q;
   logic [DEPTH-1:0][63:0]        data_q;
   // ahead[i][j]: entry j was allocated before entry i
@@ -45,9 +47,14 @@ module btb_update_buffer
   logic [TARGETS-1:0][DEPTH-1:0] target_valid;
   logic [TARGETS-1:0][DEPTH-1:0] second;
   logic [TARGETS-1:0][DEPTH-1:0] oldest_next;
+  logic [TARGETS-1:0]            pending_next;
+  logic [TARGETS-1:0]            pending_q;
   logic [DEPTH-1:0]              draining;
   logic [2:0]                    drained;
   logic [4:0]                    free_q;
+  logic [4:0]                    free_drained;
+  logic                          free_two_q;
+  logic                          free_four_q;
 
   logic [DEPTH-1:0]              btb_slot;
   logic [DEPTH-1:0]              ota_slot;
@@ -144,6 +151,12 @@ module btb_update_buffer
       end
     end
 
+    // the drain request is registered beside the oldest entry, from the same terms, so that the
+    // arbiter does not wait for a wide OR of it
+    assign pending_next[k] = (drain_grant[k] ? (|remaining) : (|oldest_q[k]))
+                           | (btb_new & (k == {1'b0, push_btb_bank}) & (|btb_slot))
+                           | (ota_new & (k == {1'b1, push_ota_bank}) & (|ota_slot));
+
     always_comb begin
       drain_set[k] = '0;
       drain_way[k] = '0;
@@ -155,14 +168,16 @@ module btb_update_buffer
       end
     end
 
-    assign drain_request[k] = |oldest_q[k];
+    assign drain_request[k] = pending_q[k];
   end
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
-      oldest_q <= '0;
+      oldest_q  <= '0;
+      pending_q <= '0;
     end else begin
-      oldest_q <= oldest_next;
+      oldest_q  <= oldest_next;
+      pending_q <= pending_next;
     end
   end
 
@@ -171,8 +186,8 @@ module btb_update_buffer
     for (int i = 0; i < DEPTH; i++) begin
       btb_here[i] = valid_q[i] & (target_q[i] == {1'b0, push_btb_bank}) & (set_q[i] == push_btb_set);
       ota_here[i] = valid_q[i] & (target_q[i] == {1'b1, push_ota_bank}) & (set_q[i] == push_ota_set);
-      btb_match[i] = btb_here[i] & (way_q[i] == push_btb_way) & ~draining[i];
-      ota_match[i] = ota_here[i] & (way_q[i] == push_ota_way) & ~draining[i];
+      btb_match[i] = btb_here[i] & (|(way_select[i] & push_btb_way)) & ~draining[i];
+      ota_match[i] = ota_here[i] & (|(way_select[i] & push_ota_way)) & ~draining[i];
     end
   end
 
@@ -195,19 +210,46 @@ module btb_update_buffer
   always_comb begin
     drained = '0;
     for (int k = 0; k < TARGETS; k++) begin
-      drained = drained + {2'b0, drain_grant[k] & (|oldest_q[k])};
+      drained = drained + {2'b0, drain_grant[k] & pending_q[k]};
     end
   end
+
+  assign free_drained = free_q + {2'b0, drained};
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
       free_q <= 5'(DEPTH);
     end else begin
-      free_q <= free_q + {2'b0, drained} - {4'b0, btb_new} - {4'b0, ota_new};
+      free_q <= free_drained - {4'b0, btb_new} - {4'b0, ota_new};
     end
   end
 
-  assign free_count = free_q;
+  // credit thresholds of the next cycle, registered so that a probe request starts from flops. The
+  // pushes arrive late, so they only pick among compares made ahead of them.
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      free_two_q  <= 1'b1;
+      free_four_q <= 1'b1;
+    end else begin
+      case ({btb_new, ota_new})
+        2'b00: begin
+          free_two_q  <= free_drained >= 5'd2;
+          free_four_q <= free_drained >= 5'd4;
+        end
+        2'b11: begin
+          free_two_q  <= free_drained >= 5'd4;
+          free_four_q <= free_drained >= 5'd6;
+        end
+        default: begin
+          free_two_q  <= free_drained >= 5'd3;
+          free_four_q <= free_drained >= 5'd5;
+        end
+      endcase
+    end
+  end
+
+  assign free_two  = free_two_q;
+  assign free_four = free_four_q;
 
   // entry data on gated clocks: an entry is written only by a push
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -228,11 +270,11 @@ module btb_update_buffer
 
     always_ff @(posedge entry_clk[i]) begin
       if (from_ota) begin
-        location_q     <= {1'b1, push_ota_bank, push_ota_way};
+        location_q     <= {1'b1, push_ota_bank, encode4(push_ota_way)};
         location_set_q <= push_ota_set;
         word_q         <= push_ota_data;
       end else begin
-        location_q     <= {1'b0, push_btb_bank, push_btb_way};
+        location_q     <= {1'b0, push_btb_bank, encode4(push_btb_way)};
         location_set_q <= push_btb_set;
         word_q         <= push_btb_data;
       end
@@ -241,6 +283,7 @@ module btb_update_buffer
     assign entry_macro[i] = location_q;
     assign target_q[i] = location_q[3:2];
     assign way_q[i]    = location_q[1:0];
+    assign way_select[i] = 4'b0001 << location_q[1:0];
     assign set_q[i]    = location_set_q;
     assign data_q[i]   = word_q;
   end

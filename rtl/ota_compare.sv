@@ -9,7 +9,9 @@ module ota_compare
   input  logic [11:0]           l2_ota_tag,
   input  logic                  probe_bank,
   input  logic [11:0]           probe_tag,
-  input  logic [1:0]            age_way,
+  input  logic [1:0]            age_way_held,
+  input  logic [1:0]            age_way_moved,
+  input  logic                  age_moved,
   // lookup
   output logic                  hit,
   output logic [3:0]            way_select,
@@ -39,9 +41,10 @@ module ota_compare
   logic [3:0]            select_q;
   logic [40:1]           selected_q;
   logic [3:0]            parity_ok_q;
-  logic [3:0]            probe_usable_q;
+  logic [3:0]            probe_valid_q;
   logic [3:0]            probe_useful_q;
-  logic [3:0]            probe_match_q;
+  logic [3:0]            probe_tag_equal_q;
+  logic [3:0]            probe_parity_ok_q;
   logic [63:0]           age_word_q;
 
   // parity of all eight words, ahead of the bank muxes
@@ -53,10 +56,13 @@ module ota_compare
   end
 
   // lookup in the bank of its hash, compared in both banks so that the bank select comes last. One
-  // tag can sit in two ways after a rewrite from a stale way, and the lowest one is taken.
+  // tag can sit in two ways after a rewrite from a stale way, and the lowest one is taken. The read
+  // and the forwarded word are compared apart, so that the forward mux is not on the tag path.
   for (genvar b = 0; b < 2; b++) begin : g_lookup
     for (genvar w = 0; w < 4; w++) begin : g_way
-      assign bank_match[b][w] = word[b][w].valid & (word[b][w].tag == l2_ota_tag);
+      assign bank_match[b][w] = forward_hit[b][w]
+                              ? forward_data[b][w][63] & (forward_data[b][w][62:51] == l2_ota_tag)
+                              : rdata[b][w][63] & (rdata[b][w][62:51] == l2_ota_tag);
     end
 
     assign bank_select[b] = lowest4(bank_match[b]) & {4{l2_ota_bank == b[0]}};
@@ -85,11 +91,12 @@ module ota_compare
     selected_q  <= selected;
     parity_ok_q <= parity_ok;
     for (int w = 0; w < 4; w++) begin
-      probe_usable_q[w] <= probe_word[w].valid & probe_parity_ok[w];
-      probe_useful_q[w] <= probe_word[w].useful;
-      probe_match_q[w]  <= probe_word[w].valid & probe_parity_ok[w] & (probe_word[w].tag == probe_tag);
+      probe_valid_q[w]     <= probe_word[w].valid;
+      probe_useful_q[w]    <= probe_word[w].useful;
+      probe_tag_equal_q[w] <= probe_word[w].valid & (probe_word[w].tag == probe_tag);
+      probe_parity_ok_q[w] <= probe_parity_ok[w];
     end
-    age_word_q <= probe_word[age_way];
+    age_word_q <= age_moved ? probe_word[age_way_moved] : probe_word[age_way_held];
   end
 
   assign hit           = hit_q;
@@ -97,9 +104,11 @@ module ota_compare
   assign region        = selected_q[40:36];
   assign target        = selected_q[35:1];
   assign way_parity_ok = parity_ok_q;
-  assign probe_usable  = probe_usable_q;
+  // the probe's parity is registered on its own and qualifies the way after the register, so the
+  // tag match does not wait for the parity tree behind the macro read
+  assign probe_usable  = probe_valid_q & probe_parity_ok_q;
   assign probe_useful  = probe_useful_q;
-  assign probe_match   = probe_match_q;
+  assign probe_match   = probe_tag_equal_q & probe_parity_ok_q;
   assign age_word      = age_word_q;
 
 endmodule
