@@ -31,7 +31,7 @@ driver is not counted into every arc.
 Outline and pins
 ================
 
-The outline is an L: a square of side D = 209.52 um with its upper-right quarter removed, drawn as a six-vertex
+The outline is an L: a square of side D = 212.22 um with its upper-right quarter removed, drawn as a six-vertex
 die and core area with the same vertices. The notch holds the fetch block's instruction-cache tag arrays, and the
 fetch interface faces it across the notch's two edges. The pin order along each edge is given in the Interface
 Specification. Signals use M1 to M7, and M8 and M9 belong to the core's power grid.

@@ -415,7 +415,7 @@ or core reset. ``train_ready`` rises again when the flush after the run ends.
 Pin order
 =========
 
-The outline is an L of side D = 210 um with its upper-right quarter removed. Pins are listed in order along each
+The outline is an L of side D = 212.22 um with its upper-right quarter removed. Pins are listed in order along each
 edge, with buses in ascending bit order. The top edge and the right edge carry no pins.
 
 ================================= ================================== =======================================================
@@ -447,7 +447,7 @@ Notch horizontal (y = D/2), M5    rightward from the inner corner    ``pred_vali
 ============================ ====== ================
 Edge                         Pins   Length
 ============================ ====== ================
-Left                         109    210 um
+Left                         109    212 um
 Bottom                       175    105 um used
 Notch vertical               113    105 um
 Notch horizontal             124    105 um

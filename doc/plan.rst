@@ -569,8 +569,15 @@ D = sqrt(4/3 x 32,973)                          209.7 um
 
 The average cell area is estimated from the ASAP7 libraries: about 7,000 scan flip-flops (``SDFHx1``, 0.365
 um\ :sup:`2`) and 41,000 gates averaging about 0.09 um\ :sup:`2` (``NAND2xp5`` 0.058, ``AO22x1`` 0.131,
-``XOR2xp5`` 0.131, ``BUFx2`` 0.073 um\ :sup:`2`). **D is 210 um.** The first floorplan checks the utilization
-against the synthesized area and resizes D if it is off by more than 2%. The outline is fixed at RTL freeze.
+``XOR2xp5`` 0.131, ``BUFx2`` 0.073 um\ :sup:`2`). **D is 210 um** by this estimate. The floorplan checks the utilization
+against the synthesized area and D is resized when it is off by more than 2%. At RTL freeze the netlist holds
+6,160 um\ :sup:`2` of cells after the scan swap (49,642 cells from synthesis), which gave 54.3% at D = 209.52
+um, so D was set to 212.22 um, a multiple of the 0.27 um row height, for 53.0%.
+
+Fixed outline
+   The outline is fixed at RTL freeze: a six-vertex L with vertices (0, 0), (212.22, 0), (212.22, 106.11),
+   (106.11, 106.11), (106.11, 212.22) and (0, 212.22) um. Its bounding box is 212.22 x 212.22 um (45,037
+   um\ :sup:`2`) and the L's area is 33,778 um\ :sup:`2`. The core is the same L drawn 1.08 um inside.
 
 ::
 

@@ -13,8 +13,9 @@ read_sdc $::env(SDC)
 remove_buffers
 
 # outline: a square of side D less its upper-right quarter, which the fetch block's tag arrays take;
-# D gives 53% utilization of the core's L by the first synthesis (16,990 um2 of cells and macros)
-set side 209.52
+# D gives 53% utilization of the core's L by the netlist at RTL freeze, after the scan swap (6,160 um2 of
+# cells and 11,236 um2 of macros); a multiple of the row height
+set side 212.22
 set half [expr {$side / 2}]
 set margin 1.08
 set far [expr {$side - $margin}]
@@ -64,6 +65,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }
+
+# the global placer spreads cells over the core's bounding box, so the notch is blocked for it too
+odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu $half] [ord::microns_to_dbu $half] \
+  [ord::microns_to_dbu $side] [ord::microns_to_dbu $side]
 
 # rows stop two microns short of every macro, which keeps its pins reachable
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
