@@ -621,6 +621,14 @@ The core grid is taken as fed from flip-chip bumps 50 um apart for each rail, wi
 points lie on the M9 straps under each pad across its width. This bump pitch is an assumption, to be confirmed at
 integration.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit ``8a5bea1``, whose placed setup slack at SS is +0.8 ps with ideal clocks (an
+estimate on the typical-only SRAM model). The outline above is fixed with it. From the freeze on, coverage runs
+in CI beside the bench and the mutant check, and every later change to ``rtl/`` names its reason, a report, a
+review finding or a failing test, in its commit.
+
 Units
 =====
 

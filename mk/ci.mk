@@ -2,7 +2,7 @@ FLOW ?= build/flow
 THREADS ?= 8
 
 SIGNOFF_CONFIG := signoff/alaotra_btb.toml
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-early
 
