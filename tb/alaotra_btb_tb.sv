@@ -447,6 +447,7 @@ module alaotra_btb_tb;
   longint max_accept_wait;
   longint trainings_accepted;
   longint last_accept_edge;
+  longint accept_edges[$];
 
   function automatic branch_c get_branch(bit [47:0] pc, bit [2:0] kind);
     branch_c b;
@@ -1327,6 +1328,7 @@ module alaotra_btb_tb;
         if (wait_cycles > max_accept_wait && checks_on) max_accept_wait = wait_cycles;
         trainings_accepted++;
         last_accept_edge = m;
+        accept_edges.push_back(m);
         if (stats_on) stat_accepted++;
         apply_training(train_now, m);
       end
@@ -2177,9 +2179,15 @@ module alaotra_btb_tb;
     retarget_pct = 0;
     btb_displacement(1);
     btb_displacement(0);
-    ota_probe_displacement(1);
-    ota_probe_displacement(0);
-    ota_drain_displacement();
+    for (int gap = 1; gap <= 4; gap++) begin
+      btb_held_displacement(1, gap);
+      btb_held_displacement(0, gap);
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      ota_probe_displacement(1, bank[0]);
+      ota_probe_displacement(0, bank[0]);
+      ota_drain_displacement(bank[0]);
+    end
   endtask
 
   longint displaced0[$];
@@ -2220,7 +2228,9 @@ module alaotra_btb_tb;
   endtask
 
   // lookup 0 held on the trained bank: the probe displaces it once after waiting, the entry is pushed
-  // two cycles after the probe and its drain displaces lookup 0 after two more cycles of waiting
+  // two cycles after the probe and its drain displaces lookup 0 after two more cycles of waiting.
+  // A training taken at edge t sits in the skid buffer in cycle t+1 and moves into a free slot at that
+  // cycle's end, so it has waited two cycles in cycle t+4, the L1 cycle of the fetch sampled at edge t+3.
   task automatic btb_displacement(input bit bank);
     bit [42:0] loop_block;
     bit [42:0] branch_block;
@@ -2243,9 +2253,9 @@ module alaotra_btb_tb;
     if (displaced0.size() != 2)
       fail($sformatf("%s: lookup 0 displaced %0d times, expected twice (probe, then drain)", what, displaced0.size()));
     else begin
-      if (displaced0[0] < accepted)
-        fail($sformatf("%s: lookup 0 displaced at fetch edge %0d, before the training was accepted at edge %0d",
-                       what, displaced0[0], accepted));
+      if (displaced0[0] != accepted + 3)
+        fail($sformatf("%s: probe displaced lookup 0 at fetch edge %0d, %0d edges after the training was accepted at edge %0d, expected 3 (slot at t+2, two cycles of waiting, L1 cycle t+4)",
+                       what, displaced0[0], displaced0[0] - accepted, accepted));
       if (displaced0[1] - displaced0[0] != 5)
         fail($sformatf("%s: drain displaced lookup 0 %0d cycles after the probe, expected 5 (push at P+2, two cycles of waiting)",
                        what, displaced0[1] - displaced0[0]));
@@ -2254,9 +2264,79 @@ module alaotra_btb_tb;
     expect_predict(what, {branch_block, 5'b0}, 64'h0, pc, 1, target, -1);
   endtask
 
+  // two trainings of one branch under lookup 0, the second accepted gap edges after the first and held
+  // behind it. Its wait runs while held, so it probes in the first cycle after the first one's push (P+3)
+  // or, when accepted late, after its own two cycles of waiting, whichever comes later. Each push then
+  // drains after two cycles of waiting, and a push never merges into the entry draining in its cycle.
+  task automatic btb_held_displacement(input bit bank, input int gap);
+    bit [42:0] loop_block;
+    bit [42:0] branch_block;
+    bit [47:0] pc;
+    bit [47:0] target;
+    training_t t;
+    int first;
+    longint accepted[2];
+    longint probe[2];
+    longint expected[$];
+    bit same;
+    string what;
+    what = $sformatf("loop, BTB bank %0d under lookup 0, held training accepted at t+%0d", bank, gap);
+    loop_block = {12'h0bc, 22'($urandom), 8'h52, bank};
+    branch_block = {12'h0bd, 22'($urandom), 8'h2e, bank};
+    pc = {branch_block, 4'd11, 1'b0};
+    target = {12'h0bd, 24'($urandom), 11'($urandom), 1'b0};
+    trace_loop({loop_block, 5'b0}, 64'h0);
+    first = accept_edges.size();
+    t = plain_training(pc, K_JUMP, 1, target, 64'h0);
+    t.not_before = cyc + 2;
+    offer(t);
+    t.not_before = cyc + 2 + gap;
+    offer(t);
+    while (accepted_serial < train_serial) @(posedge clk);
+    clk_wait(60);
+    trace_stop(what);
+    if (accept_edges.size() != first + 2) begin
+      fail($sformatf("%s: %0d trainings accepted, expected 2", what, accept_edges.size() - first));
+      return;
+    end
+    accepted[0] = accept_edges[first];
+    accepted[1] = accept_edges[first + 1];
+    if (accepted[1] - accepted[0] != gap)
+      fail($sformatf("%s: trainings offered %0d edges apart with train_ready high were accepted at edges %0d and %0d",
+                     what, gap, accepted[0], accepted[1]));
+
+    // probe L1 cycles, then the fetch edges whose lookup 0 they and the two drains displace
+    probe[0] = accepted[0] + 4;
+    probe[1] = accepted[1] + 4;
+    if (probe[1] < probe[0] + 3) probe[1] = probe[0] + 3;
+    expected.push_back(probe[0] - 1);
+    expected.push_back(probe[1] - 1);
+    expected.push_back(probe[0] + 4);
+    expected.push_back(probe[1] + 4);
+    expected.sort();
+    same = displaced0.size() == expected.size();
+    foreach (expected[i]) if (same && displaced0[i] != expected[i]) same = 0;
+    if (displaced1.size() != 0 || displaced_ota.size() != 0)
+      fail($sformatf("%s: lookup 1 or the OTA lookup displaced, though the trainings use neither bank", what));
+    if (!same) begin
+      string seen;
+      string wanted;
+      seen = "";
+      wanted = "";
+      foreach (displaced0[i]) seen = {seen, $sformatf(" %0d", displaced0[i])};
+      foreach (expected[i]) wanted = {wanted, $sformatf(" %0d", expected[i])};
+      fail($sformatf("%s: trainings accepted at edges %0d and %0d, lookup 0 displaced at fetch edges%s, expected%s (probes at %0d and %0d, each drain 5 cycles after its probe)",
+                     what, accepted[0], accepted[1], seen, wanted, probe[0] - 1, probe[1] - 1));
+    end else
+      $display("%s: accepted at %0d and %0d, probes displaced lookup 0 at %0d and %0d", what, accepted[0], accepted[1],
+               probe[0] - 1, probe[1] - 1);
+    settle();
+    expect_predict(what, {branch_block, 5'b0}, 64'h0, pc, 1, target, -1);
+  endtask
+
   // lookup 0 on BTB bank 1, lookup 1 on bank 0, and an indirect training for bank 0 whose OTA set is
   // on the OTA lookup's bank (other set) or on the free bank
-  task automatic ota_probe_displacement(input bit same_bank);
+  task automatic ota_probe_displacement(input bit same_bank, input bit lookup_bank);
     bit [42:0] loop_block;
     bit [63:0] loop_history;
     bit [8:0] loop_index;
@@ -2267,9 +2347,10 @@ module alaotra_btb_tb;
     bit [47:0] target;
     longint accepted;
     string what;
-    what = same_bank ? "loop, OTA probe on the lookup's bank" : "loop, OTA probe on the free bank";
+    if (same_bank) what = $sformatf("loop, OTA lookup on bank %0d, OTA probe on the lookup's bank", lookup_bank);
+    else what = $sformatf("loop, OTA lookup on bank %0d, OTA probe on the free bank", lookup_bank);
     loop_block = {12'h0b7, 22'($urandom), 9'h0a5};
-    loop_history = rand64();
+    loop_history = history_for(loop_block, {8'($urandom), lookup_bank}, rand64());
     loop_index = ota_index(loop_block, loop_history);
     branch_block = {12'h0b8, 22'($urandom), 9'h03c};
     if (same_bank) index = {loop_index[8:1] ^ 8'h5a, loop_index[0]};
@@ -2309,17 +2390,17 @@ module alaotra_btb_tb;
 
   // OTA rewrites into the lookup's OTA bank, all pending at once: each drains after waiting 32 cycles
   // and displaces the OTA lookup once, so every write shows, 33 cycles apart
-  task automatic ota_drain_displacement();
+  task automatic ota_drain_displacement(input bit lookup_bank);
     bit [42:0] loop_block;
     bit [63:0] loop_history;
     bit [8:0] loop_index;
     bit [7:0] used[$];
     int writes;
     string what;
-    what = "loop, OTA drains under the OTA lookup";
+    what = $sformatf("loop, OTA drains under the OTA lookup on bank %0d", lookup_bank);
     writes = 12;
     loop_block = {12'h0b9, 22'($urandom), 9'h1c3};
-    loop_history = rand64();
+    loop_history = history_for(loop_block, {8'($urandom), lookup_bank}, rand64());
     loop_index = ota_index(loop_block, loop_history);
     used.delete();
     used.push_back(loop_index[8:1]);
