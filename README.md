@@ -10,27 +10,34 @@ L-shaped outline, with March C- BIST on every macro and eight scan chains.
 
 ![placed layout](runs/place.png)
 
-The block is **not signed off**. The RTL, testbench, protocol models, constraints and the flow through
-detailed placement are in place and meet their placement targets. The clock tree, routing, GDS and the full
-sign-off run are still open, and so is the mutant bar (25 of 30 caught).
+The block is **not signed off**. The RTL is frozen at commit `8a5bea1` with its outline, and the bench,
+protocol models, constraints and flow through detailed placement meet their targets: placed setup slack at SS
+is +0.8 ps with ideal clocks, every bench run passes, and the mutant check catches 29 of 30. The first full pass
+(run `full_pass_1`) reached detailed routing, which had not converged when this version was written, so there is
+no GDS, no set of hand-off views and no whole `signoff run` yet. `signoff/pending` lists every check that waits
+on the routed database, with its figure where one exists. The next work is the clock tree: its register arrivals
+spread over 143 ps, which costs 3,576 hold buffers and leaves setup 120 ps short after global route.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.072 ns, WNS >= 0 | WNS -28.4 ps after placement (estimate, ideal clocks) | `place_restructured`, fbc31df |
-| Hold at FF | >= 0 | not yet measured | |
-| Cells | about 48,000 | 47,448 after synthesis | `place_restructured`, fbc31df |
-| Starting utilization | 53% | 53.5% at the floorplan, 56.1% after placement | `pnr_place`, `place_restructured` |
-| SLVT share | at most 35% of cells | 0.6% | `place_restructured`, fbc31df |
-| Block lookups per cycle (one training in four cycles) | at least 1.5 | 1.75 | bench `test=workload`, 700fb01 |
-| Indirect predictions per cycle | at least 1.0 | 1.0 | bench `test=workload`, 700fb01 |
-| Trainings accepted per cycle | at least 0.25 | 0.25 | bench `test=workload`, 700fb01 |
-| Fetch to prediction | at most 5 cycles | 4 | bench `test=workload`, 700fb01 |
-| BIST, March C-, two backgrounds, 16 macros | under 6,000 cycles | 5,389 | bench `test=flushbist`, 700fb01 |
-| Scan chains | 8, lengths within 5% | 8 chains of 600 or 601 registers | `place_restructured`, fbc31df |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.072 ns, WNS >= 0 | +0.8 ps after placement (ideal clocks); -120.3 ps after global route | `place_registered` and `full_pass_1`, 8a5bea1 |
+| Hold at FF | >= 0 | +2.3 ps after global route, before detailed routing | `full_pass_1`, 8a5bea1 |
+| Cells | about 48,000 | 49,642 after synthesis | `full_pass_1`, 8a5bea1 |
+| Starting utilization | 53% | 52.9% of the L at the floorplan | `full_pass_1`, 7a6ff0c |
+| SLVT share | at most 35% of cells | 0.6% after global route | `full_pass_1`, 8a5bea1 |
+| Block lookups per cycle (one training in four cycles) | at least 1.5 | 1.75 | bench `test=workload`, 19ba733 |
+| Indirect predictions per cycle | at least 1.0 | 1.0 | bench `test=workload`, 19ba733 |
+| Trainings accepted per cycle | at least 0.25 | 0.25 | bench `test=workload`, 19ba733 |
+| Fetch to prediction | at most 5 cycles | 4 | bench `test=workload`, 19ba733 |
+| BIST, March C-, two backgrounds, 16 macros | under 6,000 cycles | 5,389 | bench `test=flushbist`, 19ba733 |
+| BIST on all 16 macros in netlist simulation | passes | not yet run (no final netlist) | |
+| Scan chains | 8, lengths within 5% | 8 chains of 604 registers, shift simulation passes on a placed netlist | `full_pass_1`, `scan_shift` |
 | Static IR drop per rail | at most 2% | not yet measured | |
-| Update-buffer depth | 8 to 24, 16 planned | 16 | synthesis, fbc31df |
+| Update-buffer depth | 8 to 24, 16 planned | 16 | synthesis, 8a5bea1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off mutant check, 19ba733 |
+| Line and branch coverage | 90% | 99.6% of lines, 99.3% of branches | sign-off coverage check, f81db27 |
 
 Figures that rest on the SRAM Liberty, which has a typical corner only, are estimates. `runs/` holds the run
 table and a record of each run that decided something.
@@ -43,12 +50,15 @@ Debian's packages.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench`, synthesis and the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, synthesis and the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make sim` | every bench run under Verilator |
 | `make sim-icarus` | the four-state reset check under Icarus |
 | `make model` | the two Murphi models of the update path (outside CI) |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stage by stage, each rerun only when its inputs change |
 | `make check-floorplan`, `make check-slvt` | the project's own checks of the placed design |
+| `make scan-sim` | traces the eight chains in the placed netlist and shifts a pattern through them |
+| `make route`, `make final`, `make views` | clock tree, routing, fill, ECO, GDS and the hand-off views |
+| `make signoff` | everything from a clean checkout to GDS and views, then `signoff run` in full and the project's own checks (hours, outside CI) |
 
 Build products go to `build/`, which is never committed.
 
@@ -59,3 +69,11 @@ Build products go to `build/`, which is never committed.
 - `doc/integration.rst`: notes for chip integration.
 - `doc/design_review.rst`: the plan review's findings and the runs that cover them.
 - `doc/protocol_models.rst`: the Murphi models of the update path and their results.
+
+## Verification notes
+
+The bench is written from the specification, and every prediction is checked against its own model of the
+policy. One mutant of the sign-off draw survives: an inverted set bit of update-buffer entry 15 in the BTB
+coalescing compare. BTB pushes take the lowest free entry and the credit rule keeps two entries free before any
+push, so entry 15 never holds a BTB entry and no input reaches the mutant. The protocol models run at a buffer of
+two (and three for one case), not at the design's depth of 16.
