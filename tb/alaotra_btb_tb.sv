@@ -1604,7 +1604,7 @@ module alaotra_btb_tb;
     if (ota_en_until == NEVER) ota_en_until = cyc + 7;
   endtask
 
-  // core-side helpers
+  // core-side tasks
   task automatic clk_wait(input int n);
     repeat (n) @(posedge clk);
   endtask
@@ -1958,7 +1958,7 @@ module alaotra_btb_tb;
     $finish;
   endtask
 
-  // run helpers
+  // run tasks
   function automatic bit [63:0] history_for(bit [42:0] b0, bit [8:0] index, bit [63:0] start);
     bit [63:0] h;
     bit [8:0] rest;
