@@ -32,6 +32,20 @@ capture at 233 ps) and 170 ps to two hold buffers that hold repair placed on it:
    1375.1 ^ u_cmp_odd.fields[22]$_DFF_P_/D
                              -110.8   slack (VIOLATED)
 
+Detailed routing converged: 30,815, 8,414, 7,891, 354, 6 and then 0 markers, with no antenna violation
+reported by ``check_antennas``. The fill stage then stopped on ``[ERROR DPL-0050] No fillers found for RVTN``,
+because only LVT fillers were offered to rows that hold RVT cells; fillers of every flavour are now offered (commit
+after ``f7b8e41``), and the fill completed. On the extracted parasitics of the filled database, before the ECO
+stage, the flow SDC read::
+
+    eco, before slow: setup wns -143.6 tns -7369.5 hold wns -2.4 tns -3.5
+    eco, before fast: setup wns 242.9 tns 0.0 hold wns -4.5 tns -10.8
+
+The ECO stage (run with the flow SDC of commit ``f7b8e41``) inserted 28 repair buffers and 130 hold buffers and
+rerouted 2,254 nets. Its incremental detailed route was at 507 markers in its second iteration when this record
+was written, so the ECO result, the GDS, the hand-off views, the final reports by mode and the whole ``signoff
+run`` were not reached in this pass.
+
 The spread of the tree, and the hold buffers it calls for, are the next work on the clock structure. Global
 route then rose to 30,815 markers at the first detailed-route iteration and 8,414 at the second, mostly M2
 end-of-line keep-outs and M3 spacing, in about 15 minutes an iteration.

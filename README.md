@@ -13,17 +13,17 @@ L-shaped outline, with March C- BIST on every macro and eight scan chains.
 The block is **not signed off**. The RTL is frozen at commit `8a5bea1` with its outline, and the bench,
 protocol models, constraints and flow through detailed placement meet their targets: placed setup slack at SS
 is +0.8 ps with ideal clocks, every bench run passes, and the mutant check catches 29 of 30. The first full pass
-(run `full_pass_1`) reached detailed routing, which had not converged when this version was written, so there is
+(run `full_pass_1`) routed with no marker and filled, but its ECO stage had not finished, so there is
 no GDS, no set of hand-off views and no whole `signoff run` yet. `signoff/pending` lists every check that waits
 on the routed database, with its figure where one exists. The next work is the clock tree: its register arrivals
-spread over 143 ps, which costs 3,576 hold buffers and leaves setup 120 ps short after global route.
+spread over 143 ps, which costs 3,576 hold buffers and leaves setup 144 ps short on the extracted routed database.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.072 ns, WNS >= 0 | +0.8 ps after placement (ideal clocks); -120.3 ps after global route | `place_registered` and `full_pass_1`, 8a5bea1 |
-| Hold at FF | >= 0 | +2.3 ps after global route, before detailed routing | `full_pass_1`, 8a5bea1 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.072 ns, WNS >= 0 | +0.8 ps after placement (ideal clocks); -143.6 ps routed and extracted, before the ECO | `place_registered` and `full_pass_1`, 8a5bea1 |
+| Hold at FF | >= 0 | -4.5 ps routed and extracted, before the ECO | `full_pass_1`, 8a5bea1 |
 | Cells | about 48,000 | 49,642 after synthesis | `full_pass_1`, 8a5bea1 |
 | Starting utilization | 53% | 52.9% of the L at the floorplan | `full_pass_1`, 7a6ff0c |
 | SLVT share | at most 35% of cells | 0.6% after global route | `full_pass_1`, 8a5bea1 |
