@@ -74,7 +74,8 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/eco_conges
 detailed_route -output_drc $::env(REPORTS)/eco_violations.rpt -or_seed 1 -verbose 1
 check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt
 
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+source $::env(FLOW_DIR)/fillers.tcl
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

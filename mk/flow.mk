@@ -119,7 +119,7 @@ $(FLOW)/route.odb: $(FLOW)/route.inputs
 	IN=$(FLOW)/grt.odb OUT=$@ REPORTS=$(FLOW) $(OPENROAD) flow/drt.tcl > $(FLOW)/route.log 2>&1 \
 	  || (tail -20 $(FLOW)/route.log; false)
 
-$(eval $(call content,fill,$(FLOW)/route.odb flow/fill.tcl))
+$(eval $(call content,fill,$(FLOW)/route.odb flow/fill.tcl flow/fillers.tcl))
 $(FLOW)/fill.odb: $(FLOW)/fill.inputs
 	IN=$(FLOW)/route.odb OUT=$@ $(OPENROAD) flow/fill.tcl > $(FLOW)/fill.log 2>&1 \
 	  || (tail -20 $(FLOW)/fill.log; false)
@@ -131,7 +131,7 @@ $(FLOW)/%.spef: $(FLOW)/%.odb flow/extract.tcl
 	  || (tail -20 $(FLOW)/$*_extract.log; false)
 
 # ECO on the routed database for the last violations
-$(eval $(call content,eco,$(FLOW)/fill.odb $(FLOW)/fill.spef flow/eco.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc,$(REPAIR_TNS)))
+$(eval $(call content,eco,$(FLOW)/fill.odb $(FLOW)/fill.spef flow/eco.tcl flow/fillers.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc,$(REPAIR_TNS)))
 $(FLOW)/final.odb: $(FLOW)/eco.inputs
 	IN=$(FLOW)/fill.odb SPEF=$(FLOW)/fill.spef SDC=$(FLOW_SDC) OUT=$@ REPORTS=$(FLOW) $(OPENROAD) flow/eco.tcl \
 	  > $(FLOW)/eco.log 2>&1 || (tail -20 $(FLOW)/eco.log; false)
