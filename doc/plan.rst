@@ -629,6 +629,13 @@ estimate on the typical-only SRAM model). The outline above is fixed with it. Fr
 in CI beside the bench and the mutant check, and every later change to ``rtl/`` names its reason, a report, a
 review finding or a failing test, in its commit.
 
+Changes after the freeze:
+
+- ``btb_flush`` holds ``init_busy`` and ``flush_busy`` in registers of their own. The sign-off crossings check
+  on the netlist of run ``full_pass_1`` found each of them formed by a gate joining two registers ahead of the
+  status synchronizer of the AHB slave, where a glitch could be caught. The behaviour is unchanged cycle for
+  cycle; the bench's twelve runs pass unchanged.
+
 Units
 =====
 

@@ -11,34 +11,39 @@ module btb_flush (
   output logic       flush_busy
 );
 
-  logic       busy_q;
-  logic       init_q;
+  // init_busy and flush_busy are read through a synchronizer in the fabric clock's domain, so
+  // each is a register of its own; a gate joining two registers there could glitch
+  logic       init_busy_q;
+  logic       flush_busy_q;
+  logic       busy;
   logic [7:0] set_q;
+
+  assign busy = init_busy_q | flush_busy_q;
 
   // a core reset holds the walker at set 0, so the initialisation flush starts as reset ends
   always_ff @(posedge clk) begin
     if (rst) begin
-      busy_q <= 1'b1;
-      init_q <= 1'b1;
-      set_q  <= '0;
-    end else if (busy_q) begin
+      init_busy_q  <= 1'b1;
+      flush_busy_q <= 1'b0;
+      set_q        <= '0;
+    end else if (busy) begin
       set_q <= set_q + 8'd1;
       if (set_q == 8'hff) begin
-        busy_q <= 1'b0;
-        init_q <= 1'b0;
+        init_busy_q  <= 1'b0;
+        flush_busy_q <= 1'b0;
       end
     end else if (flush_start | bist_run_end) begin
-      busy_q <= 1'b1;
-      set_q  <= '0;
+      flush_busy_q <= 1'b1;
+      set_q        <= '0;
     end
   end
 
-  assign flush_write = busy_q;
+  assign flush_write = busy;
   assign flush_set   = set_q;
-  assign init_busy   = busy_q & init_q;
-  assign flush_busy  = busy_q & ~init_q;
+  assign init_busy   = init_busy_q;
+  assign flush_busy  = flush_busy_q;
 
   // march results are still in the arrays in the cycle of run_end
-  assign blank = busy_q | bist_busy | bist_run_end;
+  assign blank = busy | bist_busy | bist_run_end;
 
 endmodule
