@@ -32,15 +32,25 @@ proc serpentine {insts band} {
   return $ordered
 }
 
-# a first synchronizer stage takes its D from another clock's register or from a port with no clock
+# a first synchronizer stage is the stage1_q register of a sync_2ff, or any register whose D comes,
+# through buffers and inverters only, from another clock's register or from a port with no clock;
+# placement may already have buffered the wire from the source register
 proc first_stage {flop domain} {
+  if {[string match *.stage1_q* [$flop getName]]} { return 1 }
   set net [[$flop findITerm D] getNet]
-  if {[llength [$net getBTerms]]} { return 1 }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} { return 0 }
-  set inst [$driver getInst]
-  if {![string match SDFH* [[$inst getMaster] getName]]} { return 0 }
-  return [expr {[clock_source [$inst findITerm CLK]] ne $domain}]
+  while 1 {
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    if {![[$inst getMaster] isSequential]} { return 0 }
+    return [expr {[clock_source [$inst findITerm CLK]] ne $domain}]
+  }
 }
 
 # move a first stage away from the end of a chain
