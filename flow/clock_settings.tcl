@@ -3,6 +3,22 @@ set_wire_rc -clock -layer M5
 
 set tree_buffers BUFx12f_ASAP7_75t_L
 set root_buffer BUFx16f_ASAP7_75t_L
+# the tree: up to 8 leaves below a branch, clusters of 10 registers within 30 um, buffers every
+# 30 um along the H-tree, and a buffer on any tree wire over 40 um (run cts_balanced)
+set tree_fanout 8
+set cluster_size 10
+set cluster_diameter 30
+set buffer_distance 30
+set clock_wire_length 40
+# leaves earlier than the 90th percentile of their clock by more than 15 ps get a delay buffer
+# (about 25 to 30 ps at the slow corner) in each round
+set balance_percentile 0.9
+set balance_tolerance 15
+set balance_cell BUFx2_ASAP7_75t_L
+set balance_rounds 6
+# the fabric clock's root delay, matched to the core clock's tree for shift mode
+set root_delay_cell BUFx4f_ASAP7_75t_L
+set root_delay_limit 24
 set feed_window 15
 set feed_loads 4
 # hold repair aims 5 ps past zero, on top of the 8 ps hold uncertainty of the SDC, to cover the step

@@ -18,11 +18,24 @@ foreach inst [$block getInsts] {
 if {[llength $macros] != 16} { error "[llength $macros] SRAMs found, not 16" }
 
 # register tree for clk and hclk, with the clock gates' branches below their ICG cells; the
-# tree builder finds no master for any dummy load it picks (CTS-0118), so it balances without them
+# tree builder finds no master for any dummy load it picks (CTS-0118), so it balances without them.
+# The H-tree stops dividing once a region holds no more leaves than the design's fanout limit, so a
+# limit of 8, for the tree builder alone, gives the arm of the L and the gated branches one more
+# level, with shorter last wires; small clusters and buffers every 30 um keep the edges short too
+set_max_fanout $tree_fanout [current_design]
 repair_clock_inverters
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -sink_clustering_enable \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 50 -balance_levels -repair_clock_nets \
-  -dont_use_dummy_load
+  -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+  -distance_between_buffers $buffer_distance -repair_clock_nets -dont_use_dummy_load
+# the fanout limit served the tree builder only; no limit binds the logic (the constraints set none)
+set_max_fanout 1000000 [current_design]
+estimate_parasitics -placement
+
+# wires of the tree longer than this get a buffer, which holds the edge rate under the clock-path
+# slew limit at the slow corner; the leaves are then balanced again with delay buffers
+repair_clock_nets -max_wire_length $clock_wire_length
+source $::env(FLOW_DIR)/clock_balance.tcl
+balance_clock_leaves $balance_percentile $balance_tolerance $balance_cell $balance_rounds
 estimate_parasitics -placement
 
 # the nearest leaf whose input net has room for another load
@@ -104,6 +117,13 @@ foreach port {clk hclk} {
     -net_name ${port}_port
 }
 global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# in shift mode the tester drives clk and hclk with one waveform, so the fabric clock's small tree
+# is delayed at its root until its registers see the edge with the core's; paths between the two
+# are then timed in shift mode like any path inside one clock
+balance_clock_roots hclk clk $root_delay_cell $root_delay_limit
 detailed_placement
 estimate_parasitics -placement
 

@@ -101,7 +101,7 @@ clean::
 
 # clock tree, with timing repair against the propagated tree
 POST_CTS_TCL := $(TCL_COMMON) flow/clock_settings.tcl flow/figures.tcl
-$(eval $(call content,cts,$(FLOW)/place.odb flow/cts.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc,$(REPAIR_TNS)))
+$(eval $(call content,cts,$(FLOW)/place.odb flow/cts.tcl flow/clock_balance.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc,$(REPAIR_TNS)))
 $(FLOW)/cts.odb: $(FLOW)/cts.inputs
 	IN=$(FLOW)/place.odb SDC=$(FLOW_SDC) OUT=$@ $(OPENROAD) flow/cts.tcl > $(FLOW)/cts.log 2>&1 \
 	  || (tail -20 $(FLOW)/cts.log; false)
@@ -208,7 +208,7 @@ check-clocks: $(CLOCK_CHECKS)
 # check does not stop the others, and the target fails at the end
 signoff: $(FLOW)/synth.v final views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D flow=$(FLOW) || status=1; \
 	$(MAKE) CHECK_ODB=$(FLOW)/final.odb check-floorplan || status=1; \
 	openroad -no_init -exit -python scripts/check_slvt.py $(FLOW)/final.odb || status=1; \
 	$(MAKE) -k check-clocks || status=1; \

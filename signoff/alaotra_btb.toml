@@ -2,10 +2,14 @@ include = ["signoff/alaotra_btb.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 3
 
+# the flow's build folder; make signoff passes its own (make's FLOW) with -D flow=...
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
