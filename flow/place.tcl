@@ -3,6 +3,9 @@ source $::env(FLOW_DIR)/libraries.tcl
 read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/settings.tcl
 
+# a buffer at every port that switches, clocks aside, so that the wire outside sees one known pin;
+# the sign-off electrical check asks for it
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
