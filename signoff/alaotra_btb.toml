@@ -78,5 +78,20 @@ reason = "busy, done and fail status of the core, read live by the AHB slave"
 
 [[allow]]
 what = "unread_input"
-names = ["train_hit", "train_way", "scan_en", "scan_in"]
-reason = "train_hit and train_way are hints that the trainer does not need, since its probe reads the set; the scan ports are read only once the flow has stitched the chains"
+names = ["train_hit", "train_way*", "fetch_addr[0]", "train_pc[0]", "train_target[0]", "htrans[0]", "hwdata[2]",
+  "hwdata[3]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]",
+  "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]",
+  "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]",
+  "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "train_hit and train_way are hints that the trainer does not need, since its probe reads the set; bit 0 of the fetch, branch and target addresses is not used, since branches sit on halfwords; htrans[0] only tells NONSEQ from SEQ, which the slave treats alike; the register map has writable fields in hwdata[1:0] and [8:4] only"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata[16]", "hrdata[17]", "hrdata[19]", "hrdata[21]", "hrdata[23]", "hrdata[24]", "hrdata[26]",
+  "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[31]", "pred_target0[0]", "pred_target1[0]"]
+reason = "no register of the map has a field in these bits of hrdata, and the ID word 0x4254_4231 has them at zero; bit 0 of a predicted target is zero, since branches sit on halfwords"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_7"]
+reason = "lockup latch of scan chain 7, added by the flow between the core clock's last register and the fabric clock's first, so that the fabric's register gets its hold time in shift mode"
