@@ -6,4 +6,5 @@ pnr_cts,2026-12-24,f408dc6 with the working tree's flow,cts,-318.7,,13.5,,,7870,
 pnr_grt,2026-12-24,f408dc6 with the working tree's flow,grt,-353.9,-724498,20.0,0,,7907,REPAIR_TNS=0; global-route parasitics; 37.6% usage; 0 antenna violations; 20 slew violations left
 pnr_route_trial,2026-12-24,f408dc6 with the working tree's flow,detailed route (running),,,,,6121,,trial on a netlist 350 ps from its clock; 24626 / 6016 / 6121 markers after iterations 0 to 2; 20 to 24 GB; not finished when recorded
 place_registered,2026-12-24,8a5bea1,place,0.8,0,,,,6161,slot choice and credit registered; RTL freeze; flow SDC at SS with placement parasitics
-full_pass_1,2026-12-24,8a5bea1 with 7a6ff0c's outline,detailed route and fill; ECO not finished,-143.6,-7370,-4.5,0,0 after detailed route,6888,extracted figures of the filled database on the flow SDC (global route: -120.3 ps); 3576 hold buffers after the tree; register clock arrivals 236 to 379 ps
+full_pass_1,2026-12-24,8a5bea1 with 7a6ff0c's outline; ECO of c144640,"GDS, views and whole signoff run",-28.8,-871.5,-14.0,0,0 after the ECO's detailed route,6888,final reports on extracted parasitics (func); bist setup -128.9 ps; shift hold -143.2 ps; before the ECO -143.6 / -4.5 ps; IR drop 2.44% on VDD; signoff FAIL with slack clocks electrical structure crossings ir record open
+cts_trials,2026-12-24,36d7351 (trial script on full_pass_1's place.odb),cts (probe),,,,,,,clock tree options and post-tree balancing compared at SS on placement parasitics; register arrivals 1st to 99th percentile 270-379 ps (stock) to 393-453 ps (balanced); see cts_balanced.rst
