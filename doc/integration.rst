@@ -62,7 +62,8 @@ and the share must be split between them.
 
 The drop analysis assumes flip-chip bumps 50 um apart for each rail, with 16 um pads, and feed points across each
 pad's width on the M9 straps beneath it. This bump pitch is an assumption of the block and must be confirmed
-against the chip's bump map. Each macro is taken at 3 mW, all sixteen active.
+against the chip's bump map. The M9 straps run in VSS and VDD pairs under the assumed columns of pads, 25 um
+apart from x = 18.61 um; a different bump map moves them. Each macro is taken at 3 mW, all sixteen active.
 
 Test
 ====

@@ -615,11 +615,14 @@ The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 straps 
 macro grids from the macros' M4 pins to M5. Each macro is taken at 3 mW, all sixteen active, and the static drop
 must stay within 2% on VDD and on VSS. A macro draws 3 mW over 702 um\ :sup:`2`, and each arm carries about 24 mW
 over 11,000 um\ :sup:`2`, about 2.2 W/mm\ :sup:`2` from the macros alone. That leaves no margin at stock strap
-widths, and the M8 and M9 straps over both arms are twice the width of those over the logic.
+widths: M8 is doubled over the upper arm, and M9 carries two VSS and VDD pairs every 25 um over the whole die.
 
 The core grid is taken as fed from flip-chip bumps 50 um apart for each rail, with 16 um pads, and the feed
-points lie on the M9 straps under each pad across its width. This bump pitch is an assumption, to be confirmed at
-integration.
+points lie on the M9 straps under each pad across its width. The bumps of both rails form a checkerboard of 25 um
+centred on the die, and one M9 pair (VSS 3 um left of a column of pads, VDD 3 um right) runs under every column,
+so every pad has a strap of its own rail beneath it. With M9 at the core grid's 21.6 um pitch, the VDD pads of
+the upper arm's right strip fell between VDD straps and fed nothing, and the drop there reached 2.44% (run
+``full_pass_1``). This bump pitch is an assumption, to be confirmed at integration.
 
 RTL freeze
 ==========

@@ -14,16 +14,25 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
+# the bump columns: 25 um apart, centred on the die's width (as scripts/bumps.py places them)
+set die_width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
+set core_x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+set columns [expr {int(($die_width - 16.0) / 25.0) + 1}]
+set first_column [expr {($die_width - ($columns - 1) * 25.0) / 2}]
+# the VSS strap's centre 3 um left of a column, the VDD strap's 3 um right (pdngen counts the
+# offset from the core's edge to the first strap's centre)
+set m9_offset [expr {fmod($first_column - 3.0 - $core_x, 12.5)}]
+# M9 takes the bumps: each rail's bumps stand 50 um apart on a checkerboard of 25 um centred on the
+# die (scripts/bumps.py), so a VSS and a VDD strap 6 um apart run under every column of pads, and
+# a second pair between the columns; every pad then has a strap of its own rail under it
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch 12.5 -offset $m9_offset
 
-# the macro arms draw about 2.2 W/mm2 from the SRAMs alone, so the mesh is doubled over them:
-# M8 over the even arm (upper half) and M9 over the odd arm (right half)
+# the macro arms draw about 2.2 W/mm2 from the SRAMs alone, so M8 is doubled over the even arm
+# (upper half); M9 carries two pairs of straps every 25 um over the whole die
 set half [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]] / 2}]
 set arm_straps [expr {int($half / 21.6)}]
 set arm_offset [expr {4.0 + 10.8 * ceil(($half - 4.0) / 10.8) - 5.4}]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset $arm_offset \
-  -number_of_straps $arm_straps
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset $arm_offset \
   -number_of_straps $arm_straps
 
 add_pdn_connect -grid core -layers {M1 M2}
