@@ -10,13 +10,12 @@ L-shaped outline, with March C- BIST on every macro and eight scan chains.
 
 ![placed layout](runs/place.png)
 
-The block is **not signed off**. The RTL is frozen at commit `8a5bea1` with its outline, and the bench,
-protocol models, constraints and flow through detailed placement meet their targets: placed setup slack at SS
-is +0.8 ps with ideal clocks, every bench run passes, and the mutant check catches 29 of 30. The first full pass
-(run `full_pass_1`) routed with no marker and filled, but its ECO stage had not finished, so there is
-no GDS, no set of hand-off views and no whole `signoff run` yet. `signoff/pending` lists every check that waits
-on the routed database, with its figure where one exists. The next work is the clock tree: its register arrivals
-spread over 143 ps, which costs 3,576 hold buffers and leaves setup 144 ps short on the extracted routed database.
+The block is **not signed off**. The RTL is frozen at commit `8a5bea1` with its outline; one later change
+registers the flush unit's busy flags for the status synchronizer (commit `f5d5786`, from the sign-off
+crossings check). Two full passes have reached a GDS, hand-off views and a whole `signoff run`:
+`full_pass_1` (stock clock tree) and `full_pass_2` (balanced tree, port buffers, bump-aligned M9 grid).
+`signoff/pending` lists every check that still fails on the latest pass, with its figure, and
+`runs/full_pass_2.rst` gives the details.
 
 ## Targets and results
 
