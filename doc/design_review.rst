@@ -94,9 +94,12 @@ run whose result settles the row.
        alone. Feeding every M9 strap every 50 um is more optimistic than any bump map.
      - medium (estimate)
      - Bumps 50 um apart for each rail with 16 um pads, fed on the M9 straps under each pad, stated as an
-       assumption for integration. M8 and M9 straps over the arms at twice the width.
+       assumption for integration. M8 doubled over the upper arm; M9 in VSS and VDD pairs under every column
+       of pads, and a pair between the columns.
      - static drop of both rails with all sixteen macros at 3 mW, and the drop map
-     - open: the drop analysis has not run yet
+     - met in run full_pass_2: VDD 1.39%, VSS 1.49% (sign-off ir passes; map ``runs/ir_vdd_full_pass_2.png``).
+       Run full_pass_1, with M9 at the core grid's pitch, read 2.44% on VDD, since the upper arm's VDD pads
+       fell between VDD straps (``runs/ir_vdd_full_pass_1.png``)
    * - 10
      - An indirect branch in a one-block loop, trained without an OTA hit: its OTA probe is on the OTA lookup's
        bank and waits 32 cycles each time, so training falls to about 0.03 a cycle.

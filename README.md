@@ -8,7 +8,7 @@ applied through a 16-entry update buffer that forwards pending writes to every r
 fabric clock holds the enables, flush and memory BIST control. The block is one flat ASAP7 layout on an
 L-shaped outline, with March C- BIST on every macro and eight scan chains.
 
-![placed layout](runs/place.png)
+![routed layout of run full_pass_2, with the M8 (green) and M9 (orange) grid over the SRAMs (blue)](runs/final.png)
 
 The block is **not signed off**. The RTL is frozen at commit `8a5bea1` with its outline; one later change
 registers the flush unit's busy flags for the status synchronizer (commit `f5d5786`, from the sign-off
@@ -21,19 +21,21 @@ crossings check). Two full passes have reached a GDS, hand-off views and a whole
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.072 ns, WNS >= 0 | +0.8 ps after placement (ideal clocks); -143.6 ps routed and extracted, before the ECO | `place_registered` and `full_pass_1`, 8a5bea1 |
-| Hold at FF | >= 0 | -4.5 ps routed and extracted, before the ECO | `full_pass_1`, 8a5bea1 |
-| Cells | about 48,000 | 49,642 after synthesis | `full_pass_1`, 8a5bea1 |
-| Starting utilization | 53% | 52.9% of the L at the floorplan | `full_pass_1`, 7a6ff0c |
-| SLVT share | at most 35% of cells | 0.6% after global route | `full_pass_1`, 8a5bea1 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.072 ns, WNS >= 0 | -10.0 ps in func and bist (12 clock-gating endpoints of the update buffer's ICGs), sign-off on the extracted final database | `full_pass_2`, c0b62be |
+| Hold at FF (and SS), every mode | >= 0 | -2.4 ps at FF, -1.4 ps at SS (`train_slot` into the trainer's skid entries, 5 endpoints) | `full_pass_2`, c0b62be |
+| Clock-path slew | at most 60 ps (SDC and sign-off) | 36.7 ps at SS, every mode (`make check-clocks`) | `full_pass_2`, c0b62be |
+| Port registers near the clock mean | within 53.6 ps | 12.6 ps; register skew 67.3 ps at SS | `full_pass_2`, c0b62be |
+| Cells | about 48,000 | 49,352 after synthesis (sign-off's count); 52,294 in the final layout | `full_pass_2`, c0b62be |
+| Starting utilization | 53% | 52.9% of the L at the floorplan; 56.7% in the final layout | `full_pass_1` and `full_pass_2` |
+| SLVT share | at most 35% of cells | 0.6% of the final layout | `full_pass_2`, c0b62be |
 | Block lookups per cycle (one training in four cycles) | at least 1.5 | 1.75 | bench `test=workload`, 19ba733 |
 | Indirect predictions per cycle | at least 1.0 | 1.0 | bench `test=workload`, 19ba733 |
 | Trainings accepted per cycle | at least 0.25 | 0.25 | bench `test=workload`, 19ba733 |
 | Fetch to prediction | at most 5 cycles | 4 | bench `test=workload`, 19ba733 |
 | BIST, March C-, two backgrounds, 16 macros | under 6,000 cycles | 5,389 | bench `test=flushbist`, 19ba733 |
-| BIST on all 16 macros in netlist simulation | passes | not yet run (no final netlist) | |
-| Scan chains | 8, lengths within 5% | 8 chains of 604 registers, shift simulation passes on a placed netlist | `full_pass_1`, `scan_shift` |
-| Static IR drop per rail | at most 2% | not yet measured | |
+| BIST on all 16 macros in netlist simulation | passes | passes on the synthesis and final netlists (sign-off gatesim, every bench run) | `full_pass_2`, c0b62be |
+| Scan chains | 8, lengths within 5% | 8 chains of 604 registers; 704-bit shift through each passes on the final netlist | `full_pass_2`, c0b62be |
+| Static IR drop per rail | at most 2% | VDD 1.39%, VSS 1.49% (bump model of the plan; 2.44% on VDD in `full_pass_1`) | `full_pass_2`, c0b62be |
 | Update-buffer depth | 8 to 24, 16 planned | 16 | synthesis, 8a5bea1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off mutant check, 19ba733 |
 | Line and branch coverage | 90% | 99.6% of lines, 99.3% of branches | sign-off coverage check, f81db27 |
