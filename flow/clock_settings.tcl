@@ -28,3 +28,12 @@ set hold_margin 5
 # share of the violating endpoints that setup repair works on (make's REPAIR_TNS, 100 for a
 # sign-off build); a lower share keeps trial runs on a netlist far from its clock short
 set repair_tns $::env(REPAIR_TNS)
+
+# setup repair in the ECO aims past zero: on run full_pass_2 its estimate on the rerouted nets was
+# 11 ps better than the extracted result
+set setup_margin 15
+# threshold swaps after the ECO: paths within 5 ps of missing, up to 4 rounds; a cell whose hold
+# slack at that corner is under 20 ps keeps its flavour, since a faster cell shortens its hold paths too
+set patch_setup_margin 5
+set patch_rounds 4
+set patch_hold_guard 20

@@ -1,5 +1,11 @@
 read_db $::env(IN)
 source $::env(FLOW_DIR)/libraries.tcl
+# the parasitics come before the constraints, whose port budgets count from the clock arrivals
+# that they see, and again after them, since a load set later is timed wrongly until then; read
+# the other way round, run full_pass_2 took another reference register and saw 6.6 ps more hold
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/settings.tcl
@@ -38,7 +44,7 @@ set before [snapshot $block]
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns $repair_tns -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -verbose
 # hold is repaired even where it costs setup, since a netlist far from its clock would otherwise
 # refuse every hold buffer on a path that shares a driver with a failing setup path
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose

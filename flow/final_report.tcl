@@ -1,21 +1,24 @@
+# timing of the final layout in one mode at one corner, on its extracted parasitics, as sign-off
+# times it: one corner per session, and the parasitics read before the constraints, whose port
+# budgets count from the clock arrivals that they see (and again after them, for the loads)
+source $::env(FLOW_DIR)/corner_libraries.tcl
 read_db $::env(IN)
-source $::env(FLOW_DIR)/libraries.tcl
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/settings.tcl
-source $::env(FLOW_DIR)/clock_settings.tcl
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(SPEF)
-}
+read_spef $::env(SPEF)
 
-puts "mode $::env(MODE), extracted parasitics"
-source $::env(FLOW_DIR)/figures.tcl
-report_corners "final $::env(MODE)"
+puts "mode $::env(MODE), corner $::env(CORNER), extracted parasitics"
+foreach {check side} {setup max hold min} {
+  puts [format "final $::env(MODE) $::env(CORNER): %s wns %.1f tns %.1f" $check \
+    [sta::time_sta_ui [sta::worst_slack_cmd $side]] [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_skew -setup
 report_clock_skew -hold
-report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end
-report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end
-report_checks -path_delay max -scenes slow -group_path_count 2 -fields {fanout cap slew} -digits 1
-report_checks -path_delay min -scenes fast -group_path_count 2 -fields {fanout cap slew} -digits 1
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -group_path_count 2 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -group_path_count 2 -fields {fanout cap slew} -digits 1
 report_design_area

@@ -14,6 +14,10 @@ set_global_routing_layer_adjustment M4-M7 0.2
 
 global_route -congestion_report_file $::env(REPORTS)/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# the port budgets count from the clock arrivals that the constraints see when read, so they are
+# read again with the routed estimates
+read_sdc $::env(SDC)
+estimate_parasitics -global_routing
 report_corners "global route, before repair"
 
 # repair with global-route parasitics; each round re-legalizes and reroutes only what it moved

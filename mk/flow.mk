@@ -132,18 +132,37 @@ $(FLOW)/%.spef: $(FLOW)/%.odb flow/extract.tcl
 
 # ECO on the routed database for the last violations
 $(eval $(call content,eco,$(FLOW)/fill.odb $(FLOW)/fill.spef flow/eco.tcl flow/fillers.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc,$(REPAIR_TNS)))
-$(FLOW)/final.odb: $(FLOW)/eco.inputs
+$(FLOW)/eco.odb: $(FLOW)/eco.inputs
 	IN=$(FLOW)/fill.odb SPEF=$(FLOW)/fill.spef SDC=$(FLOW_SDC) OUT=$@ REPORTS=$(FLOW) $(OPENROAD) flow/eco.tcl \
 	  > $(FLOW)/eco.log 2>&1 || (tail -20 $(FLOW)/eco.log; false)
-eco: $(FLOW)/final.odb
+eco: $(FLOW)/eco.odb
 
-# final reports by mode at both corners, on extracted parasitics
+# threshold swaps for the setup and slew misses left after the ECO, one mode at a time at the slow
+# corner, as sign-off times them; the wires stay as routed
+PATCH_MODES := func bist
+$(eval $(call content,patch,$(FLOW)/eco.odb $(FLOW)/eco.spef flow/patch.tcl flow/corner_libraries.tcl \
+  $(POST_CTS_TCL) constraints/alaotra_btb.sdc $(foreach mode,$(PATCH_MODES),constraints/alaotra_btb_$(mode).sdc)))
+$(FLOW)/final.odb: $(FLOW)/patch.inputs
+	in=$(FLOW)/eco.odb; for mode in $(PATCH_MODES); do \
+	  IN=$$in SPEF=$(FLOW)/eco.spef SDC=$(CURDIR)/constraints/alaotra_btb_$$mode.sdc MODE=$$mode CORNER=slow \
+	    OUT=$(FLOW)/patch_$$mode.odb $(OPENROAD) flow/patch.tcl > $(FLOW)/patch_$$mode.log 2>&1 \
+	    || { tail -20 $(FLOW)/patch_$$mode.log; exit 1; }; \
+	  grep '^patch' $(FLOW)/patch_$$mode.log; in=$(FLOW)/patch_$$mode.odb; \
+	done; cp $$in $@
+patch: $(FLOW)/final.odb
+
+# final reports by mode and corner, one corner a session, on extracted parasitics
 FINAL_MODES := func bist shift
-$(foreach mode,$(FINAL_MODES),$(eval $(call content,final_$(mode),$(FLOW)/final.odb $(FLOW)/final.spef \
-  flow/final_report.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/alaotra_btb_$(mode).sdc)))
+FINAL_CORNERS := slow fast
+FINAL_REPORTS := $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(FLOW)/final_$(mode)_$(corner).rpt))
+$(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(eval $(call content,final_$(mode)_$(corner),\
+  $(FLOW)/final.odb $(FLOW)/final.spef flow/final_report.tcl flow/corner_libraries.tcl $(TCL_COMMON) \
+  constraints/alaotra_btb.sdc constraints/alaotra_btb_$(mode).sdc))))
 $(FLOW)/final_%.rpt: $(FLOW)/final_%.inputs
-	IN=$(FLOW)/final.odb SPEF=$(FLOW)/final.spef SDC=$(CURDIR)/constraints/alaotra_btb_$*.sdc MODE=$* \
+	IN=$(FLOW)/final.odb SPEF=$(FLOW)/final.spef SDC=$(CURDIR)/constraints/alaotra_btb_$(word 1,$(subst _, ,$*)).sdc \
+	  MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(OPENROAD) flow/final_report.tcl > $@ 2>&1 || (tail -20 $@; false)
+	@grep '^final' $@
 
 # GDS with the platform's layer map, the cells kept as instances
 $(FLOW)/final.def $(FLOW)/fill.def: $(FLOW)/%.def: $(FLOW)/%.odb
@@ -155,7 +174,7 @@ $(FLOW)/final.png: $(FLOW)/final.def flow/layout_image.py
 	FLOW_HOME=$(FLOW_HOME) klayout -zz -rd layout_def=$< -rd image=$@ -r flow/layout_image.py
 
 gds: $(FLOW)/final.gds
-final: $(FLOW)/final.gds $(foreach mode,$(FINAL_MODES),$(FLOW)/final_$(mode).rpt) $(FLOW)/final.png
+final: $(FLOW)/final.gds $(FINAL_REPORTS) $(FLOW)/final.png
 
 # hand-off views: the timing views come from the functional constraints without port drivers,
 # which write_timing_model would otherwise count into every arc
@@ -165,7 +184,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 $(VIEWS)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
-$(VIEWS)/alaotra_btb_%.lib: $(FLOW)/final.odb $(FLOW)/final.spef flow/timing_view.tcl flow/settings.tcl \
+$(VIEWS)/alaotra_btb_%.lib: $(FLOW)/final.odb $(FLOW)/final.spef flow/timing_view.tcl flow/corner_libraries.tcl flow/settings.tcl \
   $(patsubst constraints/%,$(VIEWS)/sdc/%,$(SDC_FILES))
 	IN=$(FLOW)/final.odb SPEF=$(FLOW)/final.spef SDC=$(VIEWS)/sdc/alaotra_btb_func.sdc CORNER=$* OUT=$@ \
 	  $(OPENROAD) flow/timing_view.tcl > $(VIEWS)/timing_view_$*.log 2>&1 || (tail -20 $(VIEWS)/timing_view_$*.log; false)
@@ -185,7 +204,7 @@ $(VIEWS)/%.sdc: constraints/%.sdc
 views: $(VIEWS)/alaotra_btb.gds $(VIEWS)/alaotra_btb.lef $(VIEWS)/alaotra_btb.spef \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/alaotra_btb_$(corner).lib) $(patsubst constraints/%,$(VIEWS)/%,$(SDC_FILES))
 
-.PHONY: cts grt route eco gds final views
+.PHONY: cts grt route eco patch gds final views
 
 # feed points of the grid under the bumps, for the drop analysis; the file is committed
 bumps: $(FLOW)/grid.odb scripts/bumps.py

@@ -1,0 +1,89 @@
+# The last setup and slew misses of the routed, extracted database, mended by threshold swaps:
+# each cell on a failing path moves one step to a faster flavour (RVT to LVT, LVT to SLVT), and
+# each driver of a net over its slew limit likewise. A flavour keeps the cell's outline and pins,
+# so no wire changes and the extraction stays valid. The session times one mode at one corner,
+# as sign-off does; the stage runs it for each mode that sets up at the slow corner.
+source $::env(FLOW_DIR)/corner_libraries.tcl
+read_db $::env(IN)
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/settings.tcl
+read_spef $::env(SPEF)
+source $::env(FLOW_DIR)/clock_settings.tcl
+
+set label "patch $::env(MODE) $::env(CORNER)"
+# the worst setup path is read afresh: after a swap, the incremental worst slack of the session
+# can read stale (run full_pass_2: -512 ps after the swaps where a new session read +2.4 ps)
+proc summary {label} {
+  set worst [lindex [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1] 0]
+  puts [format "%s: setup wns %.1f, slew misses %d" $label [sta::time_sta_ui [$worst slack]] \
+    [sta::max_slew_violation_count]]
+}
+summary "$label, before"
+
+# the next faster flavour of a master, or "" at the fastest
+proc faster {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} { return "" }
+  set next [dict get {R L L SL SL ""} $vt]
+  if {$next eq "" || [get_lib_cells -quiet $stem$next] eq ""} { return "" }
+  return $stem$next
+}
+
+# swaps an instance to its faster flavour unless its hold slack at this corner is under the guard
+set swapped {}
+proc swap {inst reason} {
+  global swapped patch_hold_guard
+  set name [get_full_name $inst]
+  if {[dict exists $swapped $name]} { return 0 }
+  set master [get_property $inst ref_name]
+  set next [faster $master]
+  if {$next eq ""} { return 0 }
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set hold [get_property $pin slack_min]
+    if {$hold ne "" && $hold ne "INF" && $hold < $patch_hold_guard} { return 0 }
+  }
+  replace_cell $inst $next
+  dict set swapped $name [list $master $next $reason]
+  return 1
+}
+
+# data-path cells of each failing setup path, from the endpoint back to the launching register
+for {set round 1} {$round <= $patch_rounds} {incr round} {
+  # the paths are read whole before any swap, which invalidates them
+  set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $patch_setup_margin]
+  set cells {}
+  foreach end $ends {
+    set start [[get_property $end startpoint] instance]
+    foreach pin [[$end path] pins] {
+      if {![$pin is_driver] || [$pin is_top_level_port]} continue
+      lappend cells [$pin instance]
+      if {[$pin instance] eq $start} break
+    }
+  }
+  set paths [llength $ends]
+  set count 0
+  foreach inst $cells { incr count [swap $inst setup] }
+  puts "$label: round $round, $paths setup endpoints under $patch_setup_margin ps, $count swaps"
+  if {!$count} break
+}
+
+# drivers of nets with a pin over its slew limit, read from the violators' report
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set count 0
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    incr count [swap [$driver instance] slew]
+  }
+}
+puts "$label: $count swaps for slew"
+
+dict for {name change} $swapped { puts "swap $name [join $change { }]" }
+summary "$label, after [dict size $swapped] swaps"
+write_db $::env(OUT)
