@@ -1,6 +1,4 @@
-# the cell and SRAM libraries of one corner ($::env(CORNER): slow, typical or fast), for a session
-# that times one corner as sign-off does; with several corners loaded, the port budgets' reference
-# register is chosen for all of them at once and a timing view gets the slow clock-to-output
+# the cell and SRAM libraries of one corner ($::env(CORNER): slow, typical or fast)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(THREADS)
 source $platform/liberty_suppressions.tcl

@@ -1,13 +1,5 @@
-# timing of the final layout in one mode at one corner, on its extracted parasitics, as sign-off
-# times it: one corner per session, and the parasitics read before the constraints, whose port
-# budgets count from the clock arrivals that they see (and again after them, for the loads)
-source $::env(FLOW_DIR)/corner_libraries.tcl
-read_db $::env(IN)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source $::env(FLOW_DIR)/settings.tcl
-read_spef $::env(SPEF)
+# timing of the final layout in one mode at one corner, on its extracted parasitics
+source $::env(FLOW_DIR)/open_corner.tcl
 
 puts "mode $::env(MODE), corner $::env(CORNER), extracted parasitics"
 foreach {check side} {setup max hold min} {

@@ -3,22 +3,19 @@
 # each driver of a net over its slew limit likewise. A flavour keeps the cell's outline and pins,
 # so no wire changes and the extraction stays valid. The session times one mode at one corner,
 # as sign-off does; the stage runs it for each mode that sets up at the slow corner.
-source $::env(FLOW_DIR)/corner_libraries.tcl
-read_db $::env(IN)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source $::env(FLOW_DIR)/settings.tcl
-read_spef $::env(SPEF)
+source $::env(FLOW_DIR)/open_corner.tcl
 source $::env(FLOW_DIR)/clock_settings.tcl
 
 set label "patch $::env(MODE) $::env(CORNER)"
 # the worst setup path is read afresh: after a swap, the incremental worst slack of the session
 # can read stale (run full_pass_2: -512 ps after the swaps where a new session read +2.4 ps)
 proc summary {label} {
-  set worst [lindex [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1] 0]
-  puts [format "%s: setup wns %.1f, slew misses %d" $label [sta::time_sta_ui [$worst slack]] \
-    [sta::max_slew_violation_count]]
+  set worst ""
+  foreach end [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  puts [format "%s: setup wns %.1f, slew misses %d" $label $worst [sta::max_slew_violation_count]]
 }
 summary "$label, before"
 

@@ -1,13 +1,4 @@
 # one corner per session: with several loaded, a view gets the slow corner's clock-to-output
-source $::env(FLOW_DIR)/corner_libraries.tcl
-
-# the parasitics are read before the constraints, whose port budgets count from the clock
-# arrivals that they see, and again after them, since a load set later is timed wrongly until then
-read_db $::env(IN)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source $::env(FLOW_DIR)/settings.tcl
-read_spef $::env(SPEF)
+source $::env(FLOW_DIR)/open_corner.tcl
 
 write_timing_model -library_name alaotra_btb_$::env(CORNER) -cell_name alaotra_btb $::env(OUT)

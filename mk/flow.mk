@@ -140,7 +140,7 @@ eco: $(FLOW)/eco.odb
 # threshold swaps for the setup and slew misses left after the ECO, one mode at a time at the slow
 # corner, as sign-off times them; the wires stay as routed
 PATCH_MODES := func bist
-$(eval $(call content,patch,$(FLOW)/eco.odb $(FLOW)/eco.spef flow/patch.tcl flow/corner_libraries.tcl \
+$(eval $(call content,patch,$(FLOW)/eco.odb $(FLOW)/eco.spef flow/patch.tcl flow/corner_libraries.tcl flow/open_corner.tcl \
   $(POST_CTS_TCL) constraints/alaotra_btb.sdc $(foreach mode,$(PATCH_MODES),constraints/alaotra_btb_$(mode).sdc)))
 $(FLOW)/final.odb: $(FLOW)/patch.inputs
 	in=$(FLOW)/eco.odb; for mode in $(PATCH_MODES); do \
@@ -156,7 +156,7 @@ FINAL_MODES := func bist shift
 FINAL_CORNERS := slow fast
 FINAL_REPORTS := $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(FLOW)/final_$(mode)_$(corner).rpt))
 $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(eval $(call content,final_$(mode)_$(corner),\
-  $(FLOW)/final.odb $(FLOW)/final.spef flow/final_report.tcl flow/corner_libraries.tcl $(TCL_COMMON) \
+  $(FLOW)/final.odb $(FLOW)/final.spef flow/final_report.tcl flow/corner_libraries.tcl flow/open_corner.tcl $(TCL_COMMON) \
   constraints/alaotra_btb.sdc constraints/alaotra_btb_$(mode).sdc))))
 $(FLOW)/final_%.rpt: $(FLOW)/final_%.inputs
 	IN=$(FLOW)/final.odb SPEF=$(FLOW)/final.spef SDC=$(CURDIR)/constraints/alaotra_btb_$(word 1,$(subst _, ,$*)).sdc \
@@ -184,7 +184,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 $(VIEWS)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
-$(VIEWS)/alaotra_btb_%.lib: $(FLOW)/final.odb $(FLOW)/final.spef flow/timing_view.tcl flow/corner_libraries.tcl flow/settings.tcl \
+$(VIEWS)/alaotra_btb_%.lib: $(FLOW)/final.odb $(FLOW)/final.spef flow/timing_view.tcl flow/corner_libraries.tcl flow/open_corner.tcl flow/settings.tcl \
   $(patsubst constraints/%,$(VIEWS)/sdc/%,$(SDC_FILES))
 	IN=$(FLOW)/final.odb SPEF=$(FLOW)/final.spef SDC=$(VIEWS)/sdc/alaotra_btb_func.sdc CORNER=$* OUT=$@ \
 	  $(OPENROAD) flow/timing_view.tcl > $(VIEWS)/timing_view_$*.log 2>&1 || (tail -20 $(VIEWS)/timing_view_$*.log; false)
