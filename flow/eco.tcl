@@ -48,7 +48,20 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -verbos
 # hold is repaired even where it costs setup, since a netlist far from its clock would otherwise
 # refuse every hold buffer on a path that shares a driver with a failing setup path
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
+
+# only new and resized cells move in legalization: every other placed cell is locked around it, so
+# that the router rewires as few nets as it can
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+puts "eco: [llength $locked] cells held in legalization"
 check_placement -verbose
 
 # nets of every new, removed, resized or moved instance lose their wires, so that the router
@@ -77,7 +90,38 @@ foreach name [dict keys $touched] {
 puts "eco: [expr {[dict size $after] - [dict size $before]}] instances more, $rerouted nets rerouted"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/eco_congestion.rpt
-detailed_route -output_drc $::env(REPORTS)/eco_violations.rpt -or_seed 1 -verbose 1
+# the router can stop on a pin that it finds no access point for (DRT-1231), on a net that the
+# ECO did not touch (a second ECO on run full_pass_2: u_forward.forward_data[406]/SI, a register
+# that neither moved nor changed); the nets of such pins lose their wires too and the route runs
+# again, up to three times. The pins are read from this session's log, its standard output.
+proc pins_without_access {} {
+  set log [file readlink /proc/self/fd/1]
+  if {![file isfile $log]} { return {} }
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
+  set pins {}
+  foreach {line pin} [regexp -all -inline -line {Pin (\S+) does not have access point} $text] { lappend pins $pin }
+  return [lsort -unique $pins]
+}
+set reported {}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS)/eco_violations.rpt -or_seed 1 -verbose 1} failure]} break
+  set fresh {}
+  foreach pin [pins_without_access] {
+    if {$pin ni $reported} { lappend fresh $pin; lappend reported $pin }
+  }
+  puts "eco: detailed route attempt $attempt stopped ($failure); pins without access: $fresh"
+  if {$attempt >= 3 || ![llength $fresh]} { error "eco: detailed route failed: $failure" }
+  foreach pin $fresh {
+    # the block keeps the escaped names that the log prints
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin]] }
+    if {$iterm eq "NULL"} { error "eco: no pin $pin in the block" }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
 check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt
 
 source $::env(FLOW_DIR)/fillers.tcl
