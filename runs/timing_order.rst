@@ -68,3 +68,21 @@ path that it finds afresh.
 
 What was not done here: the hold of ``train_slot`` needs a buffer, so it waits for the ECO with the new
 reading order (a second ECO on this database, and the clean build of ``full_pass_3``).
+
+A second ECO on ``full_pass_2``'s final database
+------------------------------------------------
+
+With the new reading order and the 15 ps setup margin (commit ``8456760``), ``flow/eco.tcl`` on
+``build/flow_c/final.odb`` read setup -10.0 ps at SS and hold -0.6 ps at FF before repair, resized 86
+cells (71 by threshold), inserted 2 repair and 42 hold buffers, and rewired 623 nets, 131 of them
+because legalization had moved unchanged neighbours. Its detailed route went from 2,551 to 224 markers
+and then stopped in the third pass::
+
+    [ERROR DRT-1231] Pin u_forward.forward_data\[406\]$_DFF_P_/SI does not have access point
+    Error: eco.tcl, 80 DRT-1231
+
+That register had neither moved nor changed, and its net kept its wires. Fix (commit ``679e9a3``):
+every unchanged placed cell is locked around the ECO's legalization (the same repair then moved none
+of them, and rewired 429 nets), and a route that stops on pins without access points destroys those
+pins' wires and runs again, up to three times. The second ECO was not run again here: the clean build
+``full_pass_3`` runs the new stage.

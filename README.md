@@ -58,7 +58,7 @@ Debian's packages.
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stage by stage, each rerun only when its inputs change |
 | `make check-floorplan`, `make check-slvt` | the project's own checks of the placed design |
 | `make scan-sim` | traces the eight chains in the placed netlist and shifts a pattern through them |
-| `make route`, `make final`, `make views` | clock tree, routing, fill, ECO, GDS and the hand-off views |
+| `make route`, `make eco`, `make patch`, `make final`, `make views` | clock tree, routing and fill; the ECO (repair and reroute); threshold swaps for the last setup and slew misses, one mode at a time at SS; the GDS and the final reports (one mode and corner a session); the hand-off views |
 | `make signoff` | everything from a clean checkout to GDS and views, then `signoff run` in full and the project's own checks (hours, outside CI) |
 
 Build products go to `build/`, which is never committed.
