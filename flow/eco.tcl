@@ -90,29 +90,31 @@ foreach name [dict keys $touched] {
 puts "eco: [expr {[dict size $after] - [dict size $before]}] instances more, $rerouted nets rerouted"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/eco_congestion.rpt
-# the router can stop on a pin that it finds no access point for (DRT-1231), on a net that the
+# The router can stop on a pin that it finds no access point for (DRT-1231), on a net that the
 # ECO did not touch (a second ECO on run full_pass_2: u_forward.forward_data[406]/SI, a register
-# that neither moved nor changed); the nets of such pins lose their wires too and the route runs
-# again, up to three times. The pins are read from this session's log, its standard output.
-proc pins_without_access {} {
-  set log [file readlink /proc/self/fd/1]
-  if {![file isfile $log]} { return {} }
+# that neither moved nor changed). The route therefore runs in a session of its own; if it stops
+# so, the nets of those pins lose their wires too and a new session routes again, up to three
+# times. (Run again in the same session, the route of full_pass_3 kept 1,850 shorts and spacing
+# markers through 64 passes.)
+set unrouted $::env(OUT).unrouted.odb
+write_db $unrouted
+set reported {}
+for {set attempt 1} {1} {incr attempt} {
+  set log $::env(REPORTS)/eco_route_$attempt.log
+  set command [list env IN=$unrouted OUT=$::env(OUT) openroad -no_init -exit $::env(FLOW_DIR)/eco_route.tcl]
+  if {![catch {exec {*}$command > $log 2>@1}]} {
+    puts "eco: detailed route attempt $attempt finished ($log)"
+    break
+  }
   set stream [open $log]
   set text [read $stream]
   close $stream
-  set pins {}
-  foreach {line pin} [regexp -all -inline -line {Pin (\S+) does not have access point} $text] { lappend pins $pin }
-  return [lsort -unique $pins]
-}
-set reported {}
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS)/eco_violations.rpt -or_seed 1 -verbose 1} failure]} break
   set fresh {}
-  foreach pin [pins_without_access] {
+  foreach {line pin} [regexp -all -inline -line {Pin (\S+) does not have access point} $text] {
     if {$pin ni $reported} { lappend fresh $pin; lappend reported $pin }
   }
-  puts "eco: detailed route attempt $attempt stopped ($failure); pins without access: $fresh"
-  if {$attempt >= 3 || ![llength $fresh]} { error "eco: detailed route failed: $failure" }
+  puts "eco: detailed route attempt $attempt stopped ($log); pins without access: $fresh"
+  if {$attempt >= 3 || ![llength $fresh]} { error "eco: detailed route failed, see $log" }
   foreach pin $fresh {
     # the block keeps the escaped names that the log prints
     set iterm [$block findITerm $pin]
@@ -121,12 +123,6 @@ for {set attempt 1} {1} {incr attempt} {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
+  write_db $unrouted
 }
-check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt
-
-source $::env(FLOW_DIR)/fillers.tcl
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-write_db $::env(OUT)
+file delete $unrouted
