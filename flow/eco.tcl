@@ -49,19 +49,10 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -verbos
 # refuse every hold buffer on a path that shares a driver with a failing setup path
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
 
-# only new and resized cells move in legalization: every other placed cell is locked around it, so
-# that the router rewires as few nets as it can
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
+# legalization may move unchanged neighbours too: with every unchanged cell locked around it (run
+# full_pass_3), the route met 1,850 shorts and spacing markers in its first pass and kept them
+# through 64 passes, while the unlocked ECO of full_pass_2 routed clean; the cause was not traced
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-puts "eco: [llength $locked] cells held in legalization"
 check_placement -verbose
 
 # nets of every new, removed, resized or moved instance lose their wires, so that the router
