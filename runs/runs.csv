@@ -9,3 +9,6 @@ place_registered,2026-12-24,8a5bea1,place,0.8,0,,,,6161,slot choice and credit r
 full_pass_1,2026-12-24,8a5bea1 with 7a6ff0c's outline; ECO of c144640,"GDS, views and whole signoff run",-28.8,-871.5,-14.0,0,0 after the ECO's detailed route,6888,final reports on extracted parasitics (func); bist setup -128.9 ps; shift hold -143.2 ps; before the ECO -143.6 / -4.5 ps; IR drop 2.44% on VDD; signoff FAIL with slack clocks electrical structure crossings ir record open
 cts_trials,2026-12-24,36d7351 (trial script on full_pass_1's place.odb),cts (probe),,,,,,,clock tree options and post-tree balancing compared at SS on placement parasitics; register arrivals 1st to 99th percentile 270-379 ps (stock) to 393-453 ps (balanced); see cts_balanced.rst
 full_pass_2,2026-12-24,c0b62be (RTL of f5d5786),"GDS, views and whole signoff run",-10.0,-76.1,-2.4,0,0 after the ECO's detailed route,7233,sign-off figures on the extracted final database; balanced tree (register skew 67.3 ps at SS); port buffers; M9 pairs under the bumps; IR drop VDD 1.39% VSS 1.49%; signoff OPEN on slack (ICG gating -10.0 ps; train_slot hold -2.4 ps) and electrical (two pins at 320.5 ps)
+timing_order,2026-12-24,8456760 and c906ad1 (sessions on full_pass_2's final database),timing probe,,,,,,,"one-corner sessions with the parasitics read before the constraints reproduce sign-off's hold (-2.37 ps FF, -1.40 ps SS); the flow had read +6.9 and +7.9 ps with the constraints first"
+full_pass_3,2026-12-24,8456760 (make signoff from an empty build folder; ECO scripts of 679e9a3 and c12c4b5),"ECO detailed route (stopped)",-43.2,-1300.0,-2.7,0,"1,850 after the ECO's route (locked legalization)",,"routed clean before the ECO (29,015 to 0 markers); ECO route stopped on DRT-1231 and kept 1,850 markers when retried; no GDS"
+full_pass_2_patch,2026-12-24,74eb20f on full_pass_2's ECO output,"GDS, views and whole signoff run",7.1,0,-2.4,0,0 (no wire changed),7233,"149 threshold swaps at SS (func); sign-off: every check passes but slack (hold of train_slot, 5 endpoints)"

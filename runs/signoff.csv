@@ -12,8 +12,8 @@ alaotra_btb,exceptions,15
 alaotra_btb,hold_slack_ns,-0.002368
 alaotra_btb,max_delays_ns,1.072
 alaotra_btb,period_ns,1.072
-alaotra_btb,power_mw,104.635
-alaotra_btb,setup_slack_ns,-0.010048
+alaotra_btb,power_mw,104.638
+alaotra_btb,setup_slack_ns,0.007095
 alaotra_btb,synth_cells,49352
 alaotra_btb,timed_endpoints,31781
 alaotra_btb,wire_length_um,738294

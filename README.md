@@ -14,20 +14,24 @@ The block is **not signed off**. The RTL is frozen at commit `8a5bea1` with its 
 registers the flush unit's busy flags for the status synchronizer (commit `f5d5786`, from the sign-off
 crossings check). Two full passes have reached a GDS, hand-off views and a whole `signoff run`:
 `full_pass_1` (stock clock tree) and `full_pass_2` (balanced tree, port buffers, bump-aligned M9 grid).
-`signoff/pending` lists every check that still fails on the latest pass, with its figure, and
-`runs/full_pass_2.rst` gives the details.
+`full_pass_2_patch` is `full_pass_2`'s routed database after the threshold-swap patch stage, with a new GDS,
+views and a whole `signoff run`: every check passes but `slack`, where five input paths miss hold by at most
+2.4 ps. A third, clean build (`full_pass_3`) stopped in its ECO's route. `signoff/pending` lists what still
+fails, with its figure; `runs/full_pass_2_patch.rst`, `runs/timing_order.rst` and `runs/full_pass_3.rst` give
+the details.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.072 ns, WNS >= 0 | -10.0 ps in func and bist (12 clock-gating endpoints of the update buffer's ICGs), sign-off on the extracted final database | `full_pass_2`, c0b62be |
-| Hold at FF (and SS), every mode | >= 0 | -2.4 ps at FF, -1.4 ps at SS (`train_slot` into the trainer's skid entries, 5 endpoints) | `full_pass_2`, c0b62be |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.072 ns, WNS >= 0 | +7.1 ps in func and bist, sign-off on the extracted final database (-10.0 ps before the patch stage) | `full_pass_2_patch`, 74eb20f |
+| Hold at FF (and SS), every mode | >= 0 | -2.4 ps at FF, -1.4 ps at SS in func and shift (`train_slot` into the trainer's skid entries, 5 endpoints); open | `full_pass_2_patch`, 74eb20f |
+| Data-pin slew and load | within the Liberty limits, every mode and corner | none over (two pins 0.5 ps over the 320 ps slew limit at SS before the patch stage) | `full_pass_2_patch`, 74eb20f |
 | Clock-path slew | at most 60 ps (SDC and sign-off) | 36.7 ps at SS, every mode (`make check-clocks`) | `full_pass_2`, c0b62be |
 | Port registers near the clock mean | within 53.6 ps | 12.6 ps; register skew 67.3 ps at SS | `full_pass_2`, c0b62be |
 | Cells | about 48,000 | 49,352 after synthesis (sign-off's count); 52,294 in the final layout | `full_pass_2`, c0b62be |
 | Starting utilization | 53% | 52.9% of the L at the floorplan; 56.7% in the final layout | `full_pass_1` and `full_pass_2` |
-| SLVT share | at most 35% of cells | 0.6% of the final layout | `full_pass_2`, c0b62be |
+| SLVT share | at most 35% of cells | 0.8% of the final layout | `full_pass_2_patch`, 74eb20f |
 | Block lookups per cycle (one training in four cycles) | at least 1.5 | 1.75 | bench `test=workload`, 19ba733 |
 | Indirect predictions per cycle | at least 1.0 | 1.0 | bench `test=workload`, 19ba733 |
 | Trainings accepted per cycle | at least 0.25 | 0.25 | bench `test=workload`, 19ba733 |
