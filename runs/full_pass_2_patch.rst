@@ -54,6 +54,14 @@ from ``signoff/pending``; ``slack`` stayed open on hold alone:
 Figures: ``setup_slack_ns`` +0.007095, ``hold_slack_ns`` -0.002368, ``synth_cells`` 49,352,
 ``cell_area_um2`` 7,232.5, ``power_mw`` 104.64 (an estimate on the typical-only SRAM model).
 
+The project's own checks on this database
+-----------------------------------------
+
+``make check-clocks`` (nine mode and corner sessions): pass, with the figures of ``full_pass_2`` (``clk``
+skew 67.3 ps at SS, port registers at most 12.6 ps from the mean, clock-path slew at most 36.7 ps);
+``make scan-sim``: every chain shifts with no mismatch; ``check_floorplan.py``: pass, eight chains of 604
+registers and one lockup latch; ``check_slvt.py``: 0.8% SLVT of 52,294 cells.
+
 What stays open: the hold of ``train_slot`` into the trainer's two skid entries (5 endpoints, at most
 2.4 ps). Threshold swaps cannot mend it (the input's only cell is already RVT); it needs a hold buffer
 and a reroute, which the ECO with the corrected reading order provides (``runs/timing_order.rst``), and

@@ -27,8 +27,8 @@ the details.
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.072 ns, WNS >= 0 | +7.1 ps in func and bist, sign-off on the extracted final database (-10.0 ps before the patch stage) | `full_pass_2_patch`, 74eb20f |
 | Hold at FF (and SS), every mode | >= 0 | -2.4 ps at FF, -1.4 ps at SS in func and shift (`train_slot` into the trainer's skid entries, 5 endpoints); open | `full_pass_2_patch`, 74eb20f |
 | Data-pin slew and load | within the Liberty limits, every mode and corner | none over (two pins 0.5 ps over the 320 ps slew limit at SS before the patch stage) | `full_pass_2_patch`, 74eb20f |
-| Clock-path slew | at most 60 ps (SDC and sign-off) | 36.7 ps at SS, every mode (`make check-clocks`) | `full_pass_2`, c0b62be |
-| Port registers near the clock mean | within 53.6 ps | 12.6 ps; register skew 67.3 ps at SS | `full_pass_2`, c0b62be |
+| Clock-path slew | at most 60 ps (SDC and sign-off) | 36.7 ps at SS, every mode (`make check-clocks`) | `full_pass_2` and `full_pass_2_patch`, 74eb20f |
+| Port registers near the clock mean | within 53.6 ps | 12.6 ps; register skew 67.3 ps at SS | `full_pass_2` and `full_pass_2_patch`, 74eb20f |
 | Cells | about 48,000 | 49,352 after synthesis (sign-off's count); 52,294 in the final layout | `full_pass_2`, c0b62be |
 | Starting utilization | 53% | 52.9% of the L at the floorplan; 56.7% in the final layout | `full_pass_1` and `full_pass_2` |
 | SLVT share | at most 35% of cells | 0.8% of the final layout | `full_pass_2_patch`, 74eb20f |
@@ -37,9 +37,9 @@ the details.
 | Trainings accepted per cycle | at least 0.25 | 0.25 | bench `test=workload`, 19ba733 |
 | Fetch to prediction | at most 5 cycles | 4 | bench `test=workload`, 19ba733 |
 | BIST, March C-, two backgrounds, 16 macros | under 6,000 cycles | 5,389 | bench `test=flushbist`, 19ba733 |
-| BIST on all 16 macros in netlist simulation | passes | passes on the synthesis and final netlists (sign-off gatesim, every bench run) | `full_pass_2`, c0b62be |
-| Scan chains | 8, lengths within 5% | 8 chains of 604 registers; 704-bit shift through each passes on the final netlist | `full_pass_2`, c0b62be |
-| Static IR drop per rail | at most 2% | VDD 1.39%, VSS 1.49% (bump model of the plan; 2.44% on VDD in `full_pass_1`) | `full_pass_2`, c0b62be |
+| BIST on all 16 macros in netlist simulation | passes | passes on the synthesis and final netlists (sign-off gatesim, every bench run) | `full_pass_2` and `full_pass_2_patch`, 74eb20f |
+| Scan chains | 8, lengths within 5% | 8 chains of 604 registers; 704-bit shift through each passes on the final netlist | `full_pass_2` and `full_pass_2_patch`, 74eb20f |
+| Static IR drop per rail | at most 2% | VDD 1.39%, VSS 1.49% (bump model of the plan; 2.44% on VDD in `full_pass_1`); VDD 1.39% again in `full_pass_2_patch` | `full_pass_2`, c0b62be |
 | Update-buffer depth | 8 to 24, 16 planned | 16 | synthesis, 8a5bea1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off mutant check, 19ba733 |
 | Line and branch coverage | 90% | 99.6% of lines, 99.3% of branches | sign-off coverage check, f81db27 |
