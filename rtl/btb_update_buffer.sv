@@ -251,32 +251,39 @@ module btb_update_buffer
   assign free_two  = free_two_q;
   assign free_four = free_four_q;
 
-  // entry data on gated clocks: an entry is written only by a push
+  // entry data on gated clocks. The gate opens in a push cycle for every entry that a push can write
+  // (a valid entry or one of the two free slots), from registered state only, and the write itself
+  // selects new data or the old. A gate enabled by the write decision would have to settle a quarter
+  // period early, since the gate's clock pin sits high in the tree, and missed setup there.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic [3:0]  location_q;
     logic [7:0]  location_set_q;
     logic [63:0] word_q;
     logic        from_ota;
+    logic        open;
 
     // the data select follows the entry's array, or for a free entry its slot, never the push decision
     assign from_ota = valid_q[i] ? location_q[3] : ~btb_slot[i];
+    assign open = push_cycle & (valid_q[i] | btb_slot[i] | ota_slot[i]);
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (write[i]),
+      .enable     (open),
       .test_enable(test_mode),
       .gated_clk  (entry_clk[i])
     );
 
     always_ff @(posedge entry_clk[i]) begin
-      if (from_ota) begin
-        location_q     <= {1'b1, push_ota_bank, encode4(push_ota_way)};
-        location_set_q <= push_ota_set;
-        word_q         <= push_ota_data;
-      end else begin
-        location_q     <= {1'b0, push_btb_bank, encode4(push_btb_way)};
-        location_set_q <= push_btb_set;
-        word_q         <= push_btb_data;
+      if (write[i]) begin
+        if (from_ota) begin
+          location_q     <= {1'b1, push_ota_bank, encode4(push_ota_way)};
+          location_set_q <= push_ota_set;
+          word_q         <= push_ota_data;
+        end else begin
+          location_q     <= {1'b0, push_btb_bank, encode4(push_btb_way)};
+          location_set_q <= push_btb_set;
+          word_q         <= push_btb_data;
+        end
       end
     end
 

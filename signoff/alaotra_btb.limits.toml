@@ -112,3 +112,9 @@ max = 5
 [[goal]]
 figure = "bench_bist_cycles"
 max = 5999
+
+# outline fixed at RTL freeze: the L of side 212.22 um, from 53% starting utilization of the L;
+# the figure is the bounding box, 212.22 um squared
+[[goal]]
+figure = "die_area_um2"
+max = 45040
