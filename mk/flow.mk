@@ -4,8 +4,10 @@ FLOW := build/flow
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
 # the platform's own list, with DFFHQx4 added, since it has no scan twin; synthesis maps to LVT
-# and RVT only, and timing repair brings in SLVT where a path needs it
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# and RVT only, and timing repair brings in SLVT where a path needs it. The RVT XOR and XNOR cells
+# carry an extra arc at FF that the flow's two-corner sessions drop and sign-off times, up to 6 ps
+# of hold apart (run corner_arcs), so the flow uses their LVT twins
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* XOR2x*_ASAP7_75t_R XNOR2x*_ASAP7_75t_R
 SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 
 ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_ROOT=$(CURDIR) \
@@ -176,35 +178,9 @@ $(FLOW)/final.png: $(FLOW)/final.def flow/layout_image.py
 gds: $(FLOW)/final.gds
 final: $(FLOW)/final.gds $(FINAL_REPORTS) $(FLOW)/final.png
 
-# hand-off views: the timing views come from the functional constraints without port drivers,
-# which write_timing_model would otherwise count into every arc
-VIEWS := $(FLOW)/views
-VIEW_CORNERS := slow typical fast
+.PHONY: cts grt route eco patch gds final
+
 SDC_FILES := $(wildcard constraints/*.sdc)
-$(VIEWS)/sdc/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	sed '/set_driving_cell/d' $< > $@
-$(VIEWS)/alaotra_btb_%.lib: $(FLOW)/final.odb $(FLOW)/final.spef flow/timing_view.tcl flow/corner_libraries.tcl flow/open_corner.tcl flow/settings.tcl \
-  $(patsubst constraints/%,$(VIEWS)/sdc/%,$(SDC_FILES))
-	IN=$(FLOW)/final.odb SPEF=$(FLOW)/final.spef SDC=$(VIEWS)/sdc/alaotra_btb_func.sdc CORNER=$* OUT=$@ \
-	  $(OPENROAD) flow/timing_view.tcl > $(VIEWS)/timing_view_$*.log 2>&1 || (tail -20 $(VIEWS)/timing_view_$*.log; false)
-$(VIEWS)/alaotra_btb.lef: $(FLOW)/final.odb flow/abstract.tcl
-	@mkdir -p $(@D)
-	IN=$< VIEWS=$(VIEWS) $(OPENROAD) flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1 || (tail -20 $(VIEWS)/abstract.log; false)
-$(VIEWS)/alaotra_btb.gds: $(FLOW)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-$(VIEWS)/alaotra_btb.spef: $(FLOW)/final.spef
-	@mkdir -p $(@D)
-	cp $< $@
-$(VIEWS)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-views: $(VIEWS)/alaotra_btb.gds $(VIEWS)/alaotra_btb.lef $(VIEWS)/alaotra_btb.spef \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/alaotra_btb_$(corner).lib) $(patsubst constraints/%,$(VIEWS)/%,$(SDC_FILES))
-
-.PHONY: cts grt route eco patch gds final views
 
 # feed points of the grid under the bumps, for the drop analysis; the file is committed
 bumps: $(FLOW)/grid.odb scripts/bumps.py
