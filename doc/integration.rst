@@ -3,9 +3,11 @@ Alaotra-BTB Integration Notes
 ================================
 
 Alaotra-BTB is delivered as one flat hard block, ``alaotra_btb``, placed beside the fetch block in each of the
-application processor's eight cores. These notes give what chip integration needs beyond the Design
-Specification and the Interface Specification: the views, the outline and pins, clocks and resets, power, test,
-and the assumptions that integration must confirm.
+application processor's eight cores. It is an L-shaped ASAP7 layout with sixteen ``fakeram_256x64`` macros,
+clocked by the core clock ``clk`` (933 MHz) and the AHB-Lite fabric clock ``hclk`` (400 MHz). Figures in these
+notes come from run ``full_pass_2_patch`` (commit ``74eb20f`` on the routed database of ``full_pass_2``) unless
+another run is named, and the release run will replace them. The Alaotra-BTB Design
+Specification and Interface Specification remain the reference for function and ports.
 
 Views
 =====
@@ -18,11 +20,20 @@ View                File                             Notes
 =================== ================================ ===========================================================
 Layout              ``alaotra_btb.gds``              streamed with the platform's layer map; the sixteen
                                                      ``fakeram_256x64`` macros are instances without layout
-Abstract            ``alaotra_btb.lef``              outline, pins on M4 and M5, obstructions on M1 to M9
+Abstract            ``alaotra_btb.lef``              212.22 um square macro with signal pins on M4 and M5 and
+                                                     supply pins on M9. Every layer that the layout uses
+                                                     (device layers, M1 to M9 and Pad) is obstructed by the L's
+                                                     two rectangles less the pins' own shapes, so the notch is
+                                                     free
 Timing              ``alaotra_btb_<corner>.lib``     one file for each corner, each written in its own session
 Netlist             ``alaotra_btb.v``                final netlist with scan chains and clock tree
-Parasitics          ``alaotra_btb_<corner>.spef``    extracted with the platform's rules
-Constraints         ``alaotra_btb_<mode>.sdc``       ``func``, ``bist`` and ``shift``
+Parasitics          ``alaotra_btb_<corner>.spef``    one extraction with the platform's rules, copied for each
+                                                     corner, since the kit has a single rule set
+Constraints         ``alaotra_btb_<mode>.sdc``       ``func``, ``bist`` and ``shift``, written by ``write_sdc``
+                                                     at SS on the final database. Port budgets count from the
+                                                     clock pin of the register nearest the mean clock arrival
+                                                     at SS (``-reference_pin``), so the files need no sign-off
+                                                     helper and hold at every corner
 =================== ================================ ===========================================================
 
 The timing views are written from an SDC without a driving cell on the clock ports, so that the clock port's
@@ -32,55 +43,178 @@ Outline and pins
 ================
 
 The outline is an L: a square of side D = 212.22 um with its upper-right quarter removed, drawn as a six-vertex
-die and core area with the same vertices. The notch holds the fetch block's instruction-cache tag arrays, and the
-fetch interface faces it across the notch's two edges. The pin order along each edge is given in the Interface
-Specification. Signals use M1 to M7, and M8 and M9 belong to the core's power grid.
+die with the vertices (0, 0), (212.22, 0), (212.22, 106.11), (106.11, 106.11), (106.11, 212.22) and (0, 212.22)
+um. The core area is the same L drawn 1.08 um inside. The outline has been fixed since RTL freeze.
 
-Clocks and resets
-=================
+The notch holds the fetch block's instruction-cache tag arrays, and the block keeps out of it. The floorplan
+places a placement blockage over the notch, the rows stop 1.08 um inside each notch edge, and the final DEF of
+``full_pass_2_patch`` has no cell, wire or via in the notch. Only pins reach the notch edges: the fetch inputs on
+M4 along the vertical edge and the predictions on M5 along the horizontal edge, each pin 0.24 um deep and the
+first 2 um from the inner corner. The Design Specification keeps a band at least 8 um wide inside each notch
+edge for the port registers.
 
-``clk`` (933 MHz) and ``hclk`` (400 MHz) are independent. ``clk`` runs 1:1 with the LPDDR5X-7467 command clock in
-the efficiency bin, which does not change the block's constraints. Both resets are synchronous to their own
-clocks, and both clocks must run during reset.
+The LEF abstract of ``full_pass_2_patch`` draws its obstructions over the whole 212.22 um bounding square on
+every layer, the notch included. A tool that reads it sees the notch as blocked, so the abstract must be cut back
+to the L before the tag arrays are placed against the block.
 
-============ ================ ====================================================================
-Reset        Minimum length   Effect
-============ ================ ====================================================================
-``rst_n``    12 ``clk``       core state cleared, then a 256-cycle initialisation flush
-``hresetn``  4 ``hclk``       AHB registers to their defaults, the core keeps running
-============ ================ ====================================================================
+Pins are on the left edge, the bottom edge and the two notch edges, and none are on the top or right edge. Pins on
+the left and the notch's vertical edge are on M4, those on the bottom and the notch's horizontal edge on M5.
+Signals route on M1 to M7. The place of every pin is given in the Alaotra-BTB Pin Order.
 
-The branch unit shares ``rst_n``, and a training accepted at the edge that first samples ``rst_n`` low is
-discarded with the rest of the core state.
+Clocks
+======
+
+``clk`` and ``hclk`` are asynchronous to each other. ``clk`` runs 1:1 with the LPDDR5X-7467 command clock in the
+efficiency bin, which does not change the block's constraints. In scan shift both clocks take one 10 ns waveform.
+
+The block's trees start at the ``clk`` and ``hclk`` pins. Port budgets count from the mean clock arrival at the
+block's registers, not from the clock pin, so the core's tree must bring ``clk`` to the registers of the fetch
+and branch units at about the mean insertion delay below. The table gives ``make check-clocks`` on the final
+database of ``full_pass_2_patch`` with its extracted parasitics, in mode ``func`` (estimates, see Estimates).
+Insertion is measured from the
+clock pin to each clock pin of a register, midway between early and late arrival, and skew is the spread of the
+registers.
+
+=================== ========================== ============ ============== ========================== ==========
+Corner              ``clk`` registers:         ``clk`` port SRAM clock     ``hclk`` registers:        Worst
+                    insertion, mean, skew      registers    pins           insertion, mean, skew      clock slew
+                                               from mean
+=================== ========================== ============ ============== ========================== ==========
+SS, 0.63 V, 100 C   307.4 to 374.7, 324.2,     12.6 ps      331.2 to       326.4 to 329.7, 328.3,     36.7 ps
+                    67.3 ps                                 370.4 ps       3.4 ps
+TT, 0.7 V, 25 C     230.3 to 281.1, 242.8,     9.2 ps       248.0 to       239.2 to 242.8, 241.2,     28.9 ps
+                    50.7 ps                                 277.4 ps       3.6 ps
+FF, 0.77 V, 0 C     185.9 to 229.2, 197.6,     9.8 ps       201.3 to       189.2 to 192.8, 191.2,     26.0 ps
+                    43.4 ps                                 225.3 ps       3.7 ps
+=================== ========================== ============ ============== ========================== ==========
+
+The counts are 4,759 ``clk`` registers, of which 604 are port registers, and 73 ``hclk`` registers. The
+specification allows the port registers 53.6 ps from the mean (5% of the period) and the clock path 60 ps of
+slew. The ``bist`` and ``shift`` modes, which time fewer registers, read ranges and means within 2.1 ps of these.
+
+Port budgets
+============
+
+The Interface Specification gives each port's budget. In summary, in modes ``func`` and ``bist``:
+
+================================ =========================== ======= ====================== ====================
+Ports                            Edge, layer                 Clock   Outside                Inside the block
+================================ =========================== ======= ====================== ====================
+``fetch_*``                      notch vertical, M4          clk     480 ps in              524 ps
+``pred_*``                       notch horizontal, M5        clk     430 ps out             607 ps
+``train_*`` inputs, ``rst_n``    bottom, M5                  clk     590 ps in              414 ps
+``train_ready`` (10 fF)          bottom, M5                  clk     590 ps out             447 ps
+``bist_done``, ``bist_fail``     left, M4                    clk     590 ps out             447 ps
+AHB-Lite inputs                  left, M4                    hclk    1.1 ns in              1,332 ps
+AHB-Lite outputs                 left, M4                    hclk    1.1 ns out             1,365 ps
+``bist_start``                   left, M4                    none    asynchronous           1.072 ns to its
+                                                                                            synchronizer
+================================ =========================== ======= ====================== ====================
+
+Inputs have a minimum delay of zero. Inputs are driven by ``BUFx2_ASAP7_75t_R``, ``clk`` and ``hclk`` by
+``BUFx4_ASAP7_75t_R``, and outputs carry 5 fF. In ``shift`` every data port has 2.5 ns of the 10 ns period on
+each side. The mode SDCs take the mean clock arrival from the sign-off command's ``sdc.tcl``
+(``at_mean_arrival``), which is not part of the hand-off, so a chip-level timing run without that command must
+set the arrival itself.
+
+Resets
+======
+
+============ ======= ================ ========================================================================
+Reset        Clock   Minimum length   Effect
+============ ======= ================ ========================================================================
+``rst_n``    clk     12 cycles        core state cleared, then the 256-cycle initialisation flush; the AHB
+                                      registers keep their values
+``hresetn``  hclk    4 cycles         AHB registers to their defaults; the core keeps running
+============ ======= ================ ========================================================================
+
+Both resets are active low and synchronous to their own clock, and both clocks must run during reset. They are
+independent: either can be applied alone, and together they can start and end in any order. The minimum lengths
+let the other domain's reset flag and the command handshake clear (Design Specification, Resets). After
+``rst_n`` is sampled high the block takes fetches at once, and they miss until the initialisation flush ends,
+within 260 ``clk`` cycles. Until then ``train_ready`` is low, AHB commands get ERROR and a rising edge on
+``bist_start`` is ignored. After ``hresetn`` is sampled high the next address phase is taken. The branch unit
+shares ``rst_n``, and a training accepted at the edge that first samples ``rst_n`` low is discarded.
 
 Power
 =====
 
-The block has one supply pair, VDD and VSS, on the core's M8 and M9 grid. The static drop limit of 2% on each rail
-is the block's whole share. If the chip's bump-to-block drop is budgeted separately, the two levels' drops add
-and the share must be split between them.
+The block has one supply pair, VDD and VSS. Its supply pins are its M9 straps, 17 for each rail, 1.6 um wide and
+vertical, in VSS and VDD pairs 6 um apart with a pair every 12.5 um. VSS straps are centred at x = 3.11 + 12.5k um
+and VDD straps at x = 9.11 + 12.5k um. Those left of the notch run from 1.07 um above the bottom edge to 1.07 um
+below the top edge, and those under it end 1.0 um below the notch. M8 is the block's own: horizontal 1.6 um
+straps, one of each rail every 21.6 um, and a second of each rail over the upper arm. In the abstract M8 and M9
+are obstructions, so the core's grid connects to the block through the M9 straps and does not cross it on M8
+or M9.
 
-The drop analysis assumes flip-chip bumps 50 um apart for each rail, with 16 um pads, and feed points across each
-pad's width on the M9 straps beneath it. This bump pitch is an assumption of the block and must be confirmed
-against the chip's bump map. The M9 straps run in VSS and VDD pairs under the assumed columns of pads, 25 um
-apart from x = 18.61 um; a different bump map moves them. Each macro is taken at 3 mW, all sixteen active.
+The specification's limit is a static drop of 2% on each rail (14 mV at 0.7 V), and it is the block's own share.
+It is measured from ideal supplies at feed points on the block's M9 straps, so every drop above them (bumps,
+package, chip-level grid) adds to it and must be budgeted at chip level. The sign-off run of
+``full_pass_2_patch`` reads 1.39% (9.72 mV) on VDD and 1.49% (10.4 mV) on VSS, both estimates. A chip budget of
+2% for the whole path from bump to cell therefore leaves 0.61% on VDD and 0.51% on VSS for the levels above.
+
+The drop analysis assumes this bump model:
+
+=================== ===========================================================================================
+Item                Assumption
+=================== ===========================================================================================
+Bumps               each rail's bumps 50 um apart, both rails on one 25 um checkerboard centred on the 212.22 um
+                    bounding square, with columns and rows at 18.61 + 25k um
+Pads                16 um square; pads that would leave the L are dropped, which leaves 24 for each rail
+Feed points         every 2 um along the M9 strap of the pad's rail under each pad, 216 for each rail
+                    (``signoff/bumps.toml``, written by ``make bumps`` with ``scripts/bumps.py``)
+Load                3 mW for each of the sixteen macros, all active, and the cells' power from the sign-off power
+                    analysis (104.64 mW in all)
+=================== ===========================================================================================
+
+M9 carries a VSS strap 3 um left and a VDD strap 3 um right of each pad column, so every pad has a strap of its
+own rail under it. The bump pitch is an assumption of the block and must be confirmed against the chip's bump
+map. A different map moves the M9 pairs and the feed points, and the drop must then be analysed again. How much
+it matters is shown by run ``full_pass_1``, whose M9 straps at the core grid's 21.6 um pitch left VDD pads of the
+upper arm over no VDD strap, and whose drop reached 2.44% on VDD.
 
 Test
 ====
 
 Memory BIST runs March C- with a solid and a checkerboard background on all sixteen macros in parallel. It is
-started either by the AHB ``BIST`` register or by a rising edge on ``bist_start`` from the chip's test controller,
-and it reports through ``bist_done`` and ``bist_fail`` and the ``BIST_FAIL`` register. The sequence for the
-registers is given in the Interface Specification under BIST register use.
+started by the AHB ``BIST`` register or by a rising edge on ``bist_start`` from the chip's test controller, and
+it reports on ``bist_done``, ``bist_fail`` and the ``BIST_FAIL`` register. A run with the flush that follows it
+takes 5,389 ``clk`` cycles from the first edge that samples ``bist_start`` high, and ``bist_done`` rises after
+5,132 (bench ``test=flushbist`` in the sign-off run of ``full_pass_2_patch``, on the RTL and the final netlist).
+The Alaotra-BTB BIST Register Map gives the registers, both start sequences and the macro behind each fail bit.
 
-Scan has eight chains, ``scan_in[i]`` to ``scan_out[i]``, shifted at 100 MHz with ``test_mode`` and ``scan_en``
-high. The chains are stitched by location after placement and their lengths are within 5% of each other. Chain 7
-holds the ``hclk`` registers behind a ``DLLx1`` lockup latch, and both clocks take the same 10 ns waveform in
-shift mode. The scan flip-flops (``SDFHx1``) have only an inverted output, so a chain may invert the shifted
-data, and the test pattern generator must read the netlist.
+Scan has eight chains, ``scan_in[i]`` to ``scan_out[i]`` on the left edge, shifted at 100 MHz with ``test_mode``
+and ``scan_en`` high. The chains are stitched by location after placement, so their order changes with each
+placement and the test pattern generator must read it from the delivered netlist. The macros are not on the
+chains, and ``test_mode`` drives the test enable of every clock gate.
+
+===== ========= ========= ========== ==========================================================
+Chain Registers ``clk``   ``hclk``   Notes
+===== ========= ========= ========== ==========================================================
+0-6   604 each  604       0
+7     604       531       73         lockup latch ``scan_lockup_7`` on ``clk`` after the 531st
+                                     register; ``scan_out[7]`` leaves from an ``hclk`` register
+===== ========= ========= ========== ==========================================================
+
+The lockup latch is stitched as ``DLLx1`` and was resized to ``DLLx2_ASAP7_75t_R`` by repair. The scan
+flip-flops (``SDFHx1``) have only an inverted output, so a chain of odd length inverts the shifted data. All
+eight chains of ``full_pass_2_patch`` have even length and none inverts. ``make scan-sim`` traced the chains in
+its final netlist and shifted 704 bits through each with no mismatch and no unknown bit. Its final reports give
+the ``shift`` mode a setup slack of +616.0 ps at SS and +804.1 ps at FF (estimates).
+
+Estimates
+=========
+
+The SRAM Liberty has a typical view only (0.7 V, 25 C), and figures that rest on it are estimates: every setup
+and hold slack, the macro arcs inside the timing views, which come from the typical view at every corner, the
+power (104.64 mW) and the static drop computed from it. The clock figures above use that Liberty
+only for the macros' clock-pin load and are estimates with the rest of the timing. The outline, pins, supply
+straps, bump model, BIST cycle counts and scan chains do not depend on it.
 
 Open items
 ==========
 
-What the block has not yet met is listed in ``signoff/pending`` and ``tb/pending`` with its figure, and the
-README states whether the block is signed off.
+The block is not signed off. The sign-off run of ``full_pass_2_patch`` passes every check but ``slack``, where
+five endpoints fed from ``train_slot`` miss hold by at most 2.4 ps at FF (1.4 ps at SS, both estimates) in
+``func`` and ``shift``. ``signoff/pending`` lists what is open with its figure. The bump pitch and the abstract's
+obstructions over the notch are to be settled with chip integration.

@@ -323,7 +323,7 @@ Offset      Name         Access   Reset          Fields
 =========== ============ ======== ============== ==================================================================
 0x000       ID           RO       0x4254_4231    identification
 0x004       CTRL         RW       0x0000_0003    [0] BTB_EN, [1] OTA_EN
-0x008       FLUSH        W, R     0x0000_0000    write [0] = 1: flush command. Read: [0] FLUSH_BUSY, [1] INIT_BUSY
+0x008       FLUSH        W, R     live           write [0] = 1: flush command. Read: [0] FLUSH_BUSY, [1] INIT_BUSY
                                                  (live)
 0x00C       BIST         RW       0x0000_0000    write [0] = 1: start command; [8] INJECT_EN and [7:4] INJECT_MACRO
                                                  are stored by each write. Read: [0] BUSY, [1] DONE, [2] FAIL
@@ -421,27 +421,27 @@ edge, with buses in ascending bit order. The top edge and the right edge carry n
 ================================= ================================== =======================================================
 Edge                              Direction of the list              Pins in order
 ================================= ================================== =======================================================
-Left (x = 0), M4                  bottom to top                      ``hclk``, ``hresetn``, ``hsel``, ``htrans``,
-                                                                     ``hwrite``, ``hsize``, ``hready``, ``haddr``,
-                                                                     ``hwdata``, ``hreadyout``, ``hresp``, ``hrdata``
-                                                                     (lower half); ``bist_start``, ``bist_done``,
-                                                                     ``bist_fail``, ``test_mode``, ``scan_en``, then
-                                                                     ``scan_in[i]``, ``scan_out[i]`` for i = 0 to 7
-                                                                     (upper half)
-Bottom (y = 0), M5                left to right, x = 0 to D/2        ``train_valid``, ``train_taken``, ``train_type``,
+Left (x = 0), M4                  bottom to top                      ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
+                                                                     ``bist_start``, ``bist_done``, ``bist_fail``,
+                                                                     ``hclk``, ``hresetn``, ``hsel``, ``htrans``,
+                                                                     ``hwrite``, ``hsize``, ``hready``, ``hreadyout``,
+                                                                     ``hresp``, ``haddr``, ``hwdata``, ``hrdata``
+                                                                     (lower half)
+Bottom (y = 0), M5                left to right, x = 0 to D/2        ``train_ready``, ``train_valid``, ``train_taken``,
                                                                      ``train_slot``, ``train_hit``, ``train_way``,
                                                                      ``train_ota_hit``, ``train_ota_way``,
-                                                                     ``train_pc``, ``train_target``,
-                                                                     ``train_history``, ``train_ready``, ``rst_n``,
-                                                                     ``clk`` (at x = D/2)
-Notch vertical (x = D/2), M4      upward from the inner corner       ``fetch_valid``, ``fetch_addr`` bits 0 to 13,
-                                                                     ``fetch_history``, ``fetch_addr`` bits 14 to 47
+                                                                     ``train_type``, ``train_pc``, ``train_target``,
+                                                                     ``train_history``; ``clk``, ``rst_n``
+                                                                     (at x = D/2)
+Notch vertical (x = D/2), M4      upward from the inner corner       ``fetch_valid``, ``fetch_addr``, ``fetch_history``
 Notch horizontal (y = D/2), M5    rightward from the inner corner    ``pred_valid``, ``pred_lookup``, ``pred_hit``,
-                                                                     ``pred_ota_lookup``, ``pred_ota_hit``,
+                                                                     ``pred_ota_hit``, ``pred_ota_lookup``,
                                                                      ``pred_ota_slot``, ``pred_ota_way``,
-                                                                     ``pred_offset0``, ``pred_type0``, ``pred_way0``,
-                                                                     ``pred_target0``, ``pred_offset1``,
-                                                                     ``pred_type1``, ``pred_way1``, ``pred_target1``
+                                                                     ``pred_way0[i]``, ``pred_way1[i]`` for i = 0 to 1,
+                                                                     ``pred_type0[i]``, ``pred_type1[i]`` for i = 0
+                                                                     to 2, ``pred_offset0[i]``, ``pred_offset1[i]``
+                                                                     for i = 0 to 3, ``pred_target0``,
+                                                                     ``pred_target1``
 ================================= ================================== =======================================================
 
 ============================ ====== ================

@@ -440,22 +440,21 @@ applies only to runs started by the AHB command.
 The cycle count is taken from the first clock edge that samples ``bist_start`` high to the first edge that samples
 ``train_ready`` high after the following flush.
 
-======================================================== =========
-Step                                                     Cycles
-======================================================== =========
-``bist_start`` synchronizer and edge detect              3
-start, select and fail-bit clear                         1
-March C-: 2 backgrounds x 10 operations x 256 words      5,120
-broadcast and collar input registers                     2
-read, two compare stages and sticky bit                  3
-fail bits final, four cycles before ``bist_done``        4
-flush start                                              1
-flush                                                    256
-``train_ready`` restored                                 1
-**Total**                                                **5,391**
-======================================================== =========
+=============================================================== =======
+Step                                                            Cycles
+=============================================================== =======
+``bist_start`` synchronizer, two stages                         2
+start: BIST select set, ``bist_done`` cleared                   1
+March C-: 2 backgrounds x 10 operations x 256 words             5,120
+last read: collar input register, read, two compare stages      4
+fail bits captured                                              1
+``bist_done`` and DONE registered, BIST select released         4
+flush start                                                     1
+flush                                                           256
+**Total**                                                       **5,389**
+=============================================================== =======
 
-The run with its flush takes about 5,390 cycles, under the specification's 6,000 with about 600 cycles to spare.
+The run with its flush takes 5,389 cycles, under the specification's 6,000 with 611 cycles to spare.
 The bench reports it as ``FIGURE bist_cycles``. The fail bits are final four core cycles (4.3 ns) before done
 rises. Two synchronized bits can be seen out of order only within one ``hclk`` period plus the crossing delay
 (3.6 ns). An AHB read that shows DONE therefore also shows the run's final fail bits.

@@ -21,9 +21,14 @@ set root_delay_cell BUFx4f_ASAP7_75t_L
 set root_delay_limit 24
 set feed_window 15
 set feed_loads 4
-# hold repair aims 5 ps past zero, on top of the 8 ps hold uncertainty of the SDC, to cover the step
-# from estimated to extracted wires; the ECO stage repairs again on the extracted parasitics
-set hold_margin 5
+# hold repair after the tree and after global route aims 10 ps past zero, on top of the 8 ps hold
+# uncertainty of the SDC: run full_pass_3 read 10.0 ps at global route and +5.5 ps (SS) and -2.7 ps
+# (FF) once routed and extracted. The ECO repairs again on the extracted parasitics, 5 ps past zero
+set hold_margin 10
+set eco_hold_margin 5
+# setup repair at global route aims 20 ps past zero: with the fitted wire RC (run
+# parasitics_calibration) the estimate still reads a path up to 20 ps better than the extraction
+set grt_setup_margin 20
 
 # share of the violating endpoints that setup repair works on (make's REPAIR_TNS, 100 for a
 # sign-off build); a lower share keeps trial runs on a netlist far from its clock short

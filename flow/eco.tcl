@@ -47,7 +47,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -verbose
 # hold is repaired even where it costs setup, since a netlist far from its clock would otherwise
 # refuse every hold buffer on a path that shares a driver with a failing setup path
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations -verbose
 
 # legalization may move unchanged neighbours too: with every unchanged cell locked around it (run
 # full_pass_3), the route met 1,850 shorts and spacing markers in its first pass and kept them
@@ -84,7 +84,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/eco_conges
 # The router can stop on a pin that it finds no access point for (DRT-1231), on a net that the
 # ECO did not touch (a second ECO on run full_pass_2: u_forward.forward_data[406]/SI, a register
 # that neither moved nor changed). The route therefore runs in a session of its own; if it stops
-# so, the nets of those pins lose their wires too and a new session routes again, up to three
+# so, the nets of those pins lose their wires too and a new session routes again, up to four
 # times. (Run again in the same session, the route of full_pass_3 kept 1,850 shorts and spacing
 # markers through 64 passes.)
 set unrouted $::env(OUT).unrouted.odb
@@ -105,7 +105,7 @@ for {set attempt 1} {1} {incr attempt} {
     if {$pin ni $reported} { lappend fresh $pin; lappend reported $pin }
   }
   puts "eco: detailed route attempt $attempt stopped ($log); pins without access: $fresh"
-  if {$attempt >= 3 || ![llength $fresh]} { error "eco: detailed route failed, see $log" }
+  if {$attempt >= 4 || ![llength $fresh]} { error "eco: detailed route failed, see $log" }
   foreach pin $fresh {
     # the block keeps the escaped names that the log prints
     set iterm [$block findITerm $pin]

@@ -27,7 +27,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns $repair_tns -verbose
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $repair_tns -verbose
 # hold is repaired even where it costs setup, since a netlist far from its clock would otherwise
 # refuse every hold buffer on a path that shares a driver with a failing setup path
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose

@@ -19,7 +19,7 @@ REPAIR_TNS ?= 100
 OPENROAD := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) REPAIR_TNS=$(REPAIR_TNS) \
   openroad -no_init -exit
 FLOW_SDC := $(CURDIR)/constraints/alaotra_btb_flow.sdc
-TCL_COMMON := flow/libraries.tcl flow/settings.tcl
+TCL_COMMON := flow/libraries.tcl flow/settings.tcl flow/layer_rc.tcl
 
 # A stage runs again only when the content of its inputs changes: each stage's .inputs file holds
 # their digests and is rewritten only when one of them differs.
@@ -209,5 +209,8 @@ signoff: $(FLOW)/synth.v final views
 	$(MAKE) -k check-clocks || status=1; \
 	$(MAKE) SCAN_ODB=$(FLOW)/final.odb scan-sim || status=1; \
 	$(MAKE) sim-icarus || status=1; \
+	$(MAKE) check-arcs || status=1; \
+	$(MAKE) -j4 check-views || status=1; \
+	$(MAKE) check-pin-order || status=1; \
 	exit $$status
 .PHONY: signoff
