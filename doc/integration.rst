@@ -30,10 +30,13 @@ Netlist             ``alaotra_btb.v``                final netlist with scan cha
 Parasitics          ``alaotra_btb_<corner>.spef``    one extraction with the platform's rules, copied for each
                                                      corner, since the kit has a single rule set
 Constraints         ``alaotra_btb_<mode>.sdc``       ``func``, ``bist`` and ``shift``, written by ``write_sdc``
-                                                     at SS on the final database. Port budgets count from the
-                                                     clock pin of the register nearest the mean clock arrival
-                                                     at SS (``-reference_pin``), so the files need no sign-off
-                                                     helper and hold at every corner
+                                                     at SS on the final database, so no sign-off helper is
+                                                     needed. Port budgets count from the clock pin of the
+                                                     register nearest the mean clock arrival at SS
+                                                     (``-reference_pin``). At FF that register is 4.5 ps early
+                                                     against the FF mean, so FF hold at the ports reads up to
+                                                     4.5 ps worse than sign-off (``func`` in
+                                                     ``full_pass_2_patch``: -6.9 ps against -2.4 ps)
 =================== ================================ ===========================================================
 
 The timing views are written from an SDC without a driving cell on the clock ports, so that the clock port's
@@ -53,9 +56,8 @@ M4 along the vertical edge and the predictions on M5 along the horizontal edge, 
 first 2 um from the inner corner. The Design Specification keeps a band at least 8 um wide inside each notch
 edge for the port registers.
 
-The LEF abstract of ``full_pass_2_patch`` draws its obstructions over the whole 212.22 um bounding square on
-every layer, the notch included. A tool that reads it sees the notch as blocked, so the abstract must be cut back
-to the L before the tag arrays are placed against the block.
+The LEF abstract obstructs the L less the pins on every layer that the layout uses, so the notch is free for
+the tag arrays.
 
 Pins are on the left edge, the bottom edge and the two notch edges, and none are on the top or right edge. Pins on
 the left and the notch's vertical edge are on M4, those on the bottom and the notch's horizontal edge on M5.
@@ -113,9 +115,9 @@ AHB-Lite outputs                 left, M4                    hclk    1.1 ns out 
 
 Inputs have a minimum delay of zero. Inputs are driven by ``BUFx2_ASAP7_75t_R``, ``clk`` and ``hclk`` by
 ``BUFx4_ASAP7_75t_R``, and outputs carry 5 fF. In ``shift`` every data port has 2.5 ns of the 10 ns period on
-each side. The mode SDCs take the mean clock arrival from the sign-off command's ``sdc.tcl``
-(``at_mean_arrival``), which is not part of the hand-off, so a chip-level timing run without that command must
-set the arrival itself.
+each side. The project's mode SDCs take the mean clock arrival from the sign-off command's ``sdc.tcl``
+(``at_mean_arrival``). The hand-off SDCs are written from them at SS with each budget's reference register
+resolved, so they stand alone (see the Views table).
 
 Resets
 ======
@@ -216,5 +218,5 @@ Open items
 
 The block is not signed off. The sign-off run of ``full_pass_2_patch`` passes every check but ``slack``, where
 five endpoints fed from ``train_slot`` miss hold by at most 2.4 ps at FF (1.4 ps at SS, both estimates) in
-``func`` and ``shift``. ``signoff/pending`` lists what is open with its figure. The bump pitch and the abstract's
-obstructions over the notch are to be settled with chip integration.
+``func`` and ``shift``. ``signoff/pending`` lists what is open with its figure. The bump pitch is to be settled with chip
+integration.
