@@ -78,6 +78,9 @@ proc balance_round {block percentile tolerance delay_cell round} {
       set inst [$block findInst $name]
       set input [$inst findITerm A]
       lassign [$input getAvgXY] found x y
+      set core [$block getCoreArea]
+      set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
       insert_buffer -net [[$input getNet] getName] -load_pins [get_pins $name/A] -buffer_cell $delay_cell \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkdly${round}_$name
       incr early

@@ -34,6 +34,9 @@ estimate_parasitics -placement
 # wires of the tree longer than this get a buffer, which holds the edge rate under the clock-path
 # slew limit at the slow corner; the leaves are then balanced again with delay buffers
 repair_clock_nets -max_wire_length $clock_wire_length
+# the new buffers go on their wires' routes, which can leave one just outside the core where a wire
+# runs along its edge, and each delay buffer of the balancing below takes its leaf's place
+detailed_placement
 source $::env(FLOW_DIR)/clock_balance.tcl
 balance_clock_leaves $balance_percentile $balance_tolerance $balance_cell $balance_rounds
 estimate_parasitics -placement
