@@ -313,6 +313,10 @@ Forwarding
 A drain does not change what a read sees: before the drain the word is forwarded, and after it the macro holds it.
 A read and a drain of one bank cannot share a cycle, because a bank takes one operation a cycle.
 
+Each entry's registers are on a clock gate of their own. The gate opens in a push cycle for every entry that a
+push can write, that is every valid entry and the two free entries that a BTB and an OTA push would take, so its
+enable comes from registers alone. The push's write decision selects new or old data at the entry's flops.
+
 Bank arbitration
 ================
 
@@ -637,6 +641,11 @@ Changes after the freeze:
   on the netlist of run ``full_pass_1`` found each of them formed by a gate joining two registers ahead of the
   status synchronizer of the AHB slave, where a glitch could be caught. The behaviour is unchanged cycle for
   cycle; the bench's twelve runs pass unchanged.
+- The update buffer's clock gates open from registered state (see Update buffer), and the push's write decision
+  moved from the gates' enables to a data select at the entry flops. Each gate's clock pin sits 150 to 190 ps
+  earlier in the tree than the registers that launched its enable, and run ``full_pass_2`` missed the gates'
+  setup checks by up to 10.0 ps, closed only by threshold swaps. At the clock tree of the same flow the worst
+  gate enable moved from +3.8 ps (run ``full_pass_3``) to +81.3 ps. The bench's runs pass unchanged.
 
 Units
 =====
