@@ -200,10 +200,12 @@ check-clocks: $(CLOCK_CHECKS)
 .PHONY: check-clocks
 
 # the whole build to GDS and views, the sign-off command and the project's own checks; a failed
-# check does not stop the others, and the target fails at the end
+# check does not stop the others, and the target fails at the end. SIGNOFF_ARGS=--record writes the
+# run's figures to runs/signoff.csv, as a change that moves them needs
+SIGNOFF_ARGS ?=
 signoff: $(FLOW)/synth.v final views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D flow=$(FLOW) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D flow=$(FLOW) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) CHECK_ODB=$(FLOW)/final.odb check-floorplan || status=1; \
 	openroad -no_init -exit -python scripts/check_slvt.py $(FLOW)/final.odb || status=1; \
 	$(MAKE) -k check-clocks || status=1; \

@@ -12,3 +12,7 @@ full_pass_2,2026-12-24,c0b62be (RTL of f5d5786),"GDS, views and whole signoff ru
 timing_order,2026-12-24,8456760 and c906ad1 (sessions on full_pass_2's final database),timing probe,,,,,,,"one-corner sessions with the parasitics read before the constraints reproduce sign-off's hold (-2.37 ps FF, -1.40 ps SS); the flow had read +6.9 and +7.9 ps with the constraints first"
 full_pass_3,2026-12-24,8456760 (make signoff from an empty build folder; ECO scripts of 679e9a3 and c12c4b5),"ECO detailed route (stopped)",-43.2,-1300.0,-2.7,0,"1,850 after the ECO's route (locked legalization)",,"routed clean before the ECO (29,015 to 0 markers); ECO route stopped on DRT-1231 and kept 1,850 markers when retried; no GDS"
 full_pass_2_patch,2026-12-24,74eb20f on full_pass_2's ECO output,"GDS, views and whole signoff run",7.1,0,-2.4,0,0 (no wire changed),7233,"149 threshold swaps at SS (func); sign-off: every check passes but slack (hold of train_slot, 5 endpoints)"
+corner_arcs,2026-12-24,b9cfe4a with scripts/check_corner_arcs.py (netlists of full_pass_2 and full_pass_2_patch),library probe,,,,,,,"FF RVT XOR/XNOR/HAxp5 carry an extra default non-unate group; no arc untimed at any corner; XNOR2x2_R 2,788 and XOR2x2_R 606 instances in the final layout; RVT XOR/XNOR barred from 987a742"
+parasitics_calibration,2026-12-24,b9cfe4a with scripts/compare_parasitics.py (full_pass_3's grt.odb, route.odb and fill.spef),timing probe,-23.2,-601,6.6,,,,"fitted layer RC on grt.odb at SS, against -0.4 ps with the platform RC and -43.2 ps extracted; mean endpoint error +16.7 to +0.4 ps; adopted in e395653 with a 20 ps setup margin at global route"
+full_pass_3_eco2,2026-12-24,74eb20f (unlocked ECO on full_pass_3's fill.odb),ECO detailed route,,,-2.7,,0 after the second route session,,"first session stopped on DRT-1231 at job_q[74]/SE; second session with net17463's wires removed: 5709/627/423/16/0 markers, 50 min, 24.4 GB; see runs/eco_route_cause.rst"
+full_pass_4_cts_stop,2026-12-24,e395653 (make final from an empty folder),cts (stopped),,,,,,,"RSZ-0086 in the leaf balancing: a long-wire buffer not yet legalized lay 0.25 um outside the core; fixed in 529f637"

@@ -62,16 +62,27 @@ Debian's packages.
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stage by stage, each rerun only when its inputs change |
 | `make check-floorplan`, `make check-slvt` | the project's own checks of the placed design |
 | `make scan-sim` | traces the eight chains in the placed netlist and shifts a pattern through them |
-| `make route`, `make eco`, `make patch`, `make final`, `make views` | clock tree, routing and fill; the ECO (repair and reroute); threshold swaps for the last setup and slew misses, one mode at a time at SS; the GDS and the final reports (one mode and corner a session); the hand-off views |
-| `make signoff` | everything from a clean checkout to GDS and views, then `signoff run` in full and the project's own checks (hours, outside CI) |
+| `make route`, `make eco`, `make patch`, `make final` | clock tree, routing and fill; the ECO (repair and reroute); threshold swaps for the last setup and slew misses, one mode at a time at SS; the GDS and the final reports (one mode and corner a session) |
+| `make views` | the hand-off views in `build/flow/views`: GDS, LEF abstract, Liberty at SS, TT and FF, netlists, a SPEF per corner and the SDC of each mode |
+| `make check-views`, `make check-pin-order`, `make check-arcs` | each view read by the tool that consumes it, with its ports compared with the netlist and the Interface Specification; the placed pin order against the planned one; the corner libraries' timing arcs of every used cell |
+| `make check-clocks`, `make scan-sim` | skew, insertion delay and clock-path slew in every mode at every corner; the eight chains traced and shifted in the final netlist |
+| `make compare-parasitics` | the flow's wire estimate against the extraction of a routed build, layer by layer |
+| `make signoff` | everything from a clean checkout to GDS and views, then `signoff run` in full and every check above (hours, outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
-Build products go to `build/`, which is never committed.
+Build products go to `build/`, which is never committed. Every target takes `FLOW=build/NAME` to work in another
+build folder, and a stage is rebuilt only when the content of its inputs changes, so `make views` in an empty
+folder runs the whole flow (about three hours at eight threads). The hand-off views of a finished build are in
+`$(FLOW)/views`, and `doc/integration.rst` says how to read them.
 
 ## Documents
 
 - `doc/plan.rst`: the design specification, with the pipeline, budgets, floorplan and clocking.
-- `doc/interface.rst`: the ports, the register map, pin order and every collision seen at the ports.
-- `doc/integration.rst`: notes for chip integration.
+- `doc/interface.rst`: the ports, their budgets, the register map, the planned pin order and every collision seen
+  at the ports.
+- `doc/bist.rst`: the BIST and flush registers, the sequence of a run, its length and the fail bit of each macro
+  with its place in the layout.
+- `doc/pin_order.rst`: the pin order of the final layout, edge by edge (generated from the final DEF).
+- `doc/integration.rst`: notes for chip integration: views, outline, clocks, budgets, power, resets and scan.
 - `doc/design_review.rst`: the plan review's findings and the runs that cover them.
 - `doc/protocol_models.rst`: the Murphi models of the update path and their results.
 
