@@ -542,6 +542,24 @@ Uncertainty is 35 ps for setup and 8 ps for hold in every mode, with 5% OCV. Set
 maximum delay of one core period, ignoring clock latency, and no hold check. The two clocks are not declared as a
 clock group.
 
+Timing closure
+==============
+
+Each stage repairs against the SS and FF corners with the parasitics it can see. The wire estimates of
+placement and global route use resistance and capacitance fitted layer by layer to the extraction of a routed
+build of this block (run ``parasitics_calibration``): long nets on M4, M6 and M7 extract 11 to 25% above the
+platform's capacitance. The fit leaves a spread of about 20 ps between a path's estimate and its extracted
+slack, so setup repair at global route aims 20 ps past zero. Hold repair after the tree and at global route
+aims 10 ps past zero, above the 8 ps hold uncertainty, since hold loses up to 13 ps from global route to the
+extraction. Every session that repairs with a propagated tree reads the parasitics before the constraints,
+because the port budgets take their reference register from the clock arrivals that the constraints see when
+they are read.
+
+On the routed database the ECO repairs setup 15 ps and hold 5 ps past zero on the extracted parasitics and
+reroutes only the nets of what it changed. A last stage swaps threshold flavours on paths within 5 ps of a
+setup miss, which needs no new wires. The RVT XOR and XNOR cells are not used, because their FF library
+carries an arc that the flow's two-corner sessions drop and that sign-off, one corner a session, times.
+
 Scan
 ====
 
