@@ -108,12 +108,35 @@ path, 16 ps either way, which no value per layer removes. On the worst path the 
 from +16 to +40 ps across the registers. Setup repair after global route therefore still needs a margin
 of about 20 ps on its estimate to land at zero on the extraction.
 
+Check on a second build
+-----------------------
+
+Run ``full_pass_4`` built the flow with ``flow/layer_rc.tcl`` and the 20 ps setup margin at global route,
+from an empty folder. ``make parasitics-timing`` on its databases (one-corner SS sessions, parasitics read
+before and after the constraints) compares the estimate of its globally routed database with the
+extraction of its routed one. The endpoint error is taken over the 1,989 endpoints whose extracted slack
+is under 100 ps (estimate less extraction; mean, 10th and 90th percentile):
+
+=========================================== ========== ========= ============================
+Session                                     Setup WNS  Hold WNS  Endpoint error
+=========================================== ========== ========= ============================
+``fill.odb`` with ``fill.spef``             +0.6 ps    +13.4 ps
+``grt.odb``, platform values                -13.8 ps   +14.8 ps  +11.1 (-1.0, +25.7) ps
+``grt.odb``, ``flow/layer_rc.tcl``          -23.7 ps   +16.5 ps  -1.4 (-13.4, +11.9) ps
+=========================================== ========== ========= ============================
+
+On a netlist that the fit never saw, the fitted estimate lands within 1.4 ps of the extraction on
+average, where the platform's values read 11.1 ps better. The worst endpoint is another matter: the flow
+left one input path (``fetch_history[25]`` to ``u_index.ota_index_q[7]``) at -21.6 ps after its repair at
+global route, and the extraction reads the whole design at +0.6 ps. That path carries five hold buffers
+and ends on a 39 fF net, and its estimate is 24 ps worse than its extraction. The estimate's clock
+arrives 24.9 ps late on average (+16.8 to +42.6 ps) against the extraction, so a path's error also
+depends on where its two registers sit in the tree.
+
 Not checked
 -----------
 
-- No stage was rerun with the new values, so their effect on repair, buffering and area is not known. On
-  ``place.odb`` they turn +3.9 ps into -43.7 ps, so the placement stage would repair far more.
-- The fit rests on one build. The fast corner was not compared, because the extraction has one set of rules
+- The fit rests on one build, and its check on a second. The fast corner was not compared, because the extraction has one set of rules
   and the estimate one set of values for both corners.
 - The clock wire of the placement estimate stays on the value of M5, which ``flow/clock_settings.tcl``
   takes after the layer values. Its capacitance then matches the fit (0.177 against 0.178 fF/um) and its
