@@ -29,7 +29,7 @@ run whose result settles the row.
        takes the OTA lookup's bank after 32. A goal of 0.25 trainings a cycle.
      - ``FIGURE trainings_per_cycle`` in the workload; sequential fetch with a training every four cycles; a
        one-block loop with constant history
-     - bench runs workload, seqfetch and loop pass at 0.25 trainings a cycle (commit f81db27)
+     - bench runs workload, seqfetch and loop pass at 0.25 trainings a cycle (commit f81db27; again at commit 978cff6 in sign-off's bench check of run full_pass_4)
    * - 2
      - An OTA lookup and an OTA probe of the other bank make sixteen reads in one cycle, but only twelve were
        forwarded. A second training's probe of an OTA set with an allocation pending misses it, and allocates the
@@ -38,14 +38,14 @@ run whose result settles the row.
      - Forwarding per macro: each of the sixteen macros matches its own set against the buffer. The unit table
        and ``UB_DEPTH`` are redone at the first synthesis.
      - one OTA set probed by two trainings with a push pending; no duplicate tag in a set afterwards
-     - bench run collide passes (commit f81db27)
+     - bench run collide passes (commit f81db27; again at commit 978cff6 in sign-off's bench check of run full_pass_4)
    * - 3
      - A lookup displaced by an update and reported as a miss makes the fetch unit fall through a known taken
        branch, a mispredict in up to half the cycles.
      - medium
      - ``pred_lookup[k]`` low means that block ``k`` was not looked up, and the fetch unit fetches it again.
      - every displaced lookup reports no hit and is counted apart from misses
-     - bench runs workload and collide pass (commit f81db27)
+     - bench runs workload and collide pass (commit f81db27; again at commit 978cff6 in sign-off's bench check of run full_pass_4)
    * - 4
      - A promotion pushes two entries in one cycle. With one free entry and ``train_ready`` high, one push has no
        place and is dropped or overwrites another location, and forwarding stops being exact.
@@ -53,7 +53,7 @@ run whose result settles the row.
      - A training issues only with two free entries beyond the two reserved by the training ahead.
        ``train_ready`` depends on the skid buffer alone.
      - OTA pushes held behind the OTA lookup's bank until the buffer is full, then back-to-back promotions
-     - bench run fullbuf passes (commit f81db27)
+     - bench run fullbuf passes (commit f81db27; again at commit 978cff6 in sign-off's bench check of run full_pass_4)
    * - 5
      - The first transfer after each reset is lost: an AHB transfer in the first cycle after ``hresetn`` rises
        completes OKAY and is discarded, and a fetch in the first two cycles after ``rst_n`` rises gets no
@@ -62,7 +62,7 @@ run whose result settles the row.
      - Both resets are synchronous in their own domain and registered once at the port, with no release
        synchronizer.
      - a fetch, a training and an AHB transfer in the first and second cycle after each reset
-     - bench run resets passes (commit f81db27)
+     - bench run resets passes (commit f81db27; again at commit 978cff6 in sign-off's bench check of run full_pass_4)
    * - 6
      - A port takes a transfer as its logic enters reset: ``train_ready`` stays high in the cycle ``rst_n``
        falls, and a BIST start written while the core enters reset completes OKAY with a busy bit that never
@@ -72,7 +72,7 @@ run whose result settles the row.
        gets ERROR if the core is in reset or enters it first. Busy and done are read live from the core.
      - a core reset in each cycle of a flush and a BIST handshake, an AHB reset during a status read, both
        together, at the minimum lengths and from random states
-     - bench runs resets and ahb pass (commit f81db27)
+     - bench runs resets and ahb pass (commit f81db27; again at commit 978cff6 in sign-off's bench check of run full_pass_4)
    * - 7
      - Case analysis on the BIST select in both ``func`` and ``bist`` leaves the select's own path to every
        collar mux untimed, though it switches with the clock running.
@@ -80,7 +80,7 @@ run whose result settles the row.
      - The select is left free in ``func``, so its path and both mux inputs are timed. ``bist`` holds it at 1.
      - the select's paths in the ``func`` timing report; BIST started in mid-traffic with the first March
        element checked
-     - bench run flushbist passes (commit f81db27); the select's paths appear in the func report of run place_restructured
+     - bench run flushbist passes (commit f81db27; again at commit 978cff6 in sign-off's bench check of run full_pass_4); the select's paths appear in the func report of run place_restructured
    * - 8
      - L0 misses the 480 ps fetch budget: a 43-bit increment and three tag folds take about 640 ps against 524
        ps. The L2 estimate was also optimistic.
@@ -97,7 +97,8 @@ run whose result settles the row.
        assumption for integration. M8 doubled over the upper arm; M9 in VSS and VDD pairs under every column
        of pads, and a pair between the columns.
      - static drop of both rails with all sixteen macros at 3 mW, and the drop map
-     - met in run full_pass_2: VDD 1.39%, VSS 1.49% (sign-off ir passes; map ``runs/ir_vdd_full_pass_2.png``).
+     - met in run full_pass_4: VDD 1.39%, VSS 1.53% (sign-off ir passes); run full_pass_2 read VDD 1.39%, VSS
+       1.49% (map ``runs/ir_vdd_full_pass_2.png``).
        Run full_pass_1, with M9 at the core grid's pitch, read 2.44% on VDD, since the upper arm's VDD pads
        fell between VDD straps (``runs/ir_vdd_full_pass_1.png``)
    * - 10
@@ -107,7 +108,7 @@ run whose result settles the row.
      - An OTA probe of the OTA lookup's bank and set shares that lookup's read. Only taken indirect trainings
        without an OTA hit probe the OTA.
      - the one-block loop, indirect variant, with a training every four cycles
-     - bench run loop passes (commit f81db27)
+     - bench run loop passes (commit f81db27; again at commit 978cff6 in sign-off's bench check of run full_pass_4)
    * - 11
      - Trainings of one branch in a one-block loop: each is held until the previous one pushes and then waits
        two more cycles for lookup 0's bank, five cycles a training against one arriving every four.
@@ -115,4 +116,4 @@ run whose result settles the row.
      - A training's bank wait is counted while it is held behind an older training of the same set, so it
        probes in the first cycle after that push, three cycles a training.
      - the one-block loop, direct variant, and sequential fetch, each with a training every four cycles
-     - bench runs loop and seqfetch pass (commit f81db27)
+     - bench runs loop and seqfetch pass (commit f81db27; again at commit 978cff6 in sign-off's bench check of run full_pass_4)

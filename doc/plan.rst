@@ -672,7 +672,9 @@ The cell counts below are the plan's estimates at ``UB_DEPTH`` 16, with forwardi
 the counts of a synthesis that keeps the module boundaries (ORFS at the slow corner, LVT and RVT, RTL of commit
 ``fbc31df``). The buffer depth is the sizing parameter, set at the first synthesis to come nearest 48,000 cells.
 The flat synthesis that the flow uses, which optimizes across the boundaries, gives 47,448 cells at ``UB_DEPTH``
-16, so the depth stays at 16.
+16, so the depth stays at 16. With the update buffer's data select at the entry flops and the RVT XOR and XNOR
+cells barred, it gives 52,229 cells (sign-off's count, run ``full_pass_4``), against 49,352 in run
+``full_pass_2``.
 
 ========================================= ============================================= ============ ===============
 Module                                    Contents                                      Estimate     Synthesized

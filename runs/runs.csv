@@ -16,3 +16,4 @@ corner_arcs,2026-12-24,b9cfe4a with scripts/check_corner_arcs.py (netlists of fu
 parasitics_calibration,2026-12-24,b9cfe4a with scripts/compare_parasitics.py (full_pass_3's grt.odb, route.odb and fill.spef),timing probe,-23.2,-601,6.6,,,,"fitted layer RC on grt.odb at SS, against -0.4 ps with the platform RC and -43.2 ps extracted; mean endpoint error +16.7 to +0.4 ps; adopted in e395653 with a 20 ps setup margin at global route"
 full_pass_3_eco2,2026-12-24,74eb20f (unlocked ECO on full_pass_3's fill.odb),ECO detailed route,,,-2.7,,0 after the second route session,,"first session stopped on DRT-1231 at job_q[74]/SE; second session with net17463's wires removed: 5709/627/423/16/0 markers, 50 min, 24.4 GB; see runs/eco_route_cause.rst"
 full_pass_4_cts_stop,2026-12-24,e395653 (make final from an empty folder),cts (stopped),,,,,,,"RSZ-0086 in the leaf balancing: a long-wire buffer not yet legalized lay 0.25 um outside the core; fixed in 529f637"
+full_pass_4,2026-12-25,529f637 (make final from an empty folder); make signoff at 978cff6 and 8232a77,"GDS, views, whole signoff run and own checks",14.9,0,0.2,0,0 after the ECO's route,7658,"sign-off: every check passes, slack failed only on the stale pending row (removed in 8232a77); hold +6.2 ps FF func, +0.24 ps FF shift; patch made no setup swap; ECO 20 cells, 194 nets, routed in one session; skew 106.4 ps SS; IR VDD 1.39% VSS 1.53%; see runs/full_pass_4.rst"
