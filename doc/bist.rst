@@ -120,7 +120,8 @@ after the first edge that samples the request.
 The bench run ``test=flushbist`` measures a start by ``bist_start`` in mid-traffic. In the sign-off run of
 ``full_pass_2_patch`` (commit ``74eb20f``) it printed ``bist_done rose 5132 cycles after bist_start was sampled``
 and ``FIGURE bist_cycles 5389`` on the RTL and in gate-level simulation of the synthesized and final netlists,
-the same 5,389 as at commit ``19ba733``. These counts come from simulation and do not rest on the SRAM's timing
+the same 5,389 as at commit ``19ba733``. The sign-off run of ``full_pass_4`` (commit ``978cff6``) recorded the
+same ``bist_cycles``. These counts come from simulation and do not rest on the SRAM's timing
 model.
 
 Fail bits
@@ -136,7 +137,7 @@ Each arm holds two rows of four macros, and each row is two pin-facing pairs. Th
 106 to 212 um) holds bank 0, with the BTB in the row nearer the inner corner and the OTA above it. The right arm
 (x 106 to 212 um, y 0 to 106 um) holds bank 1, with the BTB in the two positions nearer the inner corner of each
 row and the OTA in the two far ones. Positions count from the left. The origin is the macro's lower-left corner
-in the final DEF of run ``full_pass_2_patch``, and each macro is 16.72 x 42.0 um. ``MY`` macros have their pins
+in the final DEF of run ``full_pass_4``, and each macro is 16.72 x 42.0 um. ``MY`` macros have their pins
 on the right and ``R0`` macros on the left, so each pair faces its shared channel.
 
 === ===== ==== === ================================================ ===== ===== ======== ================ ======

@@ -5,7 +5,7 @@ Alaotra-BTB Integration Notes
 Alaotra-BTB is delivered as one flat hard block, ``alaotra_btb``, placed beside the fetch block in each of the
 application processor's eight cores. It is an L-shaped ASAP7 layout with sixteen ``fakeram_256x64`` macros,
 clocked by the core clock ``clk`` (933 MHz) and the AHB-Lite fabric clock ``hclk`` (400 MHz). Figures in these
-notes come from run ``full_pass_2_patch`` (commit ``74eb20f`` on the routed database of ``full_pass_2``) unless
+notes come from run ``full_pass_4`` (a clean build at commit ``529f637``, signed off at commit ``978cff6``) unless
 another run is named, and the release run will replace them. The Alaotra-BTB Design
 Specification and Interface Specification remain the reference for function and ports.
 
@@ -33,10 +33,10 @@ Constraints         ``alaotra_btb_<mode>.sdc``       ``func``, ``bist`` and ``sh
                                                      at SS on the final database, so no sign-off helper is
                                                      needed. Port budgets count from the clock pin of the
                                                      register nearest the mean clock arrival at SS
-                                                     (``-reference_pin``). At FF that register is 4.5 ps early
-                                                     against the FF mean, so FF hold at the ports reads up to
-                                                     4.5 ps worse than sign-off (``func`` in
-                                                     ``full_pass_2_patch``: -6.9 ps against -2.4 ps)
+                                                     (``-reference_pin``). In ``full_pass_2_patch`` that
+                                                     register was 4.5 ps early against the FF mean, so FF
+                                                     hold at the ports read up to 4.5 ps worse than sign-off
+                                                     (``func``: -6.9 ps against -2.4 ps)
 =================== ================================ ===========================================================
 
 The timing views are written from an SDC without a driving cell on the clock ports, so that the clock port's
@@ -51,7 +51,7 @@ um. The core area is the same L drawn 1.08 um inside. The outline has been fixed
 
 The notch holds the fetch block's instruction-cache tag arrays, and the block keeps out of it. The floorplan
 places a placement blockage over the notch, the rows stop 1.08 um inside each notch edge, and the final DEF of
-``full_pass_2_patch`` has no cell, wire or via in the notch. Only pins reach the notch edges: the fetch inputs on
+``full_pass_4`` has no cell, wire or via in the notch. Only pins reach the notch edges: the fetch inputs on
 M4 along the vertical edge and the predictions on M5 along the horizontal edge, each pin 0.24 um deep and the
 first 2 um from the inner corner. The Design Specification keeps a band at least 8 um wide inside each notch
 edge for the port registers.
@@ -72,7 +72,7 @@ efficiency bin, which does not change the block's constraints. In scan shift bot
 The block's trees start at the ``clk`` and ``hclk`` pins. Port budgets count from the mean clock arrival at the
 block's registers, not from the clock pin, so the core's tree must bring ``clk`` to the registers of the fetch
 and branch units at about the mean insertion delay below. The table gives ``make check-clocks`` on the final
-database of ``full_pass_2_patch`` with its extracted parasitics, in mode ``func`` (estimates, see Estimates).
+database of ``full_pass_4`` with its extracted parasitics, in mode ``func`` (estimates, see Estimates).
 Insertion is measured from the
 clock pin to each clock pin of a register, midway between early and late arrival, and skew is the spread of the
 registers.
@@ -82,17 +82,19 @@ Corner              ``clk`` registers:         ``clk`` port SRAM clock     ``hcl
                     insertion, mean, skew      registers    pins           insertion, mean, skew      clock slew
                                                from mean
 =================== ========================== ============ ============== ========================== ==========
-SS, 0.63 V, 100 C   307.4 to 374.7, 324.2,     12.6 ps      331.2 to       326.4 to 329.7, 328.3,     36.7 ps
-                    67.3 ps                                 370.4 ps       3.4 ps
-TT, 0.7 V, 25 C     230.3 to 281.1, 242.8,     9.2 ps       248.0 to       239.2 to 242.8, 241.2,     28.9 ps
-                    50.7 ps                                 277.4 ps       3.6 ps
-FF, 0.77 V, 0 C     185.9 to 229.2, 197.6,     9.8 ps       201.3 to       189.2 to 192.8, 191.2,     26.0 ps
-                    43.4 ps                                 225.3 ps       3.7 ps
+SS, 0.63 V, 100 C   333.4 to 439.7, 353.7,     20.3 ps      352.2 to       356.1 to 361.8, 358.7,     43.5 ps
+                    106.4 ps                                408.0 ps       5.7 ps
+TT, 0.7 V, 25 C     246.5 to 333.2, 264.4,     22.2 ps      264.9 to       261.0 to 267.1, 263.6,     38.6 ps
+                    86.7 ps                                 316.0 ps       6.1 ps
+FF, 0.77 V, 0 C     196.2 to 275.8, 214.4,     24.3 ps      216.2 to       206.2 to 212.8, 209.1,     36.5 ps
+                    79.6 ps                                 265.4 ps       6.6 ps
 =================== ========================== ============ ============== ========================== ==========
 
-The counts are 4,759 ``clk`` registers, of which 604 are port registers, and 73 ``hclk`` registers. The
+The counts are 4,759 ``clk`` registers, of which 605 are port registers, and 73 ``hclk`` registers. The
 specification allows the port registers 53.6 ps from the mean (5% of the period) and the clock path 60 ps of
-slew. The ``bist`` and ``shift`` modes, which time fewer registers, read ranges and means within 2.1 ps of these.
+slew. The ``bist`` and ``shift`` modes time fewer registers. They read the same latest insertion and worst slew,
+their earliest insertion and mean are at most 6.5 ps later (``shift`` at FF), and their port registers are at most
+23.4 ps from the mean.
 
 Port budgets
 ============
@@ -152,8 +154,8 @@ or M9.
 The specification's limit is a static drop of 2% on each rail (14 mV at 0.7 V), and it is the block's own share.
 It is measured from ideal supplies at feed points on the block's M9 straps, so every drop above them (bumps,
 package, chip-level grid) adds to it and must be budgeted at chip level. The sign-off run of
-``full_pass_2_patch`` reads 1.39% (9.72 mV) on VDD and 1.49% (10.4 mV) on VSS, both estimates. A chip budget of
-2% for the whole path from bump to cell therefore leaves 0.61% on VDD and 0.51% on VSS for the levels above.
+``full_pass_4`` reads 1.39% (9.74 mV) on VDD and 1.53% (10.7 mV) on VSS, both estimates. A chip budget of
+2% for the whole path from bump to cell therefore leaves 0.61% on VDD and 0.47% on VSS for the levels above.
 
 The drop analysis assumes this bump model:
 
@@ -166,7 +168,7 @@ Pads                16 um square; pads that would leave the L are dropped, which
 Feed points         every 2 um along the M9 strap of the pad's rail under each pad, 216 for each rail
                     (``signoff/bumps.toml``, written by ``make bumps`` with ``scripts/bumps.py``)
 Load                3 mW for each of the sixteen macros, all active, and the cells' power from the sign-off power
-                    analysis (104.64 mW in all)
+                    analysis (105.11 mW in all)
 =================== ===========================================================================================
 
 M9 carries a VSS strap 3 um left and a VDD strap 3 um right of each pad column, so every pad has a strap of its
@@ -183,6 +185,7 @@ started by the AHB ``BIST`` register or by a rising edge on ``bist_start`` from 
 it reports on ``bist_done``, ``bist_fail`` and the ``BIST_FAIL`` register. A run with the flush that follows it
 takes 5,389 ``clk`` cycles from the first edge that samples ``bist_start`` high, and ``bist_done`` rises after
 5,132 (bench ``test=flushbist`` in the sign-off run of ``full_pass_2_patch``, on the RTL and the final netlist).
+The sign-off run of ``full_pass_4`` recorded the same 5,389 cycles.
 The Alaotra-BTB BIST Register Map gives the registers, both start sequences and the macro behind each fail bit.
 
 Scan has eight chains, ``scan_in[i]`` to ``scan_out[i]`` on the left edge, shifted at 100 MHz with ``test_mode``
@@ -200,23 +203,27 @@ Chain Registers ``clk``   ``hclk``   Notes
 
 The lockup latch is stitched as ``DLLx1`` and was resized to ``DLLx2_ASAP7_75t_R`` by repair. The scan
 flip-flops (``SDFHx1``) have only an inverted output, so a chain of odd length inverts the shifted data. All
-eight chains of ``full_pass_2_patch`` have even length and none inverts. ``make scan-sim`` traced the chains in
+eight chains of ``full_pass_4`` have even length and none inverts. ``make scan-sim`` traced the chains in
 its final netlist and shifted 704 bits through each with no mismatch and no unknown bit. Its final reports give
-the ``shift`` mode a setup slack of +616.0 ps at SS and +804.1 ps at FF (estimates).
+the ``shift`` mode a setup slack of +569.5 ps at SS and +780.3 ps at FF (estimates).
 
 Estimates
 =========
 
 The SRAM Liberty has a typical view only (0.7 V, 25 C), and figures that rest on it are estimates: every setup
 and hold slack, the macro arcs inside the timing views, which come from the typical view at every corner, the
-power (104.64 mW) and the static drop computed from it. The clock figures above use that Liberty
+power (105.11 mW) and the static drop computed from it. The clock figures above use that Liberty
 only for the macros' clock-pin load and are estimates with the rest of the timing. The outline, pins, supply
 straps, bump model, BIST cycle counts and scan chains do not depend on it.
 
 Open items
 ==========
 
-The block is not signed off. The sign-off run of ``full_pass_2_patch`` passes every check but ``slack``, where
-five endpoints fed from ``train_slot`` miss hold by at most 2.4 ps at FF (1.4 ps at SS, both estimates) in
-``func`` and ``shift``. ``signoff/pending`` lists what is open with its figure. The bump pitch is to be settled with chip
-integration.
+The sign-off run of ``full_pass_4`` passes every check. Its ``slack`` check failed only on a row of
+``signoff/pending`` left from ``full_pass_2_patch`` that no endpoint failed any more, and the row has since been
+removed, so ``signoff/pending`` is empty. Setup is met by +14.87 ps at SS and hold by +6.20 ps at FF in ``func``
+and ``bist`` (estimates). In ``shift`` hold at FF is met by +0.24 ps (an estimate) from the BIST fail bits
+(``u_mbist.fail[0]``) into the status synchronizer on ``hclk`` (``u_ahb.u_status_sync.stage1_q[0]``). This
+crossing is timed in ``shift`` because the tester drives both clocks with one waveform. The block's sign-off
+verdict is that of the release run ``release_1_0`` on the same database. The bump pitch is to be settled with
+chip integration.
