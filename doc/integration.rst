@@ -224,6 +224,6 @@ The sign-off run of ``full_pass_4`` passes every check. Its ``slack`` check fail
 removed, so ``signoff/pending`` is empty. Setup is met by +14.87 ps at SS and hold by +6.20 ps at FF in ``func``
 and ``bist`` (estimates). In ``shift`` hold at FF is met by +0.24 ps (an estimate) from the BIST fail bits
 (``u_mbist.fail[0]``) into the status synchronizer on ``hclk`` (``u_ahb.u_status_sync.stage1_q[0]``). This
-crossing is timed in ``shift`` because the tester drives both clocks with one waveform. The block's sign-off
-verdict is that of the release run ``release_1_0`` on the same database. The bump pitch is to be settled with
+crossing is timed in ``shift`` because the tester drives both clocks with one waveform. The release run
+``release_1_0`` on the same database gave SIGNOFF PASS with the release bars at commit ``8232a77``. The bump pitch is to be settled with
 chip integration.

@@ -5,7 +5,8 @@ Run ``full_pass_4`` is ``make final`` started in an empty build folder on a clea
 (HOME empty, eight threads), 206 minutes from synthesis to the final reports and the layout picture. In the
 same folder, ``make -j4 signoff SIGNOFF_ARGS=--record`` then ran at commit ``978cff6``: the two commits differ
 in documents, records and the ``signoff`` recipe of ``mk/flow.mk`` only, and make's content digests rebuilt no
-stage of the flow, so the command started with the views. Every timing and power figure rests on the
+stage of the flow, so the command started with the views. With its stale pending row removed, the release
+run and a second ``make signoff`` at ``8232a77`` gave SIGNOFF PASS (``runs/release_1_0.rst``). Every timing and power figure rests on the
 typical-only SRAM model and is an estimate.
 
 Stages

@@ -17,3 +17,4 @@ parasitics_calibration,2026-12-24,b9cfe4a with scripts/compare_parasitics.py (fu
 full_pass_3_eco2,2026-12-24,74eb20f (unlocked ECO on full_pass_3's fill.odb),ECO detailed route,,,-2.7,,0 after the second route session,,"first session stopped on DRT-1231 at job_q[74]/SE; second session with net17463's wires removed: 5709/627/423/16/0 markers, 50 min, 24.4 GB; see runs/eco_route_cause.rst"
 full_pass_4_cts_stop,2026-12-24,e395653 (make final from an empty folder),cts (stopped),,,,,,,"RSZ-0086 in the leaf balancing: a long-wire buffer not yet legalized lay 0.25 um outside the core; fixed in 529f637"
 full_pass_4,2026-12-25,529f637 (make final from an empty folder); make signoff at 978cff6 and 8232a77,"GDS, views, whole signoff run and own checks",14.9,0,0.2,0,0 after the ECO's route,7658,"sign-off: every check passes, slack failed only on the stale pending row (removed in 8232a77); hold +6.2 ps FF func, +0.24 ps FF shift; patch made no setup swap; ECO 20 cells, 194 nets, routed in one session; skew 106.4 ps SS; IR VDD 1.39% VSS 1.53%; see runs/full_pass_4.rst"
+release_1_0,2026-12-25,8232a77 on full_pass_4's database (make signoff at 978cff6 with --record; signoff run --release and make signoff at 8232a77),"whole signoff run, release bars",14.9,0,0.2,0,0,7658,"SIGNOFF PASS with --release (28 passed; lock, frozen, antenna, rebuilt, levels, faults N/A); second make signoff SIGNOFF PASS; gatesim 24 of 24; mutants 29/30 and 20/20; coverage 99.6%/99.3%; see runs/release_1_0.rst"
