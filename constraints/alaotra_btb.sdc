@@ -64,9 +64,9 @@ set_input_delay {*}$core 0 [get_ports bist_start]
 set_max_delay 1072 -ignore_clock_latency -from [get_ports bist_start]
 set_false_path -hold -from [get_ports bist_start]
 
-# clk and hclk are asynchronous and meet only in the synchronizers and the command handshake,
-# so each crossing is bounded to one core period without clock latency and has no hold check
+# clk and hclk meet only in the synchronizers and the command handshake, so each crossing is
+# bounded to one core period without clock latency; whether it keeps a hold check depends on the
+# mode (asynchronous in the functional and BIST modes, one waveform in shift), so each mode's file
+# says so, and the flow's constraints keep it
 set_max_delay 1072 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 1072 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

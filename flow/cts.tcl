@@ -137,6 +137,7 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 report_corners "tree, before repair"
+report_crossings "tree, before repair"
 
 # timing repair with the tree in place; the hold margin covers the step to routed parasitics
 repair_design
@@ -150,6 +151,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_corners "tree, after repair"
+report_crossings "tree, after repair"
 report_clock_skew -setup
 report_clock_skew -hold
 

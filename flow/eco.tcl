@@ -16,6 +16,7 @@ foreach corner {slow fast} {
 }
 set block [ord::get_db_block]
 report_corners "eco, before"
+report_crossings "eco, before"
 
 set violations [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
   || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
@@ -48,6 +49,8 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -verbos
 # hold is repaired even where it costs setup, since a netlist far from its clock would otherwise
 # refuse every hold buffer on a path that shares a driver with a failing setup path
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations -verbose
+report_corners "eco, after repair"
+report_crossings "eco, after repair"
 
 # legalization may move unchanged neighbours too: with every unchanged cell locked around it (run
 # full_pass_3), the route met 1,850 shorts and spacing markers in its first pass and kept them

@@ -19,6 +19,7 @@ estimate_parasitics -global_routing
 read_sdc $::env(SDC)
 estimate_parasitics -global_routing
 report_corners "global route, before repair"
+report_crossings "global route, before repair"
 
 # repair with global-route parasitics; each round re-legalizes and reroutes only what it moved
 repair_design
@@ -42,6 +43,7 @@ check_placement -verbose
 
 estimate_parasitics -global_routing
 report_corners "global route, after repair"
+report_crossings "global route, after repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 

@@ -27,12 +27,20 @@ proc faster {master} {
   return $stem$next
 }
 
+# cells near a hold miss at the fast corner under the flow's constraints, which time the crossings
+# between the clocks as shift does (flow/hold_guard.tcl), keep their flavour in every mode
+set guarded {}
+set stream [open $::env(GUARD)]
+foreach name [split [string trim [read $stream]] "\n"] { if {$name ne ""} { dict set guarded $name 1 } }
+close $stream
+puts "$label: [dict size $guarded] cells guarded for hold at the fast corner"
+
 # swaps an instance to its faster flavour unless its hold slack at this corner is under the guard
 set swapped {}
 proc swap {inst reason} {
-  global swapped patch_hold_guard
+  global swapped patch_hold_guard guarded
   set name [get_full_name $inst]
-  if {[dict exists $swapped $name]} { return 0 }
+  if {[dict exists $swapped $name] || [dict exists $guarded $name]} { return 0 }
   set master [get_property $inst ref_name]
   set next [faster $master]
   if {$next eq ""} { return 0 }

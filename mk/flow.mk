@@ -142,12 +142,16 @@ eco: $(FLOW)/eco.odb
 # threshold swaps for the setup and slew misses left after the ECO, one mode at a time at the slow
 # corner, as sign-off times them; the wires stay as routed
 PATCH_MODES := func bist
-$(eval $(call content,patch,$(FLOW)/eco.odb $(FLOW)/eco.spef flow/patch.tcl flow/corner_libraries.tcl flow/open_corner.tcl \
-  $(POST_CTS_TCL) constraints/alaotra_btb.sdc $(foreach mode,$(PATCH_MODES),constraints/alaotra_btb_$(mode).sdc)))
+$(eval $(call content,patch,$(FLOW)/eco.odb $(FLOW)/eco.spef flow/patch.tcl flow/hold_guard.tcl flow/corner_libraries.tcl \
+  flow/open_corner.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc \
+  $(foreach mode,$(PATCH_MODES),constraints/alaotra_btb_$(mode).sdc)))
 $(FLOW)/final.odb: $(FLOW)/patch.inputs
+	IN=$(FLOW)/eco.odb SPEF=$(FLOW)/eco.spef SDC=$(FLOW_SDC) CORNER=fast OUT=$(FLOW)/patch_guard.txt \
+	  $(OPENROAD) flow/hold_guard.tcl > $(FLOW)/patch_guard.log 2>&1 || { tail -20 $(FLOW)/patch_guard.log; exit 1; }
+	grep '^hold guard' $(FLOW)/patch_guard.log
 	in=$(FLOW)/eco.odb; for mode in $(PATCH_MODES); do \
 	  IN=$$in SPEF=$(FLOW)/eco.spef SDC=$(CURDIR)/constraints/alaotra_btb_$$mode.sdc MODE=$$mode CORNER=slow \
-	    OUT=$(FLOW)/patch_$$mode.odb $(OPENROAD) flow/patch.tcl > $(FLOW)/patch_$$mode.log 2>&1 \
+	    GUARD=$(FLOW)/patch_guard.txt OUT=$(FLOW)/patch_$$mode.odb $(OPENROAD) flow/patch.tcl > $(FLOW)/patch_$$mode.log 2>&1 \
 	    || { tail -20 $(FLOW)/patch_$$mode.log; exit 1; }; \
 	  grep '^patch' $(FLOW)/patch_$$mode.log; in=$(FLOW)/patch_$$mode.odb; \
 	done; cp $$in $@
@@ -214,5 +218,6 @@ signoff: $(FLOW)/synth.v final views
 	$(MAKE) check-arcs || status=1; \
 	$(MAKE) -j4 check-views || status=1; \
 	$(MAKE) check-pin-order || status=1; \
+	$(MAKE) check-hold-coverage || status=1; \
 	exit $$status
 .PHONY: signoff

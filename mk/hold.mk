@@ -1,0 +1,33 @@
+# The hold endpoints that the flow's repair sees, set beside those that sign-off times: the final
+# layout is timed with the flow's constraints at each corner (flow/hold_endpoints.tcl), and every
+# endpoint that sign-off times for hold in each mode must be in that table with a slack no better
+# than sign-off's by more than 1 ps (scripts/compare_hold.py). Sign-off's tables come from its
+# last run in SIGNOFF_OUT; the typical corner, where the flow repairs nothing, is not compared.
+SIGNOFF_OUT ?= build/signoff/alaotra_btb
+HOLD_CORNERS := slow:SS fast:FF
+HOLD_TABLES := $(foreach pair,$(HOLD_CORNERS),$(FLOW)/hold_flow_$(word 1,$(subst :, ,$(pair))).tsv)
+
+$(FLOW)/hold_flow_%.tsv: $(FLOW)/final.odb $(FLOW)/final.spef flow/hold_endpoints.tcl flow/open_corner.tcl \
+  flow/corner_libraries.tcl $(TCL_COMMON) $(SDC_FILES)
+	IN=$(FLOW)/final.odb SPEF=$(FLOW)/final.spef SDC=$(FLOW_SDC) CORNER=$* OUT=$@.new $(OPENROAD) \
+	  flow/hold_endpoints.tcl > $(FLOW)/hold_flow_$*.log 2>&1 || (tail -20 $(FLOW)/hold_flow_$*.log; false)
+	mv $@.new $@
+
+check-hold-coverage: $(HOLD_TABLES)
+	status=0; for pair in $(HOLD_CORNERS); do corner=$${pair%%:*}; signoff_corner=$${pair##*:}; \
+	  for mode in $(FINAL_MODES); do echo "hold coverage, $$mode at $$signoff_corner:"; \
+	    python3 scripts/compare_hold.py $(FLOW)/hold_flow_$$corner.tsv \
+	      $(SIGNOFF_OUT)/timing/$$mode/$$signoff_corner/sta.tsv || status=1; \
+	  done; done; exit $$status
+
+# the comparison, seen to fail: an endpoint missing from the flow's table, one that the flow reads
+# better than sign-off, and a table that cannot be parsed
+HOLD_CASES := tests/cases/compare_hold
+test-compare-hold:
+	python3 scripts/compare_hold.py $(HOLD_CASES)/flow_ok.tsv $(HOLD_CASES)/signoff.tsv
+	! python3 scripts/compare_hold.py $(HOLD_CASES)/flow_missing.tsv $(HOLD_CASES)/signoff.tsv
+	! python3 scripts/compare_hold.py $(HOLD_CASES)/flow_better.tsv $(HOLD_CASES)/signoff.tsv
+	! python3 scripts/compare_hold.py $(HOLD_CASES)/flow_unparsed.tsv $(HOLD_CASES)/signoff.tsv
+	! python3 scripts/compare_hold.py $(HOLD_CASES)/flow_ok.tsv $(HOLD_CASES)/missing.tsv
+
+.PHONY: check-hold-coverage test-compare-hold
