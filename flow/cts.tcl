@@ -145,8 +145,8 @@ repair_timing -setup -repair_tns $repair_tns -verbose
 # hold is repaired even where it costs setup, since a netlist far from its clock would otherwise
 # refuse every hold buffer on a path that shares a driver with a failing setup path
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
+# no optimize_mirroring here either, since it does not repeat (see flow/place.tcl)
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -10,8 +10,9 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 
+# no optimize_mirroring: with equal wire length either way, it mirrors one cell of a pair in one
+# session and the other in the next (run repeat_test), and the orientation moves the pins
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -4,14 +4,18 @@ THREADS ?= 8
 SIGNOFF_CONFIG := signoff/alaotra_btb.toml
 CI_CHECKS := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-early ci-repeat
 
 # the function checks on the sources, the flow through global placement, the early
-# constraint check on the placed database and the floorplan and scan targets
-ci: ci-function ci-early check-floorplan
+# constraint check on the placed database, the floorplan and scan targets, the repeat test of the
+# stages through global placement and the tests of the project's comparison scripts
+ci: ci-function ci-early check-floorplan ci-repeat test-db-content test-compare-hold
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci -j $(THREADS)
 
 ci-early: $(FLOW)/gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/gpl.odb -j $(THREADS)
+
+ci-repeat: $(FLOW)/gpl.odb
+	$(MAKE) repeat-test REPEAT_STAGES="floorplan scan grid gpl"
