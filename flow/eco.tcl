@@ -84,14 +84,38 @@ foreach name [dict keys $touched] {
 puts "eco: [expr {[dict size $after] - [dict size $before]}] instances more, $rerouted nets rerouted"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/eco_congestion.rpt
-# The router can stop on a pin that it finds no access point for (DRT-1231), on a net that the
-# ECO did not touch (a second ECO on run full_pass_2: u_forward.forward_data[406]/SI, a register
-# that neither moved nor changed). The route therefore runs in a session of its own; if it stops
-# so, the nets of those pins lose their wires too and a new session routes again, up to four
-# times. (Run again in the same session, the route of full_pass_3 kept 1,850 shorts and spacing
-# markers through 64 passes.)
 set unrouted $::env(OUT).unrouted.odb
 write_db $unrouted
+
+# The first route split some wires at its own worker edges and wrote the cut ends without
+# extension. Where such an end lies on the M2 shape of a scan flop's SE or SI pin, a worker of the
+# ECO's route takes that pin from the kept wire but holds none of its access points, and the route
+# stops with DRT-1231 (runs/eco_route_cause.rst). Those nets lose their wires too, for the worker
+# grids of the first three iterations.
+set access_log $::env(REPORTS)/eco_access.log
+set access_nets $::env(REPORTS)/eco_access.nets
+set command [list openroad -no_init -exit -python [file dirname $::env(FLOW_DIR)]/scripts/eco_access.py $unrouted \
+  --iterations 0,1,2 --out $access_nets]
+if {[catch {exec {*}$command > $access_log 2>@1}] \
+    && !([lindex $::errorCode 0] eq "CHILDSTATUS" && [lindex $::errorCode 2] == 1)} {
+  error "eco: access check failed, see $access_log"
+}
+set stream [open $access_nets]
+set cleared 0
+foreach name [split [string trim [read $stream]] "\n"] {
+  if {$name eq ""} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "eco: access check names no net $name" }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr cleared }
+}
+close $stream
+puts "eco: $cleared kept nets end on a pin away from its access points and lose their wires"
+write_db $unrouted
+
+# The route runs in a session of its own. Should it still stop on DRT-1231, the nets of the named
+# pins lose their wires as well and a new session routes again, up to four times; each retry is
+# reported, since the check above should leave none. (Run again in the same session, the route of
+# full_pass_3 kept 1,850 shorts and spacing markers through 64 passes.)
 set reported {}
 for {set attempt 1} {1} {incr attempt} {
   set log $::env(REPORTS)/eco_route_$attempt.log
@@ -107,7 +131,7 @@ for {set attempt 1} {1} {incr attempt} {
   foreach {line pin} [regexp -all -inline -line {Pin (\S+) does not have access point} $text] {
     if {$pin ni $reported} { lappend fresh $pin; lappend reported $pin }
   }
-  puts "eco: detailed route attempt $attempt stopped ($log); pins without access: $fresh"
+  puts "eco: RETRY detailed route attempt $attempt stopped ($log); pins without access: $fresh"
   if {$attempt >= 4 || ![llength $fresh]} { error "eco: detailed route failed, see $log" }
   foreach pin $fresh {
     # the block keeps the escaped names that the log prints

@@ -133,11 +133,19 @@ $(FLOW)/%.spef: $(FLOW)/%.odb flow/extract.tcl
 	  || (tail -20 $(FLOW)/$*_extract.log; false)
 
 # ECO on the routed database for the last violations
-$(eval $(call content,eco,$(FLOW)/fill.odb $(FLOW)/fill.spef flow/eco.tcl flow/fillers.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc,$(REPAIR_TNS)))
+$(eval $(call content,eco,$(FLOW)/fill.odb $(FLOW)/fill.spef flow/eco.tcl flow/eco_route.tcl scripts/eco_access.py flow/fillers.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc,$(REPAIR_TNS)))
 $(FLOW)/eco.odb: $(FLOW)/eco.inputs
 	IN=$(FLOW)/fill.odb SPEF=$(FLOW)/fill.spef SDC=$(FLOW_SDC) OUT=$@ REPORTS=$(FLOW) $(OPENROAD) flow/eco.tcl \
 	  > $(FLOW)/eco.log 2>&1 || (tail -20 $(FLOW)/eco.log; false)
 eco: $(FLOW)/eco.odb
+
+# the ECO's access check, seen to fail: a routed database given a kept wire end on a scan pin's M2
+# shape, with a worker edge through it, must be named (exit 1, not 2 for a database it cannot read)
+test-eco-access:
+	openroad -no_init -exit -python tests/cases/eco_access/split_end.py $(FLOW)/fill.odb $(FLOW)/split_end.odb
+	openroad -no_init -exit -python scripts/eco_access.py $(FLOW)/split_end.odb; test $$? -eq 1
+	openroad -no_init -exit -python scripts/eco_access.py $(FLOW)/missing.odb; test $$? -eq 2
+.PHONY: test-eco-access
 
 # threshold swaps for the setup and slew misses left after the ECO, one mode at a time at the slow
 # corner, as sign-off times them; the wires stay as routed
