@@ -119,3 +119,43 @@ traced. A narrower fix, which would remove only the kept wires that pass near th
 rerouted nets, was not tried. It would not have touched ``net17463``, because no rerouted net had
 wires within 0.3 µm of its pin. Why the router finds no access point on an unchanged pin whose access
 point ``pin_access`` still finds remains open.
+
+The cause, found later
+----------------------
+A second clean build stopped its ECO route the same way on another scan pin
+(``u_trainer.entry_fill\[123\]$_DFF_P_/SI``, ``runs/release_1_0_rebuild.rst``), and every pin named
+so far is the SE or SI pin of an ``SDFHx1_ASAP7_75t_L``, whose SE and SI pins carry an M2 shape about
+1 µm long beside their M1 shapes.
+
+In the router (``FlexDRWorker::initNets_searchRepair`` and ``initNet_term_helper`` in the OpenROAD
+sources), a worker takes the pins of a net that keeps its wires from the wire ends that fall inside
+its route box, and then needs at least one of each such pin's access points inside that same box,
+or it stops with DRT-1231. The route that made ``fill.odb`` had cut some wires at its own worker
+edges and wrote the cut ends without extension. Where such an end lies on a scan pin's M2 shape,
+and a worker edge of the ECO's route runs between that end and every access point of the pin, the
+worker beyond the edge takes the pin from the kept wire but holds none of its access points. The
+ECO's changes play no part: the stop depends only on which nets keep their wires and on the worker
+grid.
+
+``scripts/eco_access.py`` predicts those pins from a database's kept wires, stored access points and
+gcell grid, for the worker grids of the first three iterations (size 7, offsets 0, -2 and -5):
+
+=========================================== ============== ============================ ===================
+Input of the ECO route                      Nets rerouted  Predicted, iteration 0       Route
+=========================================== ============== ============================ ===================
+``full_pass_3`` ``fill.odb``                1,024          ``job_q[74]/SE`` (net17463)  stopped there
+``full_pass_4`` ``fill.odb``                194            none                         routed
+``full_pass_2`` ``fill.odb``, first ECO     696            none                         routed
+=========================================== ============== ============================ ===================
+
+For ``job_q[74]/SE`` the wire end is at x = 47.880 µm on M2, on the edge of the worker that spans
+x = 47.880 to 51.870 µm, and all 31 access points of the pin lie at x ≤ 47.853 µm. Predictions for
+iterations 1 and 2 stop a route only where a marker opens that worker: the second ECO of
+``full_pass_2``, whose unrouted database was not kept, stopped in iteration 2 on
+``forward_data[406]/SI``, which the check names for iteration 2 on that build's ``fill.odb``.
+
+The ECO now runs the check on its unrouted database and removes the wires of the nets it names,
+so the route should need no retry. The retry stays, and says so in the log when it is used. The
+check reads the access points that the database stores from the first route, while the ECO's
+route computes them afresh; the earlier probe showed only that the preferred ones agree. The fix
+was not yet run through a route when it was written.
