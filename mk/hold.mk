@@ -31,3 +31,18 @@ test-compare-hold:
 	! python3 scripts/compare_hold.py $(HOLD_CASES)/flow_ok.tsv $(HOLD_CASES)/missing.tsv
 
 .PHONY: check-hold-coverage test-compare-hold
+
+# hold buffers of the final layout by the kind of path that needed them
+$(FLOW)/hold_buffers.rpt: $(FLOW)/final.odb scripts/hold_buffers.py
+	openroad -no_init -exit -python scripts/hold_buffers.py $(FLOW)/final.odb $@.new > /dev/null \
+	  || (cat $@.new; false)
+	mv $@.new $@; cat $@
+hold-buffers: $(FLOW)/hold_buffers.rpt
+
+# the count, seen to fail: a hold buffer that drives nothing, and a database that does not exist
+test-hold-buffers:
+	openroad -no_init -exit -python tests/cases/hold_buffers/orphan.py $(FLOW)/cts.odb $(FLOW)/orphan.odb
+	openroad -no_init -exit -python scripts/hold_buffers.py $(FLOW)/orphan.odb; test $$? -eq 1
+	openroad -no_init -exit -python scripts/hold_buffers.py $(FLOW)/missing.odb; test $$? -eq 2
+
+.PHONY: hold-buffers test-hold-buffers
