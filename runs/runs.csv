@@ -13,8 +13,11 @@ timing_order,2026-12-24,8456760 and c906ad1 (sessions on full_pass_2's final dat
 full_pass_3,2026-12-24,8456760 (make signoff from an empty build folder; ECO scripts of 679e9a3 and c12c4b5),"ECO detailed route (stopped)",-43.2,-1300.0,-2.7,0,"1,850 after the ECO's route (locked legalization)",,"routed clean before the ECO (29,015 to 0 markers); ECO route stopped on DRT-1231 and kept 1,850 markers when retried; no GDS"
 full_pass_2_patch,2026-12-24,74eb20f on full_pass_2's ECO output,"GDS, views and whole signoff run",7.1,0,-2.4,0,0 (no wire changed),7233,"149 threshold swaps at SS (func); sign-off: every check passes but slack (hold of train_slot, 5 endpoints)"
 corner_arcs,2026-12-24,b9cfe4a with scripts/check_corner_arcs.py (netlists of full_pass_2 and full_pass_2_patch),library probe,,,,,,,"FF RVT XOR/XNOR/HAxp5 carry an extra default non-unate group; no arc untimed at any corner; XNOR2x2_R 2,788 and XOR2x2_R 606 instances in the final layout; RVT XOR/XNOR barred from 987a742"
-parasitics_calibration,2026-12-24,b9cfe4a with scripts/compare_parasitics.py (full_pass_3's grt.odb, route.odb and fill.spef),timing probe,-23.2,-601,6.6,,,,"fitted layer RC on grt.odb at SS, against -0.4 ps with the platform RC and -43.2 ps extracted; mean endpoint error +16.7 to +0.4 ps; adopted in e395653 with a 20 ps setup margin at global route"
+parasitics_calibration,2026-12-24,"b9cfe4a with scripts/compare_parasitics.py (full_pass_3's grt.odb, route.odb and fill.spef)",timing probe,-23.2,-601,6.6,,,,"fitted layer RC on grt.odb at SS, against -0.4 ps with the platform RC and -43.2 ps extracted; mean endpoint error +16.7 to +0.4 ps; adopted in e395653 with a 20 ps setup margin at global route"
 full_pass_3_eco2,2026-12-24,74eb20f (unlocked ECO on full_pass_3's fill.odb),ECO detailed route,,,-2.7,,0 after the second route session,,"first session stopped on DRT-1231 at job_q[74]/SE; second session with net17463's wires removed: 5709/627/423/16/0 markers, 50 min, 24.4 GB; see runs/eco_route_cause.rst"
 full_pass_4_cts_stop,2026-12-24,e395653 (make final from an empty folder),cts (stopped),,,,,,,"RSZ-0086 in the leaf balancing: a long-wire buffer not yet legalized lay 0.25 um outside the core; fixed in 529f637"
 full_pass_4,2026-12-25,529f637 (make final from an empty folder); make signoff at 978cff6 and 8232a77,"GDS, views, whole signoff run and own checks",14.9,0,0.2,0,0 after the ECO's route,7658,"sign-off: every check passes, slack failed only on the stale pending row (removed in 8232a77); hold +6.2 ps FF func, +0.24 ps FF shift; patch made no setup swap; ECO 20 cells, 194 nets, routed in one session; skew 106.4 ps SS; IR VDD 1.39% VSS 1.53%; see runs/full_pass_4.rst"
 release_1_0,2026-12-25,8232a77 on full_pass_4's database (make signoff at 978cff6 with --record; signoff run --release and make signoff at 8232a77),"whole signoff run, release bars",14.9,0,0.2,0,0,7658,"SIGNOFF PASS with --release (28 passed; lock, frozen, antenna, rebuilt, levels, faults N/A); second make signoff SIGNOFF PASS; gatesim 24 of 24; mutants 29/30 and 20/20; coverage 99.6%/99.3%; see runs/release_1_0.rst"
+release_1_0_rebuild,2026-12-25,587cc17 (make signoff from a fresh clone on a machine of the same kind),"whole signoff run and own checks",21.6,0,-0.79,0,0 after the ECO's second route session,,"SIGNOFF FAIL on slack alone: hold shift FF -0.8/-0.5/-0.1 ps on u_mbist.fail[2]/[0]/[9] into the hclk status synchronizer; global route differed from full_pass_4 (before repair -9.8/-44.8 ps, 412 hold buffers); ECO route stopped once on DRT-1231 at entry_fill[123]/SI; skew 112.1 ps SS; figures from that run's report; see runs/release_1_0_rebuild.rst"
+repeat_test,2026-12-25,587cc17 scripts on full_pass_4's saved inputs; then d3b738f,"synth to grt, each twice",,,,,,,"cts differed in the orientation of 2 hold buffers (optimize_mirroring tie); every other stage the same; without optimize_mirroring place, cts and grt repeat; see runs/repeat_test.rst"
+crossing_hold,2026-12-25,ea8e0c7 constraints on full_pass_4's place.odb (cts) and that cts.odb (grt),grt,19.8,0,8.1,,,,"crossing hold at FF after repair 10.4 ps (cts) and 10.2 ps (grt), before -2.2 and -0.3; 2,918 hold buffers at cts and 578 at grt; see runs/shift_hold.rst"
