@@ -15,29 +15,49 @@ Views
 ``make views`` builds the hand-off views from a clean checkout into ``build/flow/views``. None of them is
 committed, since each is rebuilt from the RTL and the scripts.
 
-=================== ================================ ===========================================================
-View                File                             Notes
-=================== ================================ ===========================================================
-Layout              ``alaotra_btb.gds``              streamed with the platform's layer map; the sixteen
-                                                     ``fakeram_256x64`` macros are instances without layout
-Abstract            ``alaotra_btb.lef``              212.22 um square macro with signal pins on M4 and M5 and
-                                                     supply pins on M9. Every layer that the layout uses
-                                                     (device layers, M1 to M9 and Pad) is obstructed by the L's
-                                                     two rectangles less the pins' own shapes, so the notch is
-                                                     free
-Timing              ``alaotra_btb_<corner>.lib``     one file for each corner, each written in its own session
-Netlist             ``alaotra_btb.v``                final netlist with scan chains and clock tree
-Parasitics          ``alaotra_btb_<corner>.spef``    one extraction with the platform's rules, copied for each
-                                                     corner, since the kit has a single rule set
-Constraints         ``alaotra_btb_<mode>.sdc``       ``func``, ``bist`` and ``shift``, written by ``write_sdc``
-                                                     at SS on the final database, so no sign-off helper is
-                                                     needed. Port budgets count from the clock pin of the
-                                                     register nearest the mean clock arrival at SS
-                                                     (``-reference_pin``). In ``full_pass_2_patch`` that
-                                                     register was 4.5 ps early against the FF mean, so FF
-                                                     hold at the ports read up to 4.5 ps worse than sign-off
-                                                     (``func``: -6.9 ps against -2.4 ps)
-=================== ================================ ===========================================================
+=================== ==================================== =======================================================
+View                File                                 Notes
+=================== ==================================== =======================================================
+Layout              ``alaotra_btb.gds``                  streamed with the platform's layer map; the sixteen
+                                                         ``fakeram_256x64`` macros are instances without layout
+Abstract            ``alaotra_btb.lef``                  212.22 um square macro with signal pins on M4 and M5
+                                                         and supply pins on M9. Every layer that the layout uses
+                                                         (device layers, M1 to M9 and Pad) is obstructed by the
+                                                         L's two rectangles less the pins' own shapes, so the
+                                                         notch is free
+Timing              ``alaotra_btb_<corner>.lib``         one file for each corner, each written in its own
+                                                         session
+Netlist             ``alaotra_btb.v``                    final netlist with scan chains and clock tree
+Parasitics          ``alaotra_btb_<corner>.spef``        one extraction with the platform's rules, copied for
+                                                         each corner, since the kit has a single rule set
+Constraints         ``alaotra_btb_<mode>_<corner>.sdc``  one file for each of ``func``, ``bist`` and ``shift``
+                                                         at each corner, written by ``write_sdc`` on the final
+                                                         database in a session of that corner, so no sign-off
+                                                         helper is needed. Port budgets count from the clock pin
+                                                         of the register nearest the mean clock arrival at that
+                                                         corner (``-reference_pin``), as sign-off resolves them,
+                                                         so each corner must be timed with its own file
+=================== ==================================== =======================================================
+
+The register nearest the mean clock arrival is not the same at every corner, so a file resolved at SS moves
+each port budget at TT and FF by that register's distance from their mean. ``make check-handoff-timing`` times
+the final database with each mode's own constraints, as sign-off does, and the delivered netlist, SPEF and SDC,
+one corner a session, in every mode and at every corner. It fails where the worst setup or hold slack of a port
+group (the groups of ``constraints/alaotra_btb.sdc``) differs between the two by more than 1 ps, and ``make
+test-handoff-timing`` shows it failing on the ``func`` file resolved at SS and timed at FF. On the final
+database of ``full_pass_4`` each corner's own file gives every port group the slack that sign-off gives, to
+0.01 ps. The files resolved at SS, as release 1.0 delivered them, read the hold of the ``clk`` inputs up to
+6.5 ps worse at FF and their setup up to 3.8 ps better. The worst difference of any port group from sign-off,
+in ps:
+
+=========== ============ ============ ============ ==================
+Mode        SS file      SS file      SS file      Each corner's
+            at SS        at TT        at FF        own file
+=========== ============ ============ ============ ==================
+``func``    0.00         5.08         6.50         0.00
+``bist``    0.00         4.56         5.76         0.00
+``shift``   0.00         1.01         1.88         0.00
+=========== ============ ============ ============ ==================
 
 The timing views are written from an SDC without a driving cell on the clock ports, so that the clock port's
 driver is not counted into every arc.
@@ -118,8 +138,8 @@ AHB-Lite outputs                 left, M4                    hclk    1.1 ns out 
 Inputs have a minimum delay of zero. Inputs are driven by ``BUFx2_ASAP7_75t_R``, ``clk`` and ``hclk`` by
 ``BUFx4_ASAP7_75t_R``, and outputs carry 5 fF. In ``shift`` every data port has 2.5 ns of the 10 ns period on
 each side. The project's mode SDCs take the mean clock arrival from the sign-off command's ``sdc.tcl``
-(``at_mean_arrival``). The hand-off SDCs are written from them at SS with each budget's reference register
-resolved, so they stand alone (see the Views table).
+(``at_mean_arrival``). The hand-off SDCs are written from them at each corner with each budget's reference
+register resolved, so they stand alone (see Views).
 
 Resets
 ======

@@ -227,5 +227,6 @@ signoff: $(FLOW)/synth.v final views
 	$(MAKE) -j4 check-views || status=1; \
 	$(MAKE) check-pin-order || status=1; \
 	$(MAKE) check-hold-coverage || status=1; \
+	$(MAKE) check-handoff-timing || status=1; \
 	exit $$status
 .PHONY: signoff

@@ -12,11 +12,15 @@ $(VIEWS)/alaotra_btb_%.lib: $(CORNER_SESSION) $(patsubst constraints/%,$(VIEWS)/
 	IN=$(FLOW)/final.odb SPEF=$(FLOW)/final.spef SDC=$(VIEWS)/sdc/alaotra_btb_func.sdc CORNER=$* OUT=$@ \
 	  $(OPENROAD) flow/timing_view.tcl > $(VIEWS)/timing_view_$*.log 2>&1 || (tail -20 $(VIEWS)/timing_view_$*.log; false)
 
-# each mode's constraints as written by a slow-corner session, so that the port budgets stand
-# against a named register and need no sign-off helper to read
-$(VIEWS)/alaotra_btb_%.sdc: $(CORNER_SESSION) $(SDC_FILES)
+# each mode's constraints as written by a session at each corner, so that the port budgets stand
+# against a named register and need no sign-off helper to read. Sign-off picks the register nearest
+# the mean clock arrival at each corner alone, and the one picked at SS is early at FF, so one file
+# resolved at SS read FF hold at the fetch and training inputs 6.5 ps worse than sign-off
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/alaotra_btb_$(mode)_$(corner).sdc))
+$(VIEW_SDCS): $(VIEWS)/alaotra_btb_%.sdc: $(CORNER_SESSION) $(SDC_FILES)
 	@mkdir -p $(@D)
-	IN=$(FLOW)/final.odb SPEF=$(FLOW)/final.spef SDC=$(CURDIR)/constraints/alaotra_btb_$*.sdc CORNER=slow OUT=$@ \
+	IN=$(FLOW)/final.odb SPEF=$(FLOW)/final.spef SDC=$(CURDIR)/constraints/alaotra_btb_$(word 1,$(subst _, ,$*)).sdc \
+	  CORNER=$(word 2,$(subst _, ,$*)) OUT=$@ \
 	  $(OPENROAD) flow/timing_view.tcl > $(VIEWS)/sdc_$*.log 2>&1 || (tail -20 $(VIEWS)/sdc_$*.log; false)
 
 # the abstract session also writes the final netlist, with and without supply pins
@@ -34,7 +38,7 @@ $(VIEWS)/alaotra_btb_%.spef: $(FLOW)/final.spef
 
 views: $(VIEWS)/alaotra_btb.gds $(VIEWS)/alaotra_btb.lef $(VIEWS)/alaotra_btb.v $(VIEWS)/alaotra_btb_power.v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/alaotra_btb_$(corner).lib $(VIEWS)/alaotra_btb_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS)/alaotra_btb_$(mode).sdc)
+  $(VIEW_SDCS)
 
 # each view read back by its consumer, its ports against the netlist's and the interface's; the views
 # are read where they lie and are never rebuilt here, so CHECK_VIEWS can name any folder of them
@@ -44,7 +48,7 @@ READ_OPENROAD := FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads 4 scrip
 READ_STA := FLOW_HOME=$(FLOW_HOME) sta -no_init -no_splash -exit -threads 4 scripts/read_view.tcl
 VIEW_PORTS := python3 scripts/view_ports.py
 VIEW_CHECKS := netlist netlist_power linked abstract $(foreach corner,$(VIEW_CORNERS),liberty_$(corner) \
-  yosys_$(corner) spef_$(corner)) $(foreach mode,$(VIEW_MODES),sdc_$(mode))
+  yosys_$(corner) spef_$(corner)) $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),sdc_$(mode)_$(corner)))
 
 $(CHECK_OUT)/chip_top.v: doc/interface.rst scripts/interface_plan.py scripts/view_ports.py
 	@mkdir -p $(@D)
@@ -134,3 +138,51 @@ test-check-views:
 	  grep '^FAIL' $$views/check.log | tee /dev/stderr | grep -qF "$$pin" || exit 1; \
 	done
 .PHONY: test-check-views
+
+# the worst port setup and hold of each port group, timed on the final layout with the mode's own
+# constraints as sign-off times them, and on the delivered netlist, SPEF and SDC of that mode and
+# corner; one corner a session, and the two must agree within 1 ps
+HANDOFF_OUT ?= $(FLOW)/handoff_timing
+PORT_TIMING := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow THREADS=4 openroad -no_init -exit scripts/port_timing.tcl
+COMPARE_PORT_TIMING := python3 scripts/compare_port_timing.py
+HANDOFF_CASES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+
+$(HANDOFF_OUT)/design_%.tsv:
+	@mkdir -p $(@D)
+	STEP=design IN=$(FLOW)/final.odb SPEF=$(FLOW)/final.spef \
+	  SDC=$(CURDIR)/constraints/alaotra_btb_$(word 1,$(subst _, ,$*)).sdc CORNER=$(word 2,$(subst _, ,$*)) OUT=$@ \
+	  $(PORT_TIMING) > $(@:.tsv=.log) 2>&1 || (tail -5 $(@:.tsv=.log); false)
+$(HANDOFF_OUT)/view_%.tsv:
+	@mkdir -p $(@D)
+	STEP=view NETLIST=$(CHECK_VIEWS)/alaotra_btb.v SPEF=$(CHECK_VIEWS)/alaotra_btb_$(word 2,$(subst _, ,$*)).spef \
+	  SDC=$(CHECK_VIEWS)/alaotra_btb_$*.sdc CORNER=$(word 2,$(subst _, ,$*)) OUT=$@ \
+	  $(PORT_TIMING) > $(@:.tsv=.log) 2>&1 || (tail -5 $(@:.tsv=.log); false)
+$(HANDOFF_OUT)/%.ok: $(HANDOFF_OUT)/design_%.tsv $(HANDOFF_OUT)/view_%.tsv
+	$(COMPARE_PORT_TIMING) $^ > $(@:.ok=.txt) 2>&1; status=$$?; \
+	  grep -E '^(FAIL|ERROR|port timing)' $(@:.ok=.txt) | sed 's/^/$* /'; test $$status -eq 0
+	touch $@
+
+# every session runs afresh, three at a time, and one that fails does not stop the others
+.SECONDARY: $(foreach case,$(HANDOFF_CASES),$(HANDOFF_OUT)/design_$(case).tsv $(HANDOFF_OUT)/view_$(case).tsv)
+check-handoff-timing:
+	rm -rf $(HANDOFF_OUT)
+	$(MAKE) -k -j3 $(foreach case,$(HANDOFF_CASES),$(HANDOFF_OUT)/$(case).ok)
+
+# the comparison seen to fail: the design at FF against the functional SDC resolved at SS and timed
+# at FF, whose input hold reads worse than sign-off's (exit 1), and against a table with one slack
+# cut off (exit 2)
+HANDOFF_TEST := $(FLOW)/handoff_timing_test
+test-handoff-timing:
+	rm -rf $(HANDOFF_TEST)
+	mkdir -p $(HANDOFF_TEST)
+	STEP=design IN=$(FLOW)/final.odb SPEF=$(FLOW)/final.spef SDC=$(CURDIR)/constraints/alaotra_btb_func.sdc \
+	  CORNER=fast OUT=$(HANDOFF_TEST)/design.tsv $(PORT_TIMING) > $(HANDOFF_TEST)/design.log 2>&1
+	STEP=view NETLIST=$(CHECK_VIEWS)/alaotra_btb.v SPEF=$(CHECK_VIEWS)/alaotra_btb_fast.spef \
+	  SDC=$(CHECK_VIEWS)/alaotra_btb_func_slow.sdc CORNER=fast OUT=$(HANDOFF_TEST)/view.tsv \
+	  $(PORT_TIMING) > $(HANDOFF_TEST)/view.log 2>&1
+	$(COMPARE_PORT_TIMING) $(HANDOFF_TEST)/design.tsv $(HANDOFF_TEST)/view.tsv > $(HANDOFF_TEST)/resolved_at_slow.txt; \
+	  test $$? -eq 1
+	grep '^FAIL fetch_inputs hold' $(HANDOFF_TEST)/resolved_at_slow.txt
+	sed '3s/\t[^\t]*$$//' $(HANDOFF_TEST)/view.tsv > $(HANDOFF_TEST)/cut.tsv
+	$(COMPARE_PORT_TIMING) $(HANDOFF_TEST)/design.tsv $(HANDOFF_TEST)/cut.tsv; test $$? -eq 2
+.PHONY: check-handoff-timing test-handoff-timing
