@@ -539,8 +539,10 @@ shift      clk and hclk 10 ns, one waveform           ``test_mode`` = 1, ``scan_
 
 Uncertainty is 35 ps for setup and 8 ps for hold in every mode, with 5% OCV. Setup is timed at SS (0.63 V,
 100 C) and hold at SS and FF. The SRAM arcs carry a 10% derate. Paths between ``clk`` and ``hclk`` have a
-maximum delay of one core period, ignoring clock latency, and no hold check. The two clocks are not declared as a
-clock group.
+maximum delay of one core period, ignoring clock latency. In ``func`` and ``bist`` they have no hold check, since
+the clocks are asynchronous there. In ``shift`` both clocks come from one waveform and every crossing is held to
+hold at the common edge, so the flow's constraints keep that check and every hold repair covers it. The two
+clocks are not declared as a clock group.
 
 Timing closure
 ==============
