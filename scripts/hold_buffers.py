@@ -140,7 +140,17 @@ def classify(block, chain_inputs, clocks):
         return None, "feeds nothing"
     if any(load.getInst().getMaster().getType() == "BLOCK" for load in loads):
         return "sram", ""
-    launch = clocks.of_register(source_inst) if is_register(source_inst) else None
+    # the launching register, behind inverters and buffers
+    launcher = source_inst
+    for _ in range(4):
+        if is_register(launcher):
+            break
+        inputs = [t for t in launcher.getITerms() if t.isInputSignal()]
+        upstream = driver(inputs[0].getNet()) if len(inputs) == 1 and inputs[0].getNet() else None
+        if not isinstance(upstream, odb.dbITerm):
+            break
+        launcher = upstream.getInst()
+    launch = clocks.of_register(launcher) if is_register(launcher) else None
     for load in loads:
         inst = load.getInst()
         if launch is not None and is_register(inst):
