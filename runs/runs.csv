@@ -21,3 +21,5 @@ release_1_0,2026-12-25,8232a77 on full_pass_4's database (make signoff at 978cff
 release_1_0_rebuild,2026-12-25,587cc17 (make signoff from a fresh clone on a machine of the same kind),"whole signoff run and own checks",21.6,0,-0.79,0,0 after the ECO's second route session,,"SIGNOFF FAIL on slack alone: hold shift FF -0.8/-0.5/-0.1 ps on u_mbist.fail[2]/[0]/[9] into the hclk status synchronizer; global route differed from full_pass_4 (before repair -9.8/-44.8 ps, 412 hold buffers); ECO route stopped once on DRT-1231 at entry_fill[123]/SI; skew 112.1 ps SS; figures from that run's report; see runs/release_1_0_rebuild.rst"
 repeat_test,2026-12-25,587cc17 scripts on full_pass_4's saved inputs; then d3b738f,"synth to grt, each twice",,,,,,,"cts differed in the orientation of 2 hold buffers (optimize_mirroring tie); every other stage the same; without optimize_mirroring place, cts and grt repeat; see runs/repeat_test.rst"
 crossing_hold,2026-12-25,ea8e0c7 constraints on full_pass_4's place.odb (cts) and that cts.odb (grt),grt,19.8,0,8.1,,,,"crossing hold at FF after repair 10.4 ps (cts) and 10.2 ps (grt), before -2.2 and -0.3; 2,918 hold buffers at cts and 578 at grt; see runs/shift_hold.rst"
+full_pass_5,2026-12-25,8056be8 (make signoff SIGNOFF_ARGS=--record from an empty folder; signoff run --release on the same build),"GDS, views, whole signoff run and own checks",10.2,0,5.6,0,0 after the ECO's route,7666,"SIGNOFF PASS in both (27 and 28 passed); crossing hold shift FF +11.1 ps; ECO 9 cells added, 8 resized, 249 nets, access check cleared 2 nets, routed in one session (72 min, 28.2 GB); skew 91.3 ps SS; 3,583 hold buffers; see runs/full_pass_5.rst"
+full_pass_6,2026-12-25,8056be8 (make grt from an empty folder; the rest not yet run),grt,19.8,0,8.1,,,,"synthesis, floorplan, placement, tree and global route equal full_pass_5 by content; detailed route, ECO and sign-off not run in this session"

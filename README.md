@@ -8,52 +8,61 @@ applied through a 16-entry update buffer that forwards pending writes to every r
 fabric clock holds the enables, flush and memory BIST control. The block is one flat ASAP7 layout on an
 L-shaped outline, with March C- BIST on every macro and eight scan chains.
 
-![routed layout of run full_pass_4, with the M8 (green) and M9 (orange) grid over the SRAMs (blue)](runs/final.png)
+![routed layout of run full_pass_5, with the M8 (green) and M9 (orange) grid over the SRAMs (blue)](runs/final.png)
 
-This is **release 1.0**, signed off at commit `8232a77`. Run `full_pass_4` built the block from an empty
-folder on a clean clone (`make final` at `529f637`; the later commits up to `8232a77` change documents, records
-and the `signoff` recipe only, so no stage of the flow was rebuilt). `make signoff` at `978cff6` recorded the run's
-figures (`SIGNOFF_ARGS=--record`); its only failure was the `slack` check's stale pending row, which nothing
-failed any more. With the row removed, `signoff run signoff/alaotra_btb.toml --release` and a second
-`make signoff`, run side by side on the same build at `8232a77`, each gave **SIGNOFF PASS** (28 checks passed;
-`lock`, `frozen`, `antenna`, `rebuilt`, `levels` and `faults` not applicable), and the project's own checks
-passed: scan shift
-through every chain, the four-state reset check, clock skew, insertion delay and clock-path slew in every mode
-at every corner, utilization over the L, SLVT share, chain lengths, the floorplan, the corner libraries' arcs,
-the views read back by their consumers and the pin order. `signoff/pending` is empty. `runs/release_1_0.rst`
-and `runs/full_pass_4.rst` give the details. What is weak or untested is listed under Verification notes.
+This is **release 1.0**, signed off at commit `8232a77` on run `full_pass_4`. A rebuild of that commit in an
+empty folder failed sign-off on `shift` hold at FF by 0.8 ps, on the BIST fail bits that cross into the fabric
+clock's status synchronizer (`runs/release_1_0_rebuild.rst`). The flow's constraints had inherited the hold
+false paths between `clk` and `hclk`, which hold in the asynchronous functional and BIST modes only, so no repair
+ever saw a crossing that `shift` times at the common edge, and `full_pass_4` had passed it by 0.24 ps through
+placement alone. The rebuild also left the record at global route, because `optimize_mirroring` breaks ties
+differently from one session to the next.
+
+**Release 1.0.1** is commit `8056be8`, in which the flow repairs hold on every crossing (`runs/shift_hold.rst`),
+repeats stage for stage (`runs/repeat_test.rst`) and clears the kept wires that stopped the ECO's route
+(`runs/eco_route_cause.rst`). Its first clean build, `full_pass_5` (`make signoff SIGNOFF_ARGS=--record` from an
+empty folder), and `signoff run signoff/alaotra_btb.toml --release` on that build each gave **SIGNOFF PASS**
+(27 and 28 checks passed; `lock`, `frozen`, `antenna`, `rebuilt`, `levels` and `faults` not applicable), and
+the project's own checks passed (`runs/full_pass_5.rst`). Setup is met by +10.2 ps at SS and hold by +5.6 ps at
+FF in every mode, the crossings by +11.1 ps in `shift`. A second clean build of `8056be8` matched the first by
+content through global route; its detailed route and sign-off, which could not run beside the first build's,
+have not been run yet, so 1.0.1 is not yet recorded as released. What is weak or untested is listed under
+Verification notes.
+
+Commits after `8056be8` add the hand-off SDC per mode and corner with its check, the hold-buffer count, the
+clock-leaf listing and records; they change no stage of the flow up to the final database.
 
 `lock` is not applicable in a clone that has no locked limits beside it. Run in the working checkout, where they
 are present, it passes on `signoff/alaotra_btb.limits.toml`.
 
 ## Targets and results
 
-Figures are from run `full_pass_4` (flow of commit `529f637`, `make signoff` at `978cff6` and `8232a77`) unless a
-row names another run.
+Figures are from run `full_pass_5` (commit `8056be8`, `make signoff` and the release run on that build) unless a
+row names another run. Release 1.0's figures (`full_pass_4`) are in `runs/full_pass_5.rst` beside them.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.072 ns, WNS >= 0 | +14.9 ps in func and bist (sign-off, extracted final database); the patch stage swapped no cell for setup | `full_pass_4`, 529f637 |
-| Hold at FF (and SS, TT), every mode | >= 0 | +6.2 ps at FF in func and bist; +0.24 ps at FF in shift (BIST fail bits into the status synchronizer) | `full_pass_4`, 529f637 |
-| Data-pin slew and load | within the Liberty limits, every mode and corner | none over (sign-off electrical) | `full_pass_4`, 529f637 |
-| Clock-path slew | at most 60 ps (SDC and sign-off) | 43.5 ps at SS, every mode (`make check-clocks`) | `full_pass_4`, 529f637 |
-| Port registers near the clock mean | within 53.6 ps | 21.2 ps at SS (24.3 ps at FF); register skew 106.4 ps at SS | `full_pass_4`, 529f637 |
-| Cells | about 48,000 | 52,229 after synthesis (sign-off's count); 57,855 in the final layout | `full_pass_4`, 529f637 |
-| Outline | the L of side 212.22 um, bounding box at most 45,040 um2 | 45,037 um2 | `full_pass_4`, 529f637 |
-| Starting utilization | 53% | 52.9% of the L at the floorplan (`full_pass_1`); 58.0% in the final layout | `full_pass_4`, 529f637 |
-| SLVT share | at most 35% of cells | 0.9% of the final layout | `full_pass_4`, 529f637 |
-| Block lookups per cycle (one training in four cycles) | at least 1.5 | 1.75 | sign-off bench, `full_pass_4` |
-| Indirect predictions per cycle | at least 1.0 | 1.0 | sign-off bench, `full_pass_4` |
-| Trainings accepted per cycle | at least 0.25 | 0.25 | sign-off bench, `full_pass_4` |
-| Fetch to prediction | at most 5 cycles | 4 | sign-off bench, `full_pass_4` |
-| BIST, March C-, two backgrounds, 16 macros | under 6,000 cycles | 5,389 | sign-off bench, `full_pass_4` |
-| BIST on all 16 macros in netlist simulation, and a fault in each macro raising exactly its fail bit | passes | passes on the synthesis and final netlists (sign-off gatesim, 24 of 24) | release run `release_1_0`, 8232a77 |
-| Scan chains | 8, lengths within 5% | 8 chains of 604 registers; a shift through each passes on the final netlist | `full_pass_4`, 529f637 |
-| Static IR drop per rail | at most 2% | VDD 1.39%, VSS 1.53% (bump model of the plan) | `full_pass_4`, 529f637 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.072 ns, WNS >= 0 | +10.2 ps in func and bist (sign-off, extracted final database); the patch stage swapped no cell | `full_pass_5`, 8056be8 |
+| Hold at FF (and SS, TT), every mode | >= 0 | +5.6 ps at FF in every mode (a scan link); the clock crossings +11.1 ps at FF in shift | `full_pass_5`, 8056be8 |
+| Data-pin slew and load | within the Liberty limits, every mode and corner | none over (sign-off electrical) | `full_pass_5`, 8056be8 |
+| Clock-path slew | at most 60 ps (SDC and sign-off) | 39.1 ps at SS, every mode (`make check-clocks`) | `full_pass_5`, 8056be8 |
+| Port registers near the clock mean | within 53.6 ps | 20.2 ps at SS, 20.3 ps at TT, 20.2 ps at FF | `full_pass_5`, 8056be8 |
+| Cells | about 48,000 | 52,229 after synthesis (sign-off's count); 58,011 in the final layout | `full_pass_5`, 8056be8 |
+| Outline | the L of side 212.22 um, bounding box at most 45,040 um2 | 45,037 um2 | `full_pass_5`, 8056be8 |
+| Starting utilization | 53% | 52.9% of the L at the floorplan (`full_pass_1`); 58.0% in the final layout | `full_pass_5`, 8056be8 |
+| SLVT share | at most 35% of cells | 0.8% of the final layout | `full_pass_5`, 8056be8 |
+| Block lookups per cycle (one training in four cycles) | at least 1.5 | 1.75 | sign-off bench, `full_pass_5` |
+| Indirect predictions per cycle | at least 1.0 | 1.0 | sign-off bench, `full_pass_5` |
+| Trainings accepted per cycle | at least 0.25 | 0.25 | sign-off bench, `full_pass_5` |
+| Fetch to prediction | at most 5 cycles | 4 | sign-off bench, `full_pass_5` |
+| BIST, March C-, two backgrounds, 16 macros | under 6,000 cycles | 5,389 | sign-off bench, `full_pass_5` |
+| BIST on all 16 macros in netlist simulation, and a fault in each macro raising exactly its fail bit | passes | passes on the synthesis and final netlists (sign-off gatesim, 24 of 24) | release run on `full_pass_5`, 8056be8 |
+| Scan chains | 8, lengths within 5% | 8 chains of 604 registers; a shift through each passes on the final netlist | `full_pass_5`, 8056be8 |
+| Static IR drop per rail | at most 2% | VDD 1.39%, VSS 1.55% (bump model of the plan) | `full_pass_5`, 8056be8 |
 | Update-buffer depth | 8 to 24, 16 planned | 16 | synthesis, 8a5bea1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off release run, 8232a77 |
-| Line and branch coverage | 90% | 99.6% of lines, 99.3% of branches | sign-off release run, 8232a77 |
-| Power | no limit | 105.1 mW at TT (estimate) | `full_pass_4`, 529f637 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | release run on `full_pass_5`, 8056be8 |
+| Line and branch coverage | 90% | 99.6% of lines, 99.3% of branches | release run on `full_pass_5`, 8056be8 |
+| Power | no limit | 105.0 mW at TT (estimate) | `full_pass_5`, 8056be8 |
 
 Figures that rest on the SRAM Liberty, which has a typical corner only, are estimates. `runs/` holds the run
 table and a record of each run that decided something.
@@ -105,22 +114,29 @@ coalescing compare. BTB pushes take the lowest free entry and the credit rule ke
 push, so entry 15 never holds a BTB entry and no input reaches the mutant. The protocol models run at a buffer of
 two (and three for one case), not at the design's depth of 16.
 
-Weak points of release 1.0, each measured on `full_pass_4`:
+Open items and weak points of release 1.0.1, measured on `full_pass_5` unless named:
 
-- Hold in `shift` at FF is +0.24 ps, on the crossing from the BIST fail bits into the fabric clock's status
-  synchronizer, which is timed in `shift` because the tester drives both clocks with one waveform.
-- Register skew of `clk` at SS is 106.4 ps (67.3 ps in `full_pass_2`): the leaf balancing delays only early
-  leaves, and a few leaves arrive up to 87 ps after its target. It was not traced leaf by leaf.
+- The second clean build of `8056be8` (`full_pass_6`) matched the first through global route; its detailed
+  route, ECO and sign-off are still to run, so that the two builds can be compared figure for figure.
+  Detailed route and the ECO were never run twice from one input (`runs/repeat_test.rst`).
+- Register skew of `clk` at SS is 91.3 ps (106.4 ps in `full_pass_4`). The causes are traced leaf by leaf in
+  `runs/skew_leaves.rst`: the upper arm's subtree is built in the lower half, and balancing delays are inherited
+  by child leaves. Trials at the tree stage reached 33.9 ps (`runs/tree_trials.rst`), but no routed build has
+  them yet. The final layout holds 3,583 hold buffers, of which 2,466 sit on scan links (`make hold-buffers`).
 - The flow's own `shift` reports leave every register behind a clock gate untimed, since OpenSTA passes no edge
-  through a gate whose SE is held at 1; sign-off times them (`runs/full_pass_4.rst`).
+  through a gate whose SE is held at 1. The flow's repair sees them with `test_mode` free, and `make
+  check-hold-coverage` shows every endpoint that sign-off times in `shift` in the flow's table, equal within 1 ps
+  on `full_pass_4` (`runs/shift_hold.rst`). Hold at TT is not repaired or compared by the flow.
 - The wire estimate reads near-critical endpoints within 1.4 ps of the extraction on average, but single paths
   scatter by about 13 ps either way, and its clock arrives 25 ps late on average
-  (`runs/parasitics_calibration.rst`).
-- The hand-off SDCs resolve each port budget's reference register at SS; at FF they read port hold up to 4.5 ps
-  worse than sign-off (measured on `full_pass_2_patch`, see `doc/integration.rst`).
-- The ECO's router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not touch;
-  the stage retries in a new session after removing that net's wires, which closed the route of
-  `full_pass_3`'s ECO. `full_pass_4`'s ECO routed in one session. The cause inside the router is not known
-  (`runs/eco_route_cause.rst`).
+  (`runs/parasitics_calibration.rst`). In `full_pass_5` global route read +19.8 ps at SS where the extraction
+  read -10.4 ps; the ECO repaired it.
+- Release 1.0.1's hand-off SDCs (`8056be8`) still resolve each port budget's reference register at SS, which
+  reads port hold at FF up to 6.5 ps worse than sign-off on `full_pass_4`. Later commits deliver one SDC per mode
+  and corner and check them (`make check-handoff-timing`, `doc/integration.rst`).
+- The ECO's route stopped on DRT-1231 where a kept wire ends on a scan pin's M2 shape at a worker edge, away
+  from every access point of the pin (`runs/eco_route_cause.rst`). The ECO now removes such wires before the
+  route; in `full_pass_5` it removed two and the route closed in one session. The check reads the access
+  points stored by the first route, and iterations after the third are not predicted, so the retry stays.
 - Figures that rest on the SRAM's typical-only Liberty (every timing figure that touches a macro, power and
   drop) are estimates.
