@@ -239,11 +239,11 @@ straps, bump model, BIST cycle counts and scan chains do not depend on it.
 Open items
 ==========
 
-The sign-off run of ``full_pass_4`` passes every check. Its ``slack`` check failed only on a row of
-``signoff/pending`` left from ``full_pass_2_patch`` that no endpoint failed any more, and the row has since been
-removed, so ``signoff/pending`` is empty. Setup is met by +14.87 ps at SS and hold by +6.20 ps at FF in ``func``
-and ``bist`` (estimates). In ``shift`` hold at FF is met by +0.24 ps (an estimate) from the BIST fail bits
-(``u_mbist.fail[0]``) into the status synchronizer on ``hclk`` (``u_ahb.u_status_sync.stage1_q[0]``). This
-crossing is timed in ``shift`` because the tester drives both clocks with one waveform. The release run
-``release_1_0`` on the same database gave SIGNOFF PASS with the release bars at commit ``8232a77``. The bump pitch is to be settled with
+The figures above come from ``full_pass_4``, release 1.0. A rebuild of that release failed ``shift`` hold at FF
+by 0.8 ps on the crossing from the BIST fail bits into the status synchronizer on ``hclk``, which the flow had never
+repaired. In release 1.0.1 (commit ``8056be8``) every repair session of the flow times that crossing as ``shift``
+does. Its first clean build, ``full_pass_5``, gave SIGNOFF PASS in ``make signoff`` and in the release run, with
+setup met by +10.2 ps at SS and hold by +5.6 ps at FF in every mode, and the crossings by +11.1 ps in ``shift``
+(estimates). Its clock skew, drop and insertion differ from the tables above by a few percent
+(``runs/full_pass_5.rst``). A second clean build of that commit has not yet been routed. The bump pitch is to be settled with
 chip integration.
