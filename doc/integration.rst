@@ -244,6 +244,6 @@ by 0.8 ps on the crossing from the BIST fail bits into the status synchronizer o
 repaired. In release 1.0.1 (commit ``8056be8``) every repair session of the flow times that crossing as ``shift``
 does. Its first clean build, ``full_pass_5``, gave SIGNOFF PASS in ``make signoff`` and in the release run, with
 setup met by +10.2 ps at SS and hold by +5.6 ps at FF in every mode, and the crossings by +11.1 ps in ``shift``
-(estimates). Its clock skew, drop and insertion differ from the tables above by a few percent
-(``runs/full_pass_5.rst``). A second clean build of that commit has not yet been routed. The bump pitch is to be settled with
+(estimates). Its ``clk`` skew at SS is 91.3 ps against 106.4 ps, and its drop and mean insertion
+differ from the tables above by under 2% (``runs/full_pass_5.rst``). A second clean build of that commit has not yet been routed. The bump pitch is to be settled with
 chip integration.
