@@ -75,7 +75,7 @@ Debian's packages.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, synthesis and the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, synthesis and the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, the repeat test from the floorplan through global placement, and the tests of the comparison scripts |
 | `make sim` | every bench run under Verilator |
 | `make sim-icarus` | the four-state reset check under Icarus |
 | `make model` | the two Murphi models of the update path (outside CI) |
@@ -87,6 +87,10 @@ Debian's packages.
 | `make check-views`, `make check-pin-order`, `make check-arcs` | each view read by the tool that consumes it, with its ports compared with the netlist and the Interface Specification; the placed pin order against the planned one; the corner libraries' timing arcs of every used cell |
 | `make check-clocks`, `make scan-sim` | skew, insertion delay and clock-path slew in every mode at every corner; the eight chains traced and shifted in the final netlist |
 | `make compare-parasitics` | the flow's wire estimate against the extraction of a routed build, layer by layer |
+| `make repeat-test` | each stage from synthesis through global route run twice from a build's saved input and compared by content (`REPEAT_FROM`, `REPEAT_STAGES`) |
+| `make check-hold-coverage`, `make hold-buffers` | every hold endpoint that sign-off times, in each mode at SS and FF, against the flow's own table; the hold buffers of the final layout by the kind of path that needed them |
+| `make check-handoff-timing` | the delivered netlist, SPEF and SDCs timed at each corner against the final database, port group by port group |
+| `make test-db-content`, `make test-compare-hold`, `make test-hold-buffers`, `make test-eco-access`, `make test-handoff-timing` | each of the project's comparison scripts seen to fail on a bad input |
 | `make signoff` | everything from a clean checkout to GDS and views, then `signoff run` in full and every check above (hours, outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 Build products go to `build/`, which is never committed. Every target takes `FLOW=build/NAME` to work in another
