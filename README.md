@@ -83,7 +83,7 @@ Debian's packages.
 | `make check-floorplan`, `make check-slvt` | the project's own checks of the placed design |
 | `make scan-sim` | traces the eight chains in the placed netlist and shifts a pattern through them |
 | `make route`, `make eco`, `make patch`, `make final` | clock tree, routing and fill; the ECO (repair and reroute); threshold swaps for the last setup and slew misses, one mode at a time at SS; the GDS and the final reports (one mode and corner a session) |
-| `make views` | the hand-off views in `build/flow/views`: GDS, LEF abstract, Liberty at SS, TT and FF, netlists, a SPEF per corner and the SDC of each mode |
+| `make views` | the hand-off views in `build/flow/views`: GDS, LEF abstract, Liberty at SS, TT and FF, netlists, a SPEF per corner and an SDC for each mode at each corner |
 | `make check-views`, `make check-pin-order`, `make check-arcs` | each view read by the tool that consumes it, with its ports compared with the netlist and the Interface Specification; the placed pin order against the planned one; the corner libraries' timing arcs of every used cell |
 | `make check-clocks`, `make scan-sim` | skew, insertion delay and clock-path slew in every mode at every corner; the eight chains traced and shifted in the final netlist |
 | `make compare-parasitics` | the flow's wire estimate against the extraction of a routed build, layer by layer |
