@@ -211,6 +211,20 @@ $(FLOW)/clocks_%.rpt: $(FLOW)/final.odb $(FLOW)/final.spef scripts/check_clocks.
 check-clocks: $(CLOCK_CHECKS)
 .PHONY: check-clocks
 
+# the same figures on the tree before routing, at SS in each mode, on the tree stage's placement
+# estimate and on global route's; a report for judging a tree, not a check of the final layout
+TREE_CLOCKS := $(foreach stage,cts grt,$(foreach mode,$(FINAL_MODES),$(FLOW)/tree_clocks_$(stage)_$(mode).rpt))
+$(FLOW)/tree_clocks_%.rpt: scripts/check_clocks.tcl $(SDC_FILES)
+	stage=$(word 1,$(subst _, ,$*)); mode=$(word 2,$(subst _, ,$*)); \
+	  case $$stage in cts) estimate=placement;; grt) estimate=global_routing;; esac; \
+	  IN=$(FLOW)/$$stage.odb SDC=$(CURDIR)/constraints/alaotra_btb_$$mode.sdc MODE=$$mode CORNER=slow \
+	  ESTIMATE=$$estimate FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow THREADS=4 REPAIR_TNS=$(REPAIR_TNS) \
+	  openroad -no_init -exit scripts/check_clocks.tcl > $@ 2>&1; grep -E '^(clock|FAIL|check-clocks)' $@
+tree-clocks:
+	rm -f $(TREE_CLOCKS)
+	$(MAKE) -k $(TREE_CLOCKS)
+.PHONY: tree-clocks
+
 # the whole build to GDS and views, the sign-off command and the project's own checks; a failed
 # check does not stop the others, and the target fails at the end. SIGNOFF_ARGS=--record writes the
 # run's figures to runs/signoff.csv, as a change that moves them needs

@@ -8,9 +8,13 @@ proc fail {message} {
   incr failures
   if {$failures <= 20} { puts "FAIL $message" }
 }
-foreach name {IN SPEF SDC} {
-  if {![file exists $::env($name)]} {
-    puts "FAIL $::env($name) does not exist"
+# a routed layout with its SPEF, or (ESTIMATE = placement or global_routing) a database before
+# detailed routing with the flow's wire estimate, to judge a tree before it is routed
+set inputs {IN SDC}
+if {![info exists ::env(ESTIMATE)]} { lappend inputs SPEF }
+foreach name $inputs {
+  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+    puts "FAIL $name: [expr {[info exists ::env($name)] ? $::env($name) : {unset}}] does not exist"
     exit 1
   }
 }
@@ -41,7 +45,14 @@ foreach command {::set_max_transition ::sta::set_max_transition} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-read_spef $::env(SPEF)
+if {[info exists ::env(ESTIMATE)]} {
+  # the flow's wire estimate, the clock wires' on M5 included
+  source $::env(FLOW_DIR)/settings.tcl
+  source $::env(FLOW_DIR)/clock_settings.tcl
+  estimate_parasitics -$::env(ESTIMATE)
+} else {
+  read_spef $::env(SPEF)
+}
 sta::worst_slack_cmd max
 
 # a pin's arrival of the rising clock edge, midway between early and late, in ps
@@ -124,15 +135,32 @@ foreach clock [all_clocks] {
   }
 }
 
-# slew at every pin of the clock network: tree cells, gates, muxes and clock pins
+# slew at every pin of the clock network: the registers' and gates' clock pins, which the timer marks
+# as clock pins, and every pin on a net that the database holds as a clock net (the inputs and
+# outputs of the tree's buffers, delay cells and gates, which the timer does not mark)
 if {$clock_slew_limit eq ""} {
   puts "clock slew: the constraints set no clock-path limit"
 } else {
   set worst 0.0
   set worst_pin ""
   set count 0
+  set network [dict create]
   foreach pin [get_pins -hierarchical *] {
-    if {![get_property $pin is_clock]} continue
+    if {[get_property $pin is_clock]} { dict set network [get_full_name $pin] $pin }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set pin [sta::find_pin $name]
+      if {$pin eq "" || $pin eq "NULL"} {
+        fail "clock net [$net getName]: no timing pin for $name"
+        continue
+      }
+      dict set network [get_full_name $pin] $pin
+    }
+  }
+  dict for {name pin} $network {
     set slew [get_property $pin slew_max]
     if {$slew eq ""} continue
     incr count

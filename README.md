@@ -45,7 +45,7 @@ row names another run. Release 1.0's figures (`full_pass_4`) are in `runs/full_p
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.072 ns, WNS >= 0 | +10.2 ps in func and bist (sign-off, extracted final database); the patch stage swapped no cell | `full_pass_5`, 8056be8 |
 | Hold at FF (and SS, TT), every mode | >= 0 | +5.6 ps at FF in every mode (a scan link); the clock crossings +11.1 ps at FF in shift | `full_pass_5`, 8056be8 |
 | Data-pin slew and load | within the Liberty limits, every mode and corner | none over (sign-off electrical) | `full_pass_5`, 8056be8 |
-| Clock-path slew | at most 60 ps (SDC and sign-off) | 39.1 ps at SS, every mode (`make check-clocks`) | `full_pass_5`, 8056be8 |
+| Clock-path slew | at most 60 ps at every pin of the clock tree, every mode and corner | **missed**: 132.7 ps at SS at the input of an SRAM feed buffer, 27 tree pins over 60 ps (the corrected `make check-clocks`, `runs/clock_slew_tree.rst`); 39.1 ps at the registers' and SRAMs' clock pins, which were all that the check of `8056be8` read | `full_pass_5`, 8056be8 |
 | Port registers near the clock mean | within 53.6 ps | 20.2 ps at SS, 20.3 ps at TT, 20.2 ps at FF | `full_pass_5`, 8056be8 |
 | Cells | about 48,000 | 52,229 after synthesis (sign-off's count); 58,011 in the final layout | `full_pass_5`, 8056be8 |
 | Outline | the L of side 212.22 um, bounding box at most 45,040 um2 | 45,037 um2 | `full_pass_5`, 8056be8 |
@@ -85,7 +85,8 @@ Debian's packages.
 | `make route`, `make eco`, `make patch`, `make final` | clock tree, routing and fill; the ECO (repair and reroute); threshold swaps for the last setup and slew misses, one mode at a time at SS; the GDS and the final reports (one mode and corner a session) |
 | `make views` | the hand-off views in `build/flow/views`: GDS, LEF abstract, Liberty at SS, TT and FF, netlists, a SPEF per corner and an SDC for each mode at each corner |
 | `make check-views`, `make check-pin-order`, `make check-arcs` | each view read by the tool that consumes it, with its ports compared with the netlist and the Interface Specification; the placed pin order against the planned one; the corner libraries' timing arcs of every used cell |
-| `make check-clocks`, `make scan-sim` | skew, insertion delay and clock-path slew in every mode at every corner; the eight chains traced and shifted in the final netlist |
+| `make check-clocks`, `make scan-sim` | skew, insertion delay and the slew at every pin of the clock tree in every mode at every corner; the eight chains traced and shifted in the final netlist |
+| `make tree-clocks` | the same clock figures at SS on the tree stage's and global route's databases, with the flow's wire estimate, to judge a tree before routing |
 | `make compare-parasitics` | the flow's wire estimate against the extraction of a routed build, layer by layer |
 | `make repeat-test` | each stage from synthesis through global route run twice from a build's saved input and compared by content (`REPEAT_FROM`, `REPEAT_STAGES`) |
 | `make check-hold-coverage`, `make hold-buffers` | every hold endpoint that sign-off times, in each mode at SS and FF, against the flow's own table; the hold buffers of the final layout by the kind of path that needed them |
@@ -142,5 +143,9 @@ Open items and weak points of release 1.0.1, measured on `full_pass_5` unless na
   from every access point of the pin (`runs/eco_route_cause.rst`). The ECO now removes such wires before the
   route; in `full_pass_5` it removed two and the route closed in one session. The check reads the access
   points stored by the first route, and iterations after the third are not predicted, so the retry stays.
+- Release 1.0.1 misses the clock-path slew limit of 60 ps inside the tree: the inputs of the upper arm's SRAM
+  feed buffers read up to 132.7 ps at SS and 27 tree pins are over the limit in every mode
+  (`runs/clock_slew_tree.rst`). The check at `8056be8` read only the registers', SRAMs' and gates' clock pins
+  and passed, as did sign-off; the corrected check fails on that layout.
 - Figures that rest on the SRAM's typical-only Liberty (every timing figure that touches a macro, power and
   drop) are estimates.
