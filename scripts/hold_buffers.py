@@ -2,7 +2,7 @@
 
 Hold buffers are the instances that timing repair names hold*. Each string of them is followed back
 to the pin that drives it and forward to the pins that it feeds, and classed as:
-  port input     driven from an input port (through its port buffer)
+  port input     driven from an input port (through its port buffer and any buffers or inverters)
   sram           driven by an SRAM macro or feeding one
   crossing       launched by a register of one clock and captured by a register of the other
   scan           feeds the scan input (SI) of a register
@@ -21,6 +21,8 @@ import odb
 
 CLASSES = ("scan", "port input", "register", "sram", "crossing", "port output")
 EXAMPLES = 5
+# buffers and inverters followed back from a string of hold buffers to an input port
+PORT_DEPTH = 8
 
 
 def fail(message, status=2):
@@ -109,10 +111,18 @@ def classify(block, chain_inputs, clocks):
     if isinstance(source, odb.dbBTerm):
         return "port input", ""
     source_inst = source.getInst()
-    if source_inst.getMaster().getName().startswith("BUF"):
-        upstream = input_net(source_inst)
-        if upstream is not None and isinstance(driver(upstream), odb.dbBTerm):
+    # the port buffer and any buffers or inverters that repair put after it count as part of the port
+    behind = source_inst
+    for _ in range(PORT_DEPTH):
+        if not behind.getMaster().getName().startswith(("BUF", "INV", "HB")):
+            break
+        upstream = input_net(behind)
+        upstream_driver = driver(upstream) if upstream is not None else None
+        if isinstance(upstream_driver, odb.dbBTerm):
             return "port input", ""
+        if upstream_driver is None:
+            break
+        behind = upstream_driver.getInst()
     if source_inst.getMaster().getType() == "BLOCK":
         return "sram", ""
 
