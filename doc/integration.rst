@@ -209,8 +209,9 @@ The sign-off run of ``full_pass_4`` recorded the same 5,389 cycles.
 The Alaotra-BTB BIST Register Map gives the registers, both start sequences and the macro behind each fail bit.
 
 Scan has eight chains, ``scan_in[i]`` to ``scan_out[i]`` on the left edge, shifted at 100 MHz with ``test_mode``
-and ``scan_en`` high. The chains are stitched by location after placement, so their order changes with each
-placement and the test pattern generator must read it from the delivered netlist. The macros are not on the
+and ``scan_en`` high. The chains are stitched by location after placement and reordered leaf by leaf on the
+clock tree, so their order changes with each placement and tree, and the test pattern generator must read it
+from the delivered netlist. The macros are not on the
 chains, and ``test_mode`` drives the test enable of every clock gate.
 
 ===== ========= ========= ========== ==========================================================

@@ -552,12 +552,15 @@ placement and global route use resistance and capacitance fitted layer by layer 
 build of this block (run ``parasitics_calibration``): long nets on M4, M6 and M7 extract 11 to 25% above the
 platform's capacitance. The fit leaves a spread of about 20 ps between a path's estimate and its extracted
 slack, so setup repair at global route aims 20 ps past zero. Hold repair after the tree and at global route
-aims 10 ps past zero, above the 8 ps hold uncertainty, since hold loses up to 13 ps from global route to the
-extraction. Every session that repairs with a propagated tree reads the parasitics before the constraints,
+aims 5 ps past zero, above the 8 ps hold uncertainty: on run ``full_pass_5`` the global-route estimate at FF
+read the endpoints under 20 ps 0.8 ps better than the extraction on average (90th percentile 3.2 ps, worst
+15 ps), so about 1% of the repaired endpoints reach the ECO (``runs/hold_margin.rst``). Hold repair may use
+the kit's hold buffers (``HB*xp67``, LVT and RVT), which the platform bars with its other fractional drives
+and which give two to three times a ``BUFx2``'s delay at FF for about the same area. Every session that repairs with a propagated tree reads the parasitics before the constraints,
 because the port budgets take their reference register from the clock arrivals that the constraints see when
 they are read.
 
-On the routed database the ECO repairs setup 15 ps and hold 5 ps past zero on the extracted parasitics and
+On the routed database the ECO repairs setup 15 ps and hold 2 ps past zero on the extracted parasitics and
 reroutes only the nets of what it changed. A last stage swaps threshold flavours on paths within 5 ps of a
 setup miss, which needs no new wires. The RVT XOR and XNOR cells are not used, because their FF library
 carries an arc that the flow's two-corner sessions drop and that sign-off, one corner a session, times.
@@ -566,7 +569,10 @@ Scan
 ====
 
 Scan has eight chains, stitched by location after placement, whose lengths are within 5% of each other (the
-longest at most 5% above the shortest). Chain 7 holds ``clk`` flops first, then a ``DLLx1`` lockup latch
+longest at most 5% above the shortest). Once the clock tree is built, each chain keeps its registers, its
+first net and its last register, and the registers between are reordered leaf by leaf: those on one leaf
+net of the tree follow each other, and the leaves are taken in the order of their mean position along the
+placed chain. A link inside one leaf shares its clock path up to the leaf and needs no hold buffer. Chain 7 holds ``clk`` flops first, then a ``DLLx1`` lockup latch
 clocked by ``clk``, then the ``hclk`` flops. No chain ends on the first stage of a synchronizer. Clock gates are ICG
 cells behind the ``clock_gate`` wrapper, and their SE pin is driven by ``test_mode``. The macros are outside the
 chains. Cells are LVT by default, SLVT only where a path needs it (at most 35% of cells) and RVT where slack

@@ -78,10 +78,40 @@ proc balance_round {block percentile tolerance delay_cell round} {
       set inst [$block findInst $name]
       set input [$inst findITerm A]
       lassign [$input getAvgXY] found x y
+      # a buffer that also drives further clock cells gets its delay on its own registers alone,
+      # since a delay in front of it would reach its child leaves, which are balanced by themselves
+      set output [[$inst findITerm Y] getNet]
+      set registers {}
+      set others 0
+      foreach load [$output getITerms] {
+        if {![$load isInputSignal]} continue
+        set master [[$load getInst] getMaster]
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+          lappend registers $load
+        } else {
+          incr others
+        }
+      }
+      if {$others} {
+        set x 0
+        set y 0
+        foreach load $registers {
+          lassign [$load getAvgXY] found load_x load_y
+          incr x $load_x
+          incr y $load_y
+        }
+        set x [expr {$x / [llength $registers]}]
+        set y [expr {$y / [llength $registers]}]
+        set net [$output getName]
+        set pins [lmap load $registers { sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName] }]
+      } else {
+        set net [[$input getNet] getName]
+        set pins [get_pins $name/A]
+      }
       set core [$block getCoreArea]
       set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
       set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
-      insert_buffer -net [[$input getNet] getName] -load_pins [get_pins $name/A] -buffer_cell $delay_cell \
+      insert_buffer -net $net -load_pins $pins -buffer_cell $delay_cell \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkdly${round}_$name
       incr early
       incr inserted
@@ -101,6 +131,80 @@ proc balance_clock_leaves {percentile tolerance delay_cell rounds} {
     if {[balance_round $block $percentile $tolerance $delay_cell $round] == 0} break
     detailed_placement
   }
+  estimate_parasitics -placement
+}
+
+# the clock gate above a net, or its clock port where no gate lies between
+proc branch_of {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# buffers up from a net that is left without a load, removed one after another
+proc remove_unloaded {net} {
+  set block [ord::get_db_block]
+  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set inst [[$net getFirstOutput] getInst]
+    set input [[$inst findITerm A] getNet]
+    puts "clock balance: [$inst getName] drives nothing now and is removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# registers of a leaf that is still late after the balancing move to the nearest balanced leaf of
+# their own branch (the same clock gate or none) with room for them, since no delay can make a late
+# leaf earlier; the late leaf's buffers that are then left without a load are removed
+proc rehang_late_registers {late tolerance reach capacity} {
+  global balance_targets
+  set block [ord::get_db_block]
+  set balanced {}
+  set late_leaves {}
+  foreach leaf [clock_leaves $block] {
+    lassign $leaf name mean
+    set net [[[$block findInst $name] findITerm Y] getNet]
+    set root [clock_root_of $net]
+    if {$root eq "" || ![dict exists $balance_targets $root]} continue
+    set offset [expr {$mean - [dict get $balance_targets $root]}]
+    if {$offset > $late} {
+      lappend late_leaves $net
+    } elseif {abs($offset) <= $tolerance} {
+      dict lappend balanced [branch_of $net] $net
+    }
+  }
+  set moved 0
+  foreach net $late_leaves {
+    set branch [branch_of $net]
+    if {![dict exists $balanced $branch]} continue
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set master [[$load getInst] getMaster]
+      if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+      lassign [$load getAvgXY] found x y
+      set best ""
+      set nearest $reach
+      foreach candidate [dict get $balanced $branch] {
+        if {[llength [$candidate getITerms]] > $capacity} continue
+        lassign [[$candidate getFirstOutput] getAvgXY] found candidate_x candidate_y
+        set distance [ord::dbu_to_microns [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set best $candidate
+        }
+      }
+      if {$best eq ""} continue
+      $load disconnect
+      $load connect $best
+      incr moved
+    }
+    remove_unloaded $net
+  }
+  puts "clock balance: $moved registers of late leaves moved to balanced leaves of their branch"
   estimate_parasitics -placement
 }
 

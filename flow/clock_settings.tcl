@@ -19,13 +19,36 @@ set balance_rounds 6
 # the fabric clock's root delay, matched to the core clock's tree for shift mode
 set root_delay_cell BUFx4f_ASAP7_75t_L
 set root_delay_limit 24
+# the scan chains' reordering on the tree (flow/restitch.tcl): a step to a leaf on another parent net
+# counts as 20 um longer; on the placement of 8056be8 this left 452 links under 10 ps of hold at the
+# tree stage against 481 with no penalty, for 2% more link length (runs/tree_trials.rst)
+set restitch_penalty 20
 set feed_window 15
 set feed_loads 4
-# hold repair after the tree and after global route aims 10 ps past zero, on top of the 8 ps hold
-# uncertainty of the SDC: run full_pass_3 read 10.0 ps at global route and +5.5 ps (SS) and -2.7 ps
-# (FF) once routed and extracted. The ECO repairs again on the extracted parasitics, 5 ps past zero
-set hold_margin 10
-set eco_hold_margin 5
+# hold repair after the tree and after global route aims 5 ps past zero, on top of the 8 ps hold
+# uncertainty of the SDC, and the ECO 2 ps past zero on the extracted parasitics. On run full_pass_5
+# the global-route estimate read hold at FF 0.8 ps better than the extraction on average over the
+# 3,225 endpoints under 20 ps (90th percentile 3.2 ps, 99th 9.1 ps, worst 15.0 ps); of the endpoints
+# that repair had left at its margin, about 1% would then fall under 2 ps and go to the ECO. The
+# flow's extraction read every shift endpoint but one within 1 ps of sign-off, and TT hold was at
+# least 2.8 ps better than FF hold at every endpoint (runs/hold_margin.rst)
+set hold_margin 5
+set eco_hold_margin 2
+# the patch stage's threshold swaps leave alone cells under this much hold at FF (flow/hold_guard.tcl)
+set guard_hold_margin 10
+# hold repair may use the kit's hold buffers (HB*), which the platform bars with its other
+# fractional drives: each gives two to three times a BUFx2's delay at FF for about the same area,
+# so a hold path needs a third to half as many cells. LVT and RVT only, since SLVT is kept to setup
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc repair_hold {margin} {
+  global hold_cells
+  unset_dont_use [get_lib_cells $hold_cells]
+  # hold is repaired even where it costs setup, since a netlist far from its clock would otherwise
+  # refuse every hold buffer on a path that shares a driver with a failing setup path
+  repair_timing -hold -hold_margin $margin -allow_setup_violations -verbose
+  set_dont_use [get_lib_cells $hold_cells]
+}
 # setup repair at global route aims 20 ps past zero: with the fitted wire RC (run
 # parasitics_calibration) the estimate still reads a path up to 20 ps better than the extraction
 set grt_setup_margin 20

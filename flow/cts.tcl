@@ -4,6 +4,7 @@ read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/clock_settings.tcl
 source $::env(FLOW_DIR)/figures.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
 set block [ord::get_db_block]
 
 # the tree builder would put the SRAMs on a macro tree of their own and clock them well ahead of
@@ -17,6 +18,51 @@ foreach inst [$block getInsts] {
 }
 if {[llength $macros] != 16} { error "[llength $macros] SRAMs found, not 16" }
 
+# the register tree's H-tree splits the L's bounding box by sink count and puts the upper arm's
+# branch points in the lower half, so the arm's registers get a root buffer of their own inside
+# the arm; the tree builder then builds their subtree as a child tree on their own net. Registers
+# in the lower half of the arm's first SRAM row stay on the register tree, which reaches them from
+# below, since the arm's branch points lie in the channel above that row
+set die [$block getDieArea]
+set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set row_bottom [$die yMax]
+set row_top [$die yMax]
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {[$box xMax] > $middle_x || [$box yMin] < $middle_y || [$box yMin] > $row_bottom} continue
+  set row_bottom [$box yMin]
+  set row_top [$box yMax]
+}
+set arm_bottom [expr {($row_bottom + $row_top) / 2}]
+set arm_registers {}
+set sum_x 0
+set sum_y 0
+foreach pin [[$block findNet clk] getITerms] {
+  if {![$pin isInputSignal]} continue
+  set master [[$pin getInst] getMaster]
+  if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+  lassign [$pin getAvgXY] found x y
+  if {$x >= $middle_x || $y <= $arm_bottom} continue
+  lappend arm_registers $pin
+  incr sum_x $x
+  incr sum_y $y
+}
+set arm_net [odb::dbNet_create $block clk_arm]
+$arm_net setSigType CLOCK
+set arm_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $root_buffer] clkbuf_regs_arm]
+[$arm_buffer findITerm A] connect [$block findNet clk]
+[$arm_buffer findITerm Y] connect $arm_net
+foreach pin $arm_registers {
+  $pin disconnect
+  $pin connect $arm_net
+}
+$arm_buffer setLocation [expr {$sum_x / [llength $arm_registers]}] [expr {$sum_y / [llength $arm_registers]}]
+$arm_buffer setPlacementStatus PLACED
+puts [format "upper arm above %.1f um: %d registers on clk_arm, root buffer at %.1f %.1f um" \
+  [ord::dbu_to_microns $arm_bottom] [llength $arm_registers] \
+  [ord::dbu_to_microns [expr {$sum_x / [llength $arm_registers]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $arm_registers]}]]]
+
 # register tree for clk and hclk, with the clock gates' branches below their ICG cells; the
 # tree builder finds no master for any dummy load it picks (CTS-0118), so it balances without them.
 # The H-tree stops dividing once a region holds no more leaves than the design's fanout limit, so a
@@ -29,17 +75,38 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -sink_cluste
   -distance_between_buffers $buffer_distance -repair_clock_nets -dont_use_dummy_load
 # the fanout limit served the tree builder only; no limit binds the logic (the constraints set none)
 set_max_fanout 1000000 [current_design]
+
+# the tree builder hangs the arm's root buffer on the clock gates' tree, which reaches it about
+# 100 ps later than the register tree's root does; it is fed from that root instead, and the
+# gates' tree buffers that are left without a load are removed
+set arm_input [$arm_buffer findITerm A]
+set net [$arm_input getNet]
+$arm_input disconnect
+$arm_input connect [[[$block findInst clkbuf_0_clk_regs] findITerm Y] getNet]
+remove_unloaded $net
 estimate_parasitics -placement
 
 # wires of the tree longer than this get a buffer, which holds the edge rate under the clock-path
 # slew limit at the slow corner; the leaves are then balanced again with delay buffers
 repair_clock_nets -max_wire_length $clock_wire_length
+# the tree builder's and the wire repair's buffers come from the whole buffer list, weak and SLVT
+# ones among them: a BUFx6f_ASAP7_75t_SL there fed three BUFx16f inputs at a 71 ps edge at SS on
+# global route's estimate. Every one of them on a clock net takes the tree's own buffer
+set resized 0
+foreach inst [$block getInsts] {
+  if {![string match wire* [$inst getName]] && ![string match max_length* [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  if {[[$inst getMaster] getName] eq $tree_buffers} continue
+  replace_cell [get_cells [$inst getName]] $tree_buffers
+  incr resized
+}
+puts "clock tree: $resized wire buffers take $tree_buffers"
 # the new buffers go on their wires' routes, which can leave one just outside the core where a wire
 # runs along its edge, and each delay buffer of the balancing below takes its leaf's place
 detailed_placement
-source $::env(FLOW_DIR)/clock_balance.tcl
 balance_clock_leaves $balance_percentile $balance_tolerance $balance_cell $balance_rounds
-estimate_parasitics -placement
+rehang_late_registers $balance_tolerance $balance_tolerance $cluster_diameter $cluster_size
 
 # the nearest leaf whose input net has room for another load
 proc nearest_leaf {leaves x y} {
@@ -130,6 +197,11 @@ balance_clock_roots hclk clk $root_delay_cell $root_delay_limit
 detailed_placement
 estimate_parasitics -placement
 
+# the chains, stitched by location before the tree, are reordered leaf by leaf (flow/restitch.tcl)
+source $::env(FLOW_DIR)/restitch.tcl
+restitch_chains 8 $restitch_penalty
+estimate_parasitics -placement
+
 # port budgets now count from the propagated tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -139,12 +211,13 @@ report_clock_skew -hold
 report_corners "tree, before repair"
 report_crossings "tree, before repair"
 
+# the tree before its timing repair, kept for the hold analysis of the scan links (make scan-links)
+if {[info exists ::env(PRE_REPAIR)]} { write_db $::env(PRE_REPAIR) }
+
 # timing repair with the tree in place; the hold margin covers the step to routed parasitics
 repair_design
 repair_timing -setup -repair_tns $repair_tns -verbose
-# hold is repaired even where it costs setup, since a netlist far from its clock would otherwise
-# refuse every hold buffer on a path that shares a driver with a failing setup path
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
+repair_hold $hold_margin
 # no optimize_mirroring here either, since it does not repeat (see flow/place.tcl)
 detailed_placement
 check_placement -verbose

@@ -46,9 +46,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -verbose
-# hold is repaired even where it costs setup, since a netlist far from its clock would otherwise
-# refuse every hold buffer on a path that shares a driver with a failing setup path
-repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations -verbose
+repair_hold $eco_hold_margin
 report_corners "eco, after repair"
 report_crossings "eco, after repair"
 

@@ -29,9 +29,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/grt_conges
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $repair_tns -verbose
-# hold is repaired even where it costs setup, since a netlist far from its clock would otherwise
-# refuse every hold buffer on a path that shares a driver with a failing setup path
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
+repair_hold $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/grt_congestion_timing.rpt

@@ -103,9 +103,9 @@ clean::
 
 # clock tree, with timing repair against the propagated tree
 POST_CTS_TCL := $(TCL_COMMON) flow/clock_settings.tcl flow/figures.tcl
-$(eval $(call content,cts,$(FLOW)/place.odb flow/cts.tcl flow/clock_balance.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc,$(REPAIR_TNS)))
+$(eval $(call content,cts,$(FLOW)/place.odb flow/cts.tcl flow/clock_balance.tcl flow/restitch.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc,$(REPAIR_TNS)))
 $(FLOW)/cts.odb: $(FLOW)/cts.inputs
-	IN=$(FLOW)/place.odb SDC=$(FLOW_SDC) OUT=$@ $(OPENROAD) flow/cts.tcl > $(FLOW)/cts.log 2>&1 \
+	IN=$(FLOW)/place.odb SDC=$(FLOW_SDC) OUT=$@ PRE_REPAIR=$(FLOW)/cts_tree.odb $(OPENROAD) flow/cts.tcl > $(FLOW)/cts.log 2>&1 \
 	  || (tail -20 $(FLOW)/cts.log; false)
 cts: $(FLOW)/cts.odb
 
