@@ -9,7 +9,7 @@ CI_CHECKS := lock,design,bench,mutants,coverage
 # the function checks on the sources, the flow through global placement, the early
 # constraint check on the placed database, the floorplan and scan targets, the repeat test of the
 # stages through global placement and the tests of the project's comparison scripts
-ci: ci-function ci-early check-floorplan ci-repeat test-db-content test-compare-hold
+ci: ci-function ci-early check-floorplan ci-repeat test-db-content test-compare-hold test-hold-estimate
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci -j $(THREADS)

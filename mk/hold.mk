@@ -46,3 +46,16 @@ test-hold-buffers:
 	openroad -no_init -exit -python scripts/hold_buffers.py $(FLOW)/missing.odb; test $$? -eq 2
 
 .PHONY: hold-buffers test-hold-buffers
+
+# hold at every scan link at FF, on the tree before its repair (cts_tree.odb) and after it, with the
+# placement estimate and the flow's constraints: whether the two registers share a leaf, their clock
+# arrivals and the scan input's slack (scripts/scan_links.tcl)
+SCAN_LINK_STAGES := cts_tree cts
+$(FLOW)/scan_links_%.tsv: $(FLOW)/%.odb scripts/scan_links.tcl
+	CORNER=fast IN=$< SDC=$(FLOW_SDC) OUT=$@.new FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow THREADS=4 \
+	  openroad -no_init -exit scripts/scan_links.tcl > $(FLOW)/scan_links_$*.log 2>&1 \
+	  || (tail -5 $(FLOW)/scan_links_$*.log; false)
+	mv $@.new $@
+	grep '^scan links' $(FLOW)/scan_links_$*.log
+scan-links: $(foreach stage,$(SCAN_LINK_STAGES),$(FLOW)/scan_links_$(stage).tsv)
+.PHONY: scan-links

@@ -36,9 +36,87 @@ enough tap within reach, and the extra taps added about 5 ps of skew, so it is l
 
 In the best combination (A+B4+E) the port registers lie within -13.6 and +20.0 ps of the register mean at
 SS, FF setup is +228.4 ps, crossing hold at FF is 11.7 and 10.4 ps, and the SRAM clock pins span 340.1 to
-360.7 ps at SS (376.5 to 425.3 in the baseline). Its changes to ``flow/cts.tcl`` and
-``flow/clock_balance.tcl`` are kept in ``runs/tree_trials.patch``; a second run of that combination
-reproduced it exactly.
+360.7 ps at SS (376.5 to 425.3 in the baseline). A second run of that combination
+reproduced it exactly. Its changes are now part of ``flow/cts.tcl`` and ``flow/clock_balance.tcl``.
+
+Scan chains on the tree
+-----------------------
+
+On the tree of ``A+B4+E`` before its timing repair, ``scripts/scan_links.tcl`` timed every scan link at FF with
+the placement estimate and the flow's constraints (``make scan-links``). Only 960 of the 4,825 links joined two
+registers on one leaf net, since the chains are stitched by location before the tree exists. The links inside
+one leaf had no hold slack under 10 ps; of the 3,865 links between leaves, 1,533 had. A link between leaves
+carries both branches' OCV derate and the skew between them into its hold check, and the full_pass_5 tree
+stage put 2,041 hold buffers on such links and 3 on links inside a leaf.
+
+``flow/restitch.tcl`` reorders each chain on the built tree, keeping its registers, its first net and its last
+register. The orders tried, on that same database (no repair):
+
+======================================== ============ ========== ============ ================ ==============
+Order between the chain's ends           Links within Link       Links over   Links under      Hold deficit
+                                         one leaf     length     50 µm        10 ps of hold    to 5 ps
+======================================== ============ ========== ============ ================ ==============
+as stitched (by location)                960          17,718 µm  5            1,533            10,801 ps
+by leaf, leaves by mean old position     3,820        30,520 µm  83           350              2,330 ps
+by leaf, nearest leaf next               3,818        16,848 µm  14           481              3,395 ps
+by leaf, nearest leaf next, another      3,818        17,191 µm  15           452              3,198 ps
+parent net counted 20 µm farther
+by leaf, nearest leaf next, another      3,818        17,258 µm  13           454              3,267 ps
+parent net counted 60 µm farther
+======================================== ============ ========== ============ ================ ==============
+
+Ordering the leaves by their mean old position left the fewest links under 10 ps, but partly through long
+wires: its longest links cross a whole serpentine row, and they cost setup at SS on the registers' own
+outputs (-63.9 ps before repair against -48.0 ps as stitched). The nearest-leaf walk keeps the links as short
+as the stitch by location. The flow takes it with the 20 µm penalty.
+
+The hold buffers of the repaired tree stage, counted by ``scripts/hold_buffers.py``, are in
+``runs/hold_margin.rst``: with the leaves ordered by their mean old position, 1,203 at the 10 ps margin with
+``BUFx2`` against 2,549 before the reordering, and 457 once the margin was 5 ps and repair could use the
+kit's hold buffers.
+
+The flow at global route (run ``tree_flow``)
+--------------------------------------------
+
+The flow with the tree of ``A+B4+E``, the chains reordered by the nearest-leaf walk, the hold margins of
+``runs/hold_margin.rst`` and the kit's hold buffers, built from ``full_pass_5``'s placement (the same by
+content as any clean build of ``8056be8``'s) at eight threads through the tree and global route. One more
+change came from judging it at global route: a ``BUFx6f_ASAP7_75t_SL`` that the wire repair had put in the
+tree fed three ``BUFx16f`` inputs at 71.4 ps at SS on the global-route estimate, so every buffer of the tree
+builder's and the wire repair's on a clock net now takes the tree's own ``BUFx12f_ASAP7_75t_L`` (35 of them).
+
+Clock figures are ``make tree-clocks`` (``scripts/check_clocks.tcl`` on the flow's wire estimate, SS, every
+pin of the tree read for slew); the ``full_pass_5`` column is its tree and global route, read the same way.
+
+=========================================== ========================= =========================
+Figure                                      full_pass_5               tree_flow
+=========================================== ========================= =========================
+``clk`` skew at SS, tree stage, func        79.3 ps                   39.6 ps
+``clk`` skew at SS, global route, func,     89.9, 89.9, 73.4 ps       37.4, 37.4, 36.5 ps
+bist, shift
+Mean insertion at SS, func, tree stage and  359.7, 383.0 ps           319.1, 333.1 ps
+global route
+Clock-path slew at SS, worst pin, tree      149.9 ps, 14 pins over    52.6 ps
+stage                                       60 ps
+Clock-path slew at SS, worst pin, global    189.6 ps, 27 pins over    56.3 ps
+route                                       60 ps
+Port registers from the mean, global        24.2 ps                   23.9 ps
+route, func
+SRAM clock pins at SS, global route         407.5 to 475.0 ps         348.2 to 367.7 ps
+Hold buffers, tree stage and global route   2,918 and 578             565 and 25
+Balancing delay cells in the tree           1,190                     688
+Cells at global route                       58,002                    54,499
+Setup WNS at SS, global route estimate      +19.8 ps                  +20.5 ps
+Hold WNS at FF, global route estimate       +8.1 ps                   +5.0 ps
+Crossing hold at FF, global route           +20.0, +10.2 ps           +11.3, +5.8 ps
+Global-route overflow                       0                         0
+=========================================== ========================= =========================
+
+The global-route estimate reads the clock later than the extraction (by 25 ps on average in
+``runs/parasitics_calibration.rst``), so the insertion figures above are not comparable with the final
+reports' 356.1 ps of ``full_pass_5``; the two columns are read the same way.
+The hold buffers are all ``HB4xp67_ASAP7_75t_R``: 317 on scan links and 273 on port inputs at global route,
+none between registers. Not yet run for this tree: detailed route, the ECO, extraction and sign-off.
 
 Not tried or not checked: the ``bist`` and ``shift`` constraints, the typical corner, any routed result,
 the hold buffers of a final layout (the tree stage's 2,549 are far from the goal of 1,500 in all), a

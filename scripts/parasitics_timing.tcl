@@ -45,6 +45,7 @@ proc dump {file pins property} {
 }
 dump $::env(DUMP).latency [sta::all_registers -clock_pins] arrival_max_rise
 dump $::env(DUMP).slack [sta::all_registers -data_pins] slack_max
+dump $::env(DUMP).hold [sta::all_registers -data_pins] slack_min
 
 # mean and range of the differences against another session's dump
 proc compare {file reference label} {
