@@ -30,7 +30,13 @@ have not been run yet, so 1.0.1 is not yet recorded as released. What is weak or
 Verification notes.
 
 Commits after `8056be8` add the hand-off SDC per mode and corner with its check, the hold-buffer count, the
-clock-leaf listing and records; they change no stage of the flow up to the final database.
+clock-leaf listing and a clock-slew check that reads every pin of the tree. Since `a4e57d2` the flow builds the
+tree from the floorplan (the upper arm on a root of its own), reorders the scan chains leaf by leaf on the tree,
+and repairs hold to 5 ps (2 ps in the ECO) with the kit's hold buffers. From the same placement this took
+`clk` skew at SS on global route's estimate from 89.9 to 37.4 ps, the worst clock-tree slew from 189.6 to
+56.3 ps, and the hold buffers through global route from 3,496 to 590 (run `tree_flow`,
+`runs/tree_trials.rst`, `runs/hold_margin.rst`). That flow has not been routed or signed off yet; the figures
+below are release 1.0.1's.
 
 `lock` is not applicable in a clone that has no locked limits beside it. Run in the working checkout, where they
 are present, it passes on `signoff/alaotra_btb.limits.toml`.
@@ -91,7 +97,8 @@ Debian's packages.
 | `make repeat-test` | each stage from synthesis through global route run twice from a build's saved input and compared by content (`REPEAT_FROM`, `REPEAT_STAGES`) |
 | `make check-hold-coverage`, `make hold-buffers` | every hold endpoint that sign-off times, in each mode at SS and FF, against the flow's own table; the hold buffers of the final layout by the kind of path that needed them |
 | `make check-handoff-timing` | the delivered netlist, SPEF and SDCs timed at each corner against the final database, port group by port group |
-| `make test-db-content`, `make test-compare-hold`, `make test-hold-buffers`, `make test-eco-access`, `make test-handoff-timing` | each of the project's comparison scripts seen to fail on a bad input |
+| `make hold-estimate`, `make scan-links` | hold at FF on global route's estimate against the extraction, endpoint by endpoint, and what each repair margin would leave to the ECO; the hold at every scan link on the tree before and after repair |
+| `make test-db-content`, `make test-compare-hold`, `make test-hold-buffers`, `make test-eco-access`, `make test-handoff-timing`, `make test-hold-estimate` | each of the project's comparison scripts seen to fail on a bad input |
 | `make signoff` | everything from a clean checkout to GDS and views, then `signoff run` in full and every check above (hours, outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 Build products go to `build/`, which is never committed. Every target takes `FLOW=build/NAME` to work in another
@@ -126,8 +133,9 @@ Open items and weak points of release 1.0.1, measured on `full_pass_5` unless na
   Detailed route and the ECO were never run twice from one input (`runs/repeat_test.rst`).
 - Register skew of `clk` at SS is 91.3 ps (106.4 ps in `full_pass_4`). The causes are traced leaf by leaf in
   `runs/skew_leaves.rst`: the upper arm's subtree is built in the lower half, and balancing delays are inherited
-  by child leaves. Trials at the tree stage reached 33.9 ps (`runs/tree_trials.rst`), but no routed build has
-  them yet. The final layout holds 3,583 hold buffers, of which 2,466 sit on scan links (`make hold-buffers`).
+  by child leaves. The flow since `a4e57d2` reads 37.4 ps at global route (`runs/tree_trials.rst`), but no
+  routed build has it yet. The final layout holds 3,583 hold buffers: 2,463 on scan links, 883 on port inputs,
+  217 between registers, 19 at SRAMs and 1 on a crossing (`make hold-buffers`).
 - The flow's own `shift` reports leave every register behind a clock gate untimed, since OpenSTA passes no edge
   through a gate whose SE is held at 1. The flow's repair sees them with `test_mode` free, and `make
   check-hold-coverage` shows every endpoint that sign-off times in `shift` in the flow's table, equal within 1 ps
