@@ -87,6 +87,26 @@ put 267 of the 10 ps ``BUFx2`` trial's port-input buffers into the register clas
 ``full_pass_5``'s final ones into the register (292) and scan (3) classes. Recounted, ``full_pass_5``'s final layout holds 2,463 scan, 883 port-input, 217 register,
 19 SRAM and 1 crossing buffers (3,583 in all).
 
+Port inputs
+-----------
+
+After the scan links, port inputs are the largest class. On ``tree_flow``'s tree before its repair
+(``cts_tree.odb``, FF, placement estimate, the flow's constraints), 258 of the 339 timed input ports read hold
+under 0 (median -9.4 ps, worst -27.5 ps, 4,690 ps short of 5 ps in all). A typical path::
+
+    fetch_addr[18] -> input22032 (BUFx2) -> u_index.addr_q[18]/D
+    reference clock pin core_reset_q/CLK, early     187.7 ps   (the register nearest the mean arrival)
+    data at D                                       214.3 ps
+    capture clock u_index.addr_q[18]/CLK, late      216.3 ps   (a leaf of the upper arm)
+    + 8.0 ps uncertainty + 2.1 ps hold time         226.3 ps   slack -12.1 ps
+
+The budget puts the port's earliest change 0 ps after the reference register's clock. The capture register's
+clock arrives 28.6 ps after it at FF, of which about 20 ps is the 5% derate on two clock paths that share
+only the root (no reconvergence credit for an input delay). With the budgets and derates of the
+specification unchanged, each such port needs one hold buffer of the kit's, 273 in all at global route. An
+earlier clock for the port-capture registers (they may lie within 53.6 ps of the mean) would cut this class at
+a cost in input setup; it was not tried.
+
 Not checked
 -----------
 

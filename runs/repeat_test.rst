@@ -66,7 +66,16 @@ through global route. CI runs it for the stages from the floorplan through globa
 database that it builds. ``make test-db-content`` shows the comparison failing on a database with one
 cell moved by one site.
 
+Later checks
+------------
+- Detailed route: the two clean builds of ``8056be8`` (``full_pass_5`` and ``full_pass_6``), each from its own
+  global route (equal by content), gave routed databases equal by content (63,908 instances, 59,380 nets and
+  their wires), at eight threads; 95 and 84 minutes.
+- The tree and global route of the flow since ``a4e57d2`` (the tree built from the floorplan, the chains
+  reordered on it, run ``tree_flow``): ``make repeat-test REPEAT_STAGES="cts grt"`` ran each twice from that
+  build's saved inputs at eight threads, and both gave equal databases (cts 60,376 instances, grt 60,405).
+
 Not tested
 ----------
-Detailed route and the ECO take over an hour each and were not run twice from one input. Their
-repeatability rests on the second clean build of release 1.0.1. The thread count was not varied.
+The ECO was not run twice from one input; the comparison of the two clean builds of release 1.0.1 stands
+for it (``runs/release_1_0_1.rst``). The thread count was not varied.
