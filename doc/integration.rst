@@ -112,7 +112,10 @@ FF, 0.77 V, 0 C     196.2 to 275.8, 214.4,     24.3 ps      216.2 to       206.2
 
 The counts are 4,759 ``clk`` registers, of which 605 are port registers, and 73 ``hclk`` registers. The
 specification allows the port registers 53.6 ps from the mean (5% of the period) and the clock path 60 ps of
-slew. The ``bist`` and ``shift`` modes time fewer registers. They read the same latest insertion and worst slew,
+slew. The worst clock slew above is read at the registers', SRAMs' and gates' clock pins only. Read at every
+pin of the tree, release 1.0.1 (``full_pass_5``) has 27 pins over 60 ps at SS, up to 132.7 ps at the inputs of
+the upper arm's SRAM feed buffers (``runs/clock_slew_tree.rst``); the edge at the SRAMs' own clock pins stays
+within the limit. The ``bist`` and ``shift`` modes time fewer registers. They read the same latest insertion and worst slew,
 their earliest insertion and mean are at most 6.5 ps later (``shift`` at FF), and their port registers are at most
 23.4 ps from the mean.
 

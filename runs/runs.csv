@@ -22,5 +22,5 @@ release_1_0_rebuild,2026-12-25,587cc17 (make signoff from a fresh clone on a mac
 repeat_test,2026-12-25,587cc17 scripts on full_pass_4's saved inputs; then d3b738f,"synth to grt, each twice",,,,,,,"cts differed in the orientation of 2 hold buffers (optimize_mirroring tie); every other stage the same; without optimize_mirroring place, cts and grt repeat; see runs/repeat_test.rst"
 crossing_hold,2026-12-25,ea8e0c7 constraints on full_pass_4's place.odb (cts) and that cts.odb (grt),grt,19.8,0,8.1,,,,"crossing hold at FF after repair 10.4 ps (cts) and 10.2 ps (grt), before -2.2 and -0.3; 2,918 hold buffers at cts and 578 at grt; see runs/shift_hold.rst"
 full_pass_5,2026-12-25,8056be8 (make signoff SIGNOFF_ARGS=--record from an empty folder; signoff run --release on the same build),"GDS, views, whole signoff run and own checks",10.2,0,5.6,0,0 after the ECO's route,7666,"SIGNOFF PASS in both (27 and 28 passed); crossing hold shift FF +11.1 ps; ECO 9 cells added, 8 resized, 249 nets, access check cleared 2 nets, routed in one session (72 min, 28.2 GB); skew 91.3 ps SS; 3,583 hold buffers; see runs/full_pass_5.rst"
-full_pass_6,2026-12-25,8056be8 (make grt from an empty folder; the rest not yet run),grt,19.8,0,8.1,,,,"synthesis, floorplan, placement, tree and global route equal full_pass_5 by content; detailed route, ECO and sign-off not run in this session"
+full_pass_6,2026-12-25,8056be8 (make grt from an empty folder; make signoff from its global route; make signoff SIGNOFF_ARGS=--record on the finished build),"GDS, views, whole signoff run and own checks",10.2,0,5.6,0,0 after the ECO's route,7666,"second clean build of release 1.0.1: every saved database equal to full_pass_5 by content, synthesis to final; 114 of 115 sign-off figures equal (the other is the RTL simulation's run time); SIGNOFF FAIL on record alone without --record (exceptions 17, recorded as 15 at 8056be8), SIGNOFF PASS (27 passed) with it, and the renewed runs/signoff.csv equal to full_pass_5's; detailed route 84 min, ECO route 65 min, 27.1 GB; see runs/release_1_0_1.rst"
 tree_flow,2026-12-25,a4e57d2 (cts and grt from full_pass_5's place.odb at eight threads),grt,20.5,0,5.0,0,,,"clk skew at SS on the global-route estimate 37.4 ps (func, bist), 36.5 (shift); worst clock-tree slew 56.3 ps; 565 hold buffers after the tree and 25 at global route, all HB4xp67_ASAP7_75t_R; 54,499 cells; see runs/tree_trials.rst"

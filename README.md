@@ -20,14 +20,17 @@ differently from one session to the next.
 
 **Release 1.0.1** is commit `8056be8`, in which the flow repairs hold on every crossing (`runs/shift_hold.rst`),
 repeats stage for stage (`runs/repeat_test.rst`) and clears the kept wires that stopped the ECO's route
-(`runs/eco_route_cause.rst`). Its first clean build, `full_pass_5` (`make signoff SIGNOFF_ARGS=--record` from an
-empty folder), and `signoff run signoff/alaotra_btb.toml --release` on that build each gave **SIGNOFF PASS**
-(27 and 28 checks passed; `lock`, `frozen`, `antenna`, `rebuilt`, `levels` and `faults` not applicable), and
-the project's own checks passed (`runs/full_pass_5.rst`). Setup is met by +10.2 ps at SS and hold by +5.6 ps at
-FF in every mode, the crossings by +11.1 ps in `shift`. A second clean build of `8056be8` matched the first by
-content through global route; its detailed route and sign-off, which could not run beside the first build's,
-have not been run yet, so 1.0.1 is not yet recorded as released. What is weak or untested is listed under
-Verification notes.
+(`runs/eco_route_cause.rst`). It is recorded in `runs/release_1_0_1.rst`. Two clean builds of it, `full_pass_5`
+and `full_pass_6`, each `make signoff SIGNOFF_ARGS=--record` from an empty folder, gave **SIGNOFF PASS** (27
+checks passed; `lock`, `frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable), and
+`signoff run signoff/alaotra_btb.toml --release` on the first gave SIGNOFF PASS (28 passed). The project's own
+checks passed in both. Every saved database of the second build, from synthesis to the final layout, equals the
+first's by content, and 114 of the 115 sign-off figures are equal (the other is a run time). Setup is met by
++10.2 ps at SS and hold by +5.6 ps at FF in every mode, the crossings by +11.1 ps in `shift`. At `8056be8` a
+`make signoff` without `--record` fails `record` alone, since the record committed with that commit is release
+1.0's (15 timing exceptions, where 1.0.1 has 17). Release 1.0.1 misses the clock-path slew limit inside the
+tree (132.7 ps at SS at the input of an SRAM feed buffer), which the check at `8056be8` did not read
+(`runs/clock_slew_tree.rst`). What is weak or untested is listed under Verification notes.
 
 Commits after `8056be8` add the hand-off SDC per mode and corner with its check, the hold-buffer count, the
 clock-leaf listing and a clock-slew check that reads every pin of the tree. Since `a4e57d2` the flow builds the
@@ -128,9 +131,9 @@ two (and three for one case), not at the design's depth of 16.
 
 Open items and weak points of release 1.0.1, measured on `full_pass_5` unless named:
 
-- The second clean build of `8056be8` (`full_pass_6`) matched the first through global route; its detailed
-  route, ECO and sign-off are still to run, so that the two builds can be compared figure for figure.
-  Detailed route and the ECO were never run twice from one input (`runs/repeat_test.rst`).
+- The two clean builds of `8056be8` ran on one machine, at eight threads; the thread count was not varied.
+  The ECO was never run twice from one input in a repeat test; its outputs were equal across the two builds
+  (`runs/release_1_0_1.rst`).
 - Register skew of `clk` at SS is 91.3 ps (106.4 ps in `full_pass_4`). The causes are traced leaf by leaf in
   `runs/skew_leaves.rst`: the upper arm's subtree is built in the lower half, and balancing delays are inherited
   by child leaves. The flow since `a4e57d2` reads 37.4 ps at global route (`runs/tree_trials.rst`), but no
