@@ -110,6 +110,9 @@ a cost in input setup; it was not tried.
 Not checked
 -----------
 
-- The error was measured on one build, with release 1.0.1's tree. The tree of release 1.1 is not the same,
-  and ``make hold-estimate`` on its first routed build is the check.
-- No routed build has yet run with the 5 ps and 2 ps margins or with the kit's hold buffers.
+- The margins were set from one build, with release 1.0.1's tree. On the first routed build with the new
+  tree, the margins and the kit's hold buffers (run ``tree_flow``, ``runs/tree_trials.rst``), ``make
+  hold-estimate`` read the estimate 0.6 ps better than the extraction on average over 2,578 endpoints under
+  20 ps (90th percentile 1.4 ps, 99th 4.2 ps, worst 10.8 ps); the extraction had no endpoint under 0 at FF, none
+  of the 41 endpoints repaired to the margin fell under 2 ps, and the ECO added no hold buffer.
+- That build has not yet been signed off, so the margins are not yet shown against sign-off's own timing.

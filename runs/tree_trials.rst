@@ -116,7 +116,34 @@ The global-route estimate reads the clock later than the extraction (by 25 ps on
 ``runs/parasitics_calibration.rst``), so the insertion figures above are not comparable with the final
 reports' 356.1 ps of ``full_pass_5``; the two columns are read the same way.
 The hold buffers are all ``HB4xp67_ASAP7_75t_R``: 317 on scan links and 273 on port inputs at global route,
-none between registers. Not yet run for this tree: detailed route, the ECO, extraction and sign-off.
+none between registers.
+
+Routed and extracted
+~~~~~~~~~~~~~~~~~~~~
+
+The same build was then routed (``make route``: 72 minutes, 0 violations after the eighth iteration, peak
+24.6 GB) and extracted, and ``make check-clocks`` read the routed and filled database with its extraction, as it
+reads a final layout (the ECO had not run):
+
+=================== ============================ ============ ================== ===================
+Corner, ``func``    ``clk`` insertion, mean,     Port         SRAM clock pins    Worst slew, every
+                    skew                         registers                       pin of the tree
+=================== ============================ ============ ================== ===================
+SS                  295.9 to 329.8, 311.6,       14.0 ps      322.9 to 341.2 ps  54.1 ps
+                    33.9 ps
+TT                  222.2 to 249.7, 234.2,       11.6 ps      242.2 to 260.7 ps  47.0 ps
+                    27.4 ps
+FF                  179.5 to 206.6, 191.1,       11.2 ps      196.3 to 215.9 ps  45.6 ps
+                    27.1 ps
+=================== ============================ ============ ================== ===================
+
+All nine mode and corner pairs pass the corrected check; ``bist`` reads 33.9 ps and ``shift`` 33.4 ps of skew at
+SS. ``full_pass_5``'s final layout read 91.3 ps, a mean of 356.1 ps and 132.7 ps of slew at SS. On the
+extraction the flow's constraints read setup -28.3 ps at SS and hold +7.7 ps (SS) and +2.5 ps (FF), with no
+endpoint under 0 at FF. ``make hold-estimate`` on this build: over the 2,578 endpoints under 20 ps at FF the
+global-route estimate read hold 0.6 ps better than the extraction on average (90th percentile 1.4 ps, 99th
+4.2 ps, worst 10.8 ps), and none of the 41 endpoints that repair had left within 2 ps of its 5 ps margin fell
+under 2 ps. The ECO then repaired setup to +17.0 ps on its estimate with 11 cells and no hold buffer.
 
 Not tried or not checked: the ``bist`` and ``shift`` constraints, the typical corner, any routed result,
 the hold buffers of a final layout (the tree stage's 2,549 are far from the goal of 1,500 in all), a
