@@ -115,4 +115,5 @@ Not checked
   hold-estimate`` read the estimate 0.6 ps better than the extraction on average over 2,578 endpoints under
   20 ps (90th percentile 1.4 ps, 99th 4.2 ps, worst 10.8 ps); the extraction had no endpoint under 0 at FF, none
   of the 41 endpoints repaired to the margin fell under 2 ps, and the ECO added no hold buffer.
-- That build has not yet been signed off, so the margins are not yet shown against sign-off's own timing.
+- On that build's final layout, sign-off's slack check passed with hold +2.8 ps at FF, +5.8 ps at TT and +9.4 ps
+  at SS in every mode (``signoff run --only slack,clocks,electrical``); the rest of sign-off has not run on it.

@@ -25,3 +25,4 @@ full_pass_5,2026-12-25,8056be8 (make signoff SIGNOFF_ARGS=--record from an empty
 full_pass_6,2026-12-25,8056be8 (make grt from an empty folder; make signoff from its global route; make signoff SIGNOFF_ARGS=--record on the finished build),"GDS, views, whole signoff run and own checks",10.2,0,5.6,0,0 after the ECO's route,7666,"second clean build of release 1.0.1: every saved database equal to full_pass_5 by content, synthesis to final; 114 of 115 sign-off figures equal (the other is the RTL simulation's run time); SIGNOFF FAIL on record alone without --record (exceptions 17, recorded as 15 at 8056be8), SIGNOFF PASS (27 passed) with it, and the renewed runs/signoff.csv equal to full_pass_5's; detailed route 84 min, ECO route 65 min, 27.1 GB; see runs/release_1_0_1.rst"
 tree_flow,2026-12-25,a4e57d2 (cts and grt from full_pass_5's place.odb at eight threads),grt,20.5,0,5.0,0,,,"clk skew at SS on the global-route estimate 37.4 ps (func, bist), 36.5 (shift); worst clock-tree slew 56.3 ps; 565 hold buffers after the tree and 25 at global route, all HB4xp67_ASAP7_75t_R; 54,499 cells; see runs/tree_trials.rst"
 tree_flow_route,2026-12-25,a4e57d2 (make route on run tree_flow's global route; make final in progress),route,-28.3,-55.0,2.5,0,0,,"routed in 72 min, 24.6 GB; extracted: clk skew at SS 33.9 ps (func, bist), 33.4 (shift), mean insertion 311.6 ps, worst slew at every tree pin 54.1 ps, all nine mode and corner pairs pass check-clocks; hold at FF +2.5 ps, none under 0; 590 hold buffers; setup figures are the flow's constraints before the ECO; see runs/tree_trials.rst"
+tree_flow_final,2026-12-25,a4e57d2 (make final on run tree_flow; signoff run --only slack clocks electrical),final,15.2,0,2.8,0,0 after the ECO's route,,"trial build from full_pass_5's placement, not a clean build; SIGNOFF PARTIAL with slack, clocks and electrical passed (hold +2.8 ps FF, +5.8 TT, +9.4 SS); clk skew 33.7 ps SS, 28.2 TT, 27.9 FF; worst tree-pin slew 54.1 ps; 590 hold buffers; 54,510 cells; SLVT 0.6%; ECO 11 cells, 103 nets; see runs/tree_trials.rst"

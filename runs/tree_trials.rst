@@ -145,6 +145,33 @@ global-route estimate read hold 0.6 ps better than the extraction on average (90
 4.2 ps, worst 10.8 ps), and none of the 41 endpoints that repair had left within 2 ps of its 5 ps margin fell
 under 2 ps. The ECO then repaired setup to +17.0 ps on its estimate with 11 cells and no hold buffer.
 
+Final layout, with part of sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make final`` then ran the ECO (11 cells added, 103 nets rerouted, two kept nets cleared, the route clean in one
+session), the threshold-swap stage (no path within 5 ps, no swap) and the final reports.
+``signoff run signoff/alaotra_btb.toml --only slack,clocks,electrical`` on that build gave SIGNOFF PARTIAL with
+all three groups passed; no other sign-off check has run on this layout.
+
+=================================== ================================== ==================================
+Figure                              full_pass_5 (release 1.0.1)        tree_flow, final
+=================================== ================================== ==================================
+Setup WNS at SS, func and bist      +10.2 ps                           +15.2 ps
+Hold WNS at FF, TT, SS (every mode) +5.6, +12.8, +15.2 ps              +2.8, +5.8, +9.4 ps
+``clk`` skew at SS, TT, FF, func    91.3, 77.0, 69.0 ps                33.7, 28.2, 27.9 ps
+Mean insertion at SS, func          356.1 ps                           312.3 ps
+Worst slew, every pin of the tree   132.7 ps (27 pins over 60 ps)      54.1 ps
+Port registers from the mean, SS    20.2 ps                            14.3 ps
+Hold buffers in the final layout    3,583                              590 (317 scan, 273 port input)
+Cells in the final layout           58,011                             54,510
+SLVT share                          0.8%                               0.6%
+=================================== ================================== ==================================
+
+Clock figures are ``make check-clocks`` on each final layout; the 1.0.1 column's slew is the corrected check's
+(``runs/clock_slew_tree.rst``). Cell area and power were not read for this layout, since sign-off's power check
+did not run. The hold slack at FF is thinner than 1.0.1's, as the lower margins intend (``runs/hold_margin.rst``).
+This is a trial build from a saved placement, not the clean build that a release needs.
+
 Not tried or not checked: the ``bist`` and ``shift`` constraints, the typical corner, any routed result,
 the hold buffers of a final layout (the tree stage's 2,549 are far from the goal of 1,500 in all), a
 narrower early band, feeding the clock gates from the register tree, and step E alone. The baseline tree

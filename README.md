@@ -38,8 +38,10 @@ tree from the floorplan (the upper arm on a root of its own), reorders the scan 
 and repairs hold to 5 ps (2 ps in the ECO) with the kit's hold buffers. From the same placement this took
 `clk` skew at SS on global route's estimate from 89.9 to 37.4 ps, the worst clock-tree slew from 189.6 to
 56.3 ps, and the hold buffers through global route from 3,496 to 590 (run `tree_flow`,
-`runs/tree_trials.rst`, `runs/hold_margin.rst`). That flow has not been routed or signed off yet; the figures
-below are release 1.0.1's.
+`runs/tree_trials.rst`, `runs/hold_margin.rst`). Routed to a final layout in that trial, it read `clk` skew
+33.7 ps at SS, 54.1 ps of slew at the worst tree pin, 590 hold buffers and 54,510 cells, and `signoff run --only
+slack,clocks,electrical` passed (setup +15.2 ps at SS, hold +2.8 ps at FF). That is a trial from a saved
+placement with part of sign-off, not a release; the figures below are release 1.0.1's.
 
 `lock` is not applicable in a clone that has no locked limits beside it. Run in the working checkout, where they
 are present, it passes on `signoff/alaotra_btb.limits.toml`.
