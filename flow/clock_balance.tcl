@@ -244,3 +244,85 @@ proc balance_clock_roots {late early delay_cell limit} {
     insert_buffer -net $root -buffer_cell $delay_cell -location $location -buffer_name clkdly_root_${late}_$count
   }
 }
+
+# A latch is a sink of its clock at the edge that opens it, and sign-off counts it so: the lockup
+# latch (DLL*, open while the clock is low) at the falling edge, less the half period. The tree's
+# buffers pass the falling edge more slowly than the rising one (on run tree_flow's final layout
+# about 2 ps a stage at SS, 24 ps over the 13 stages to the upper arm), so on a leaf beside its
+# registers the latch sees its edge 24 ps after theirs and stands out of their spread. A latch whose
+# edge is later than its clock's registers' mean by more than the tolerance moves to a net of the
+# tree nearby, of its own branch, that opens it within the tolerance of that mean. The upper arm's
+# leaves are all late, so the net is often a leaf's input net, one stage up; some of those also feed
+# an SRAM's buffer through a long wire, so a net whose slew the latch's wire would take over the
+# given limit is passed over. Each candidate, nearest first, is tried on the estimate.
+proc latch_edge {pin_name} {
+  set pin [get_pins $pin_name]
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} { error "$pin_name is clocked by [llength $clocks] clocks, not one" }
+  set clock [lindex $clocks 0]
+  set late [get_property $pin arrival_max_fall]
+  if {$late eq ""} { error "$pin_name has no falling clock edge" }
+  return [list [get_name $clock] [expr {$late - [get_property $clock period] / 2.0}]]
+}
+
+# the worst slew at the pins of a net, in ps
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set slew [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
+proc rehang_late_latches {tolerance reach slew_limit tries} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match DLL* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm CLK]
+    set pin_name [$inst getName]/CLK
+    set net [$pin getNet]
+    lassign [latch_edge $pin_name] clock edge
+    set mean [register_mean_arrival $clock]
+    puts [format "clock latch: %s on %s, opening edge %.1f ps, registers of %s %.1f ps" \
+      $pin_name [$net getName] $edge $clock $mean]
+    if {$edge <= $mean + $tolerance} continue
+    set branch [branch_of $net]
+    lassign [$pin getAvgXY] found x y
+    set candidates {}
+    foreach candidate [$block getNets] {
+      if {[$candidate getSigType] ne "CLOCK" || $candidate eq $net} continue
+      set driver [$candidate getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+      if {$distance > $reach || [branch_of $candidate] ne $branch} continue
+      lappend candidates [list $distance $candidate]
+    }
+    set placed 0
+    foreach entry [lrange [lsort -real -index 0 $candidates] 0 [expr {$tries - 1}]] {
+      lassign $entry distance candidate
+      $pin disconnect
+      $pin connect $candidate
+      estimate_parasitics -placement
+      lassign [latch_edge $pin_name] clock new_edge
+      set slew [net_slew $candidate]
+      puts [format "clock latch: on %s, %.1f um away: opening edge %.1f ps, slew %.1f ps" \
+        [$candidate getName] $distance $new_edge $slew]
+      if {abs($new_edge - $mean) <= $tolerance && $slew <= $slew_limit} {
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      $pin disconnect
+      $pin connect $net
+      estimate_parasitics -placement
+      puts "clock latch: no net of the tree within $reach um opens $pin_name in time; it stays"
+      continue
+    }
+    incr moved
+  }
+  puts "clock latch: $moved moved"
+}

@@ -105,6 +105,39 @@ foreach clock [all_clocks] {
   puts [format "clock %s mode %s corner %s: %d registers, insertion %.1f to %.1f ps, mean %.1f, skew %.1f ps" \
     $name $mode $corner [llength $times] $low $high $mean [expr {$high - $low}]]
 
+  # latches count at the edge that opens them, as sign-off counts them among a clock's sinks: the
+  # lockup latch (DLL*, open while the clock is low) at the falling edge less the half period, since
+  # every clock of the constraints has its falling edge at half its period
+  set latch_times {}
+  foreach pin [all_registers -clock $name -clock_pins -level_sensitive] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match DLL* $ref]} {
+      set edge fall
+      set offset [expr {$period / 2.0}]
+    } elseif {[string match DHL* $ref]} {
+      set edge rise
+      set offset 0.0
+    } else {
+      fail "[get_full_name $pin]: the opening edge of $ref is not known"
+      continue
+    }
+    set early [get_property $pin arrival_min_$edge]
+    set late [get_property $pin arrival_max_$edge]
+    if {$early eq "" || $late eq "" || abs($late) > 1e6} {
+      fail "[get_full_name $pin] has no $edge clock arrival"
+      continue
+    }
+    set time [expr {($early + $late) / 2.0 - $offset}]
+    lappend latch_times $time
+    puts [format "clock %s: latch %s opens at %.1f ps, %.1f ps from the register mean" \
+      $name [get_full_name $pin] $time [expr {$time - $mean}]]
+  }
+  if {[llength $latch_times]} {
+    lassign [spread [concat $times $latch_times]] all_low all_mean all_high
+    puts [format "clock %s: %d registers and latches, insertion %.1f to %.1f ps, skew %.1f ps" \
+      $name [expr {[llength $times] + [llength $latch_times]}] $all_low $all_high [expr {$all_high - $all_low}]]
+  }
+
   # the registers on port paths must sit near the mean, since the port budgets count from it
   set allowed [expr {max(0.05 * $period, 30.0)}]
   set worst 0.0
