@@ -16,9 +16,6 @@ set balance_percentile 0.9
 set balance_tolerance 15
 set balance_cell BUFx2_ASAP7_75t_L
 set balance_rounds 6
-# a late latch takes a net of the tree whose slew stays under this on the estimate, which read the
-# worst tree pin 1.5 ps better than the extraction on run tree_flow (52.6 against 54.1 ps at SS)
-set latch_slew_limit 55
 # the fabric clock's root delay, matched to the core clock's tree for shift mode
 set root_delay_cell BUFx4f_ASAP7_75t_L
 set root_delay_limit 24

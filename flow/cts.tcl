@@ -201,10 +201,6 @@ estimate_parasitics -placement
 source $::env(FLOW_DIR)/restitch.tcl
 restitch_chains 8 $restitch_penalty
 estimate_parasitics -placement
-# the lockup latch opens on the falling edge, which reaches its leaf later than the rising edge
-# reaches the registers there; it moves to a nearby net of the tree that opens it in time
-# (flow/clock_balance.tcl)
-rehang_late_latches $balance_tolerance $cluster_diameter $latch_slew_limit 20
 
 # port budgets now count from the propagated tree's mean arrival
 set ::clock_tree_built 1
