@@ -26,3 +26,4 @@ full_pass_6,2026-12-25,8056be8 (make grt from an empty folder; make signoff from
 tree_flow,2026-12-25,a4e57d2 (cts and grt from full_pass_5's place.odb at eight threads),grt,20.5,0,5.0,0,,,"clk skew at SS on the global-route estimate 37.4 ps (func, bist), 36.5 (shift); worst clock-tree slew 56.3 ps; 565 hold buffers after the tree and 25 at global route, all HB4xp67_ASAP7_75t_R; 54,499 cells; see runs/tree_trials.rst"
 tree_flow_route,2026-12-25,a4e57d2 (make route on run tree_flow's global route; make final in progress),route,-28.3,-55.0,2.5,0,0,,"routed in 72 min, 24.6 GB; extracted: clk skew at SS 33.9 ps (func, bist), 33.4 (shift), mean insertion 311.6 ps, worst slew at every tree pin 54.1 ps, all nine mode and corner pairs pass check-clocks; hold at FF +2.5 ps, none under 0; 590 hold buffers; setup figures are the flow's constraints before the ECO; see runs/tree_trials.rst"
 tree_flow_final,2026-12-25,a4e57d2 (make final on run tree_flow; signoff run --only slack clocks electrical),final,15.2,0,2.8,0,0 after the ECO's route,,"trial build from full_pass_5's placement, not a clean build; SIGNOFF PARTIAL with slack, clocks and electrical passed (hold +2.8 ps FF, +5.8 TT, +9.4 SS); clk skew 33.7 ps SS, 28.2 TT, 27.9 FF; worst tree-pin slew 54.1 ps; 590 hold buffers; 54,510 cells; SLVT 0.6%; ECO 11 cells, 103 nets; see runs/tree_trials.rst"
+latch_tree,2026-12-25,1177b43 (make grt from an empty folder at eight threads),grt,-12.5,-20.8,5.0,0,,,"the lockup latch moved to clknet_4_6__leaf_clk_arm at the tree stage: on the estimate it opens 9.2 ps (tree) and 9.8 ps (grt) after the register mean instead of 36.6 and 37.3 ps; register skew at SS on the grt estimate 42.8 ps (37.4 at b5b3d72); a second HB4xp67 on fetch_history[21] took setup to -12.5 ps; move taken out again in 2ab92f2; see runs/tree_trials.rst"

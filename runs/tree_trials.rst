@@ -178,3 +178,67 @@ narrower early band, feeding the clock gates from the register tree, and step E 
 stage has 14 tree-internal pins over 60 ps of slew (up to 151 ps at the inputs of the SRAM feed buffers),
 which the filter of ``scripts/check_clocks.tcl`` on clock pins may not see; that was not checked on a final
 layout.
+
+The lockup latch
+----------------
+
+Sign-off's ``clocks`` check counts every sink of a clock, the lockup latch ``scan_lockup_7`` among them, and
+takes a latch at the edge that opens it: for this latch (``DLLx2``, open while ``clk`` is low) the falling edge,
+less the half period. On ``tree_flow``'s final layout that edge reached the latch at 348.4 ps at SS, while the
+4,759 registers saw the rising edge at 296.8 to 330.5 ps, so sign-off's ``clock_skew_ns`` figure read 51.7 ps
+where the registers' skew is 33.7 ps. The latch sits on the same leaf as the registers beside it
+(``clknet_leaf_22_clk_arm``), whose rising edge arrives at 324.0 ps (midway between early and late). The
+tree's buffers pass the falling edge more slowly, about 2 ps a stage at SS and 24 ps over the 13 stages from
+the clock pin into the upper arm (the timer's stage delays on that path, ``shift`` at SS).
+
+``scripts/check_clocks.tcl`` now reads latches the same way and reports them on lines of their own (the latch,
+and the skew of registers and latches together), so ``make check-clocks`` shows what sign-off counts. On
+``tree_flow``'s final layout it reads the latch at 348.4 ps, 36.1 ps after the register mean, and 51.7 ps of
+skew for registers and latches, equal to sign-off's figure.
+
+One fix was tried, in a clean build of commit ``1177b43`` taken to global route (run ``latch_tree``): after the
+chains are reordered, a latch whose edge is later than its clock's registers' mean by more than 15 ps moves to
+the nearest net of the tree within 30 um, in its own branch, on which it opens within 15 ps of that mean with
+the net's slew under 55 ps on the estimate. Each candidate was tried on the estimate, nearest first:
+
+=============================== ========== ==================== ==================
+Net                             Distance   Opening edge, SS     Slew on the net
+=============================== ========== ==================== ==================
+``clknet_leaf_22_clk_arm``      its own    381.3 ps             not read
+``clknet_leaf_23_clk_arm``      2.1 um     381.0 ps             13.0 ps
+``clknet_leaf_21_clk_arm``      6.5 um     381.5 ps             14.1 ps
+``clknet_leaf_40_clk_arm``      12.8 um    375.1 ps             14.3 ps
+``clknet_leaf_39_clk_arm``      14.1 um    376.8 ps             15.6 ps
+``clknet_leaf_41_clk_arm``      14.2 um    380.5 ps             16.5 ps
+``clknet_4_7__leaf_clk_arm``    15.3 um    356.0 ps             63.3 ps
+``clknet_4_6__leaf_clk_arm``    15.6 um    351.8 ps (taken)     27.1 ps
+=============================== ========== ==================== ==================
+
+These are the tree stage's late arrivals (the registers' mean late arrival was 344.0 ps). Every leaf of the
+upper arm is late, so only a net one stage up opens the latch in time; ``clknet_4_7__leaf_clk_arm`` also feeds
+the upper SRAMs' clock buffers through a long wire, whose slew the latch's wire took over 60 ps.
+``check_clocks.tcl`` on the two builds' databases, ``func`` at SS, midway arrivals:
+
+=================================== ======================== ========================
+Figure                              ``b5b3d72`` (the latch   ``1177b43`` (the latch
+                                    on its leaf)             moved)
+=================================== ======================== ========================
+Tree stage, placement estimate:
+registers' skew, latch from mean    39.6 ps, +36.6 ps        39.6 ps, +9.2 ps
+Skew of registers and latches       50.0 ps                  39.6 ps
+Global route, its estimate:
+registers' skew, latch from mean    37.4 ps, +37.3 ps        42.8 ps, +9.8 ps
+Skew of registers and latches       50.8 ps                  42.8 ps
+Hold buffers, tree and global route 565, 25                  565, 31
+Setup WNS at SS after repair        +20.5 ps                 -12.5 ps (TNS -20.8 ps)
+=================================== ======================== ========================
+
+At global route the move cost setup and some of the registers' skew. Hold repair, which may spend setup
+(``flow/clock_settings.tcl``), put a second ``HB4xp67`` on the port input ``fetch_history[21]``, whose input
+buffer also drives ``u_index.ota_index_q[3]`` through three XNORs: that path read +99.0 ps with one hold buffer
+at ``b5b3d72`` and -14.9 ps with two. The path does not pass through the latch; why repair chose the second
+buffer there was not traced. The latest register arrival at global route moved from 357.0 to 362.2 ps, which
+was not traced either. The move was taken out of the flow again (``2ab92f2``), so release 1.1 keeps the latch on
+its leaf, and sign-off's skew figure with it. Not tried: the move after the tree stage's repair, or in the ECO,
+where only the latch's two nets would change; a hold repair at global route that may not spend setup, since
+setup has been repaired just before it there.
