@@ -5,8 +5,8 @@ Alaotra-BTB Integration Notes
 Alaotra-BTB is delivered as one flat hard block, ``alaotra_btb``, placed beside the fetch block in each of the
 application processor's eight cores. It is an L-shaped ASAP7 layout with sixteen ``fakeram_256x64`` macros,
 clocked by the core clock ``clk`` (933 MHz) and the AHB-Lite fabric clock ``hclk`` (400 MHz). Figures in these
-notes come from run ``full_pass_4`` (a clean build at commit ``529f637``, signed off at commit ``978cff6``) unless
-another run is named, and the release run will replace them. The Alaotra-BTB Design
+notes come from run ``full_pass_7``, release 1.1 (a clean build of commit ``b5b3d72``, signed off in ``make
+signoff`` and the release run), unless another run is named. The Alaotra-BTB Design
 Specification and Interface Specification remain the reference for function and ports.
 
 Views
@@ -45,10 +45,11 @@ the final database with each mode's own constraints, as sign-off does, and the d
 one corner a session, in every mode and at every corner. It fails where the worst setup or hold slack of a port
 group (the groups of ``constraints/alaotra_btb.sdc``) differs between the two by more than 1 ps, and ``make
 test-handoff-timing`` shows it failing on the ``func`` file resolved at SS and timed at FF. On the final
-database of ``full_pass_4`` each corner's own file gives every port group the slack that sign-off gives, to
-0.01 ps. The files resolved at SS, as release 1.0 delivered them, read the hold of the ``clk`` inputs up to
-6.5 ps worse at FF and their setup up to 3.8 ps better. The worst difference of any port group from sign-off,
-in ps:
+database of release 1.1 (``full_pass_7``) each corner's own file gives every one of the 20 port-group checks the
+slack of the final reports, in all nine mode and corner pairs (worst difference 0.00 ps). On ``full_pass_4``,
+the files resolved at SS, as releases 1.0 and 1.0.1 delivered them, read the hold of the ``clk`` inputs up to
+6.5 ps worse at FF and their setup up to 3.8 ps better. The worst difference of any port group from sign-off on
+``full_pass_4``, in ps:
 
 =========== ============ ============ ============ ==================
 Mode        SS file      SS file      SS file      Each corner's
@@ -92,32 +93,38 @@ efficiency bin, which does not change the block's constraints. In scan shift bot
 The block's trees start at the ``clk`` and ``hclk`` pins. Port budgets count from the mean clock arrival at the
 block's registers, not from the clock pin, so the core's tree must bring ``clk`` to the registers of the fetch
 and branch units at about the mean insertion delay below. The table gives ``make check-clocks`` on the final
-database of ``full_pass_4`` with its extracted parasitics, in mode ``func`` (estimates, see Estimates).
-Insertion is measured from the
-clock pin to each clock pin of a register, midway between early and late arrival, and skew is the spread of the
-registers.
+database of ``full_pass_7`` with its extracted parasitics, in mode ``func`` (estimates, see Estimates).
+Insertion is measured from the clock pin to each clock pin of a register, midway between early and late
+arrival, skew is the spread of the registers, and the slew is the worst at any pin of the clock tree (buffers,
+delay cells, gates and clock pins, 8,331 pins).
 
 =================== ========================== ============ ============== ========================== ==========
 Corner              ``clk`` registers:         ``clk`` port SRAM clock     ``hclk`` registers:        Worst
                     insertion, mean, skew      registers    pins           insertion, mean, skew      clock slew
                                                from mean
 =================== ========================== ============ ============== ========================== ==========
-SS, 0.63 V, 100 C   333.4 to 439.7, 353.7,     20.3 ps      352.2 to       356.1 to 361.8, 358.7,     43.5 ps
-                    106.4 ps                                408.0 ps       5.7 ps
-TT, 0.7 V, 25 C     246.5 to 333.2, 264.4,     22.2 ps      264.9 to       261.0 to 267.1, 263.6,     38.6 ps
-                    86.7 ps                                 316.0 ps       6.1 ps
-FF, 0.77 V, 0 C     196.2 to 275.8, 214.4,     24.3 ps      216.2 to       206.2 to 212.8, 209.1,     36.5 ps
-                    79.6 ps                                 265.4 ps       6.6 ps
+SS, 0.63 V, 100 C   296.8 to 330.5, 312.3,     14.3 ps      323.7 to       309.9 to 317.0, 313.1,     54.1 ps
+                    33.7 ps                                 342.5 ps       7.1 ps
+TT, 0.7 V, 25 C     222.7 to 250.9, 234.9,     11.9 ps      242.8 to       227.4 to 234.9, 230.7,     47.0 ps
+                    28.2 ps                                 261.9 ps       7.5 ps
+FF, 0.77 V, 0 C     179.9 to 207.9, 191.8,     11.7 ps      197.0 to       180.0 to 188.1, 183.5,     45.6 ps
+                    27.9 ps                                 217.1 ps       8.1 ps
 =================== ========================== ============ ============== ========================== ==========
 
 The counts are 4,759 ``clk`` registers, of which 605 are port registers, and 73 ``hclk`` registers. The
 specification allows the port registers 53.6 ps from the mean (5% of the period) and the clock path 60 ps of
-slew. The worst clock slew above is read at the registers', SRAMs' and gates' clock pins only. Read at every
-pin of the tree, release 1.0.1 (``full_pass_5``) has 27 pins over 60 ps at SS, up to 132.7 ps at the inputs of
-the upper arm's SRAM feed buffers (``runs/clock_slew_tree.rst``); the edge at the SRAMs' own clock pins stays
-within the limit. The ``bist`` and ``shift`` modes time fewer registers. They read the same latest insertion and worst slew,
-their earliest insertion and mean are at most 6.5 ps later (``shift`` at FF), and their port registers are at most
-23.4 ps from the mean.
+slew. The worst slew is at the input of a buffer of the ``hclk`` tree (``clkbuf_4_10_0_hclk/A``). The ``bist``
+and ``shift`` modes time fewer registers; they read the same latest insertion and slew, a mean at most 2.7 ps
+later (``shift`` at FF) and port registers at most 13.6 ps from the mean.
+
+The scan chains' lockup latch ``scan_lockup_7`` opens on the falling edge of ``clk``, which the tree delivers
+about 24 ps later than the rising edge. Counted at that edge less the half period, as the sign-off tool counts
+a clock's sinks, it opens at 348.4 ps at SS, 17.9 ps after the latest register, and the spread of registers and
+latch together is 51.7 ps (read on the same layout in ``runs/tree_trials.rst``, The lockup latch). It matters
+for scan shift only.
+
+Release 1.0 (``full_pass_4``) read 106.4 ps of register skew and a mean of 353.7 ps at SS; ``runs/release_1_1.rst``
+sets the releases side by side.
 
 Port budgets
 ============
@@ -177,8 +184,8 @@ or M9.
 The specification's limit is a static drop of 2% on each rail (14 mV at 0.7 V), and it is the block's own share.
 It is measured from ideal supplies at feed points on the block's M9 straps, so every drop above them (bumps,
 package, chip-level grid) adds to it and must be budgeted at chip level. The sign-off run of
-``full_pass_4`` reads 1.39% (9.74 mV) on VDD and 1.53% (10.7 mV) on VSS, both estimates. A chip budget of
-2% for the whole path from bump to cell therefore leaves 0.61% on VDD and 0.47% on VSS for the levels above.
+``full_pass_7`` reads 1.39% (9.74 mV) on VDD and 1.55% (10.9 mV) on VSS, both estimates. A chip budget of
+2% for the whole path from bump to cell therefore leaves 0.61% on VDD and 0.45% on VSS for the levels above.
 
 The drop analysis assumes this bump model:
 
@@ -191,7 +198,7 @@ Pads                16 um square; pads that would leave the L are dropped, which
 Feed points         every 2 um along the M9 strap of the pad's rail under each pad, 216 for each rail
                     (``signoff/bumps.toml``, written by ``make bumps`` with ``scripts/bumps.py``)
 Load                3 mW for each of the sixteen macros, all active, and the cells' power from the sign-off power
-                    analysis (105.11 mW in all)
+                    analysis (104.61 mW in all, ``full_pass_7``)
 =================== ===========================================================================================
 
 M9 carries a VSS strap 3 um left and a VDD strap 3 um right of each pad column, so every pad has a strap of its
@@ -208,7 +215,7 @@ started by the AHB ``BIST`` register or by a rising edge on ``bist_start`` from 
 it reports on ``bist_done``, ``bist_fail`` and the ``BIST_FAIL`` register. A run with the flush that follows it
 takes 5,389 ``clk`` cycles from the first edge that samples ``bist_start`` high, and ``bist_done`` rises after
 5,132 (bench ``test=flushbist`` in the sign-off run of ``full_pass_2_patch``, on the RTL and the final netlist).
-The sign-off run of ``full_pass_4`` recorded the same 5,389 cycles.
+The sign-off runs of ``full_pass_4`` and ``full_pass_7`` recorded the same 5,389 cycles.
 The Alaotra-BTB BIST Register Map gives the registers, both start sequences and the macro behind each fail bit.
 
 Scan has eight chains, ``scan_in[i]`` to ``scan_out[i]`` on the left edge, shifted at 100 MHz with ``test_mode``
@@ -227,27 +234,25 @@ Chain Registers ``clk``   ``hclk``   Notes
 
 The lockup latch is stitched as ``DLLx1`` and was resized to ``DLLx2_ASAP7_75t_R`` by repair. The scan
 flip-flops (``SDFHx1``) have only an inverted output, so a chain of odd length inverts the shifted data. All
-eight chains of ``full_pass_4`` have even length and none inverts. ``make scan-sim`` traced the chains in
-its final netlist and shifted 704 bits through each with no mismatch and no unknown bit. Its final reports give
-the ``shift`` mode a setup slack of +569.5 ps at SS and +780.3 ps at FF (estimates).
+eight chains of ``full_pass_7`` have even length and none inverts. ``make scan-sim`` traced the chains in
+its final netlist and shifted a pattern through each with no mismatch and no unknown bit. Sign-off gives the
+``shift`` mode a setup slack of +618.9 ps at SS and +810.4 ps at FF, and a hold slack of +2.8 ps at FF
+(estimates).
 
 Estimates
 =========
 
 The SRAM Liberty has a typical view only (0.7 V, 25 C), and figures that rest on it are estimates: every setup
 and hold slack, the macro arcs inside the timing views, which come from the typical view at every corner, the
-power (105.11 mW) and the static drop computed from it. The clock figures above use that Liberty
+power (104.61 mW) and the static drop computed from it. The clock figures above use that Liberty
 only for the macros' clock-pin load and are estimates with the rest of the timing. The outline, pins, supply
 straps, bump model, BIST cycle counts and scan chains do not depend on it.
 
 Open items
 ==========
 
-The figures above come from ``full_pass_4``, release 1.0. A rebuild of that release failed ``shift`` hold at FF
-by 0.8 ps on the crossing from the BIST fail bits into the status synchronizer on ``hclk``, which the flow had never
-repaired. In release 1.0.1 (commit ``8056be8``) every repair session of the flow times that crossing as ``shift``
-does. Its first clean build, ``full_pass_5``, gave SIGNOFF PASS in ``make signoff`` and in the release run, with
-setup met by +10.2 ps at SS and hold by +5.6 ps at FF in every mode, and the crossings by +11.1 ps in ``shift``
-(estimates). Its ``clk`` skew at SS is 91.3 ps against 106.4 ps, and its drop and mean insertion
-differ from the tables above by under 2% (``runs/full_pass_5.rst``). A second clean build of that commit has not yet been routed. The bump pitch is to be settled with
-chip integration.
+The figures above come from ``full_pass_7``, release 1.1 (commit ``b5b3d72``). Against release 1.0.1 its tree
+cuts the ``clk`` skew at SS from 91.3 to 33.7 ps and the mean insertion from 356.1 to 312.3 ps, and the final
+layout holds 590 hold buffers instead of 3,583. Hold margins are thinner than 1.0.1's (+2.8 ps at FF), since
+the repair aims closer to zero. The delivered SDCs are one per mode and corner. The bump pitch is to be settled
+with chip integration.

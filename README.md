@@ -8,72 +8,78 @@ applied through a 16-entry update buffer that forwards pending writes to every r
 fabric clock holds the enables, flush and memory BIST control. The block is one flat ASAP7 layout on an
 L-shaped outline, with March C- BIST on every macro and eight scan chains.
 
-![routed layout of run full_pass_5, with the M8 (green) and M9 (orange) grid over the SRAMs (blue)](runs/final.png)
+![routed layout of run full_pass_7 (release 1.1), with the M8 (green) and M9 (orange) grid over the SRAMs (blue)](runs/final.png)
 
-This is **release 1.0**, signed off at commit `8232a77` on run `full_pass_4`. A rebuild of that commit in an
-empty folder failed sign-off on `shift` hold at FF by 0.8 ps, on the BIST fail bits that cross into the fabric
-clock's status synchronizer (`runs/release_1_0_rebuild.rst`). The flow's constraints had inherited the hold
-false paths between `clk` and `hclk`, which hold in the asynchronous functional and BIST modes only, so no repair
-ever saw a crossing that `shift` times at the common edge, and `full_pass_4` had passed it by 0.24 ps through
-placement alone. The rebuild also left the record at global route, because `optimize_mirroring` breaks ties
-differently from one session to the next.
+This is **release 1.1**, commit `b5b3d72`, built by run `full_pass_7`: `make signoff SIGNOFF_ARGS=--record` on a
+fresh clone in an empty build folder gave **SIGNOFF PASS** (27 checks passed; `lock`, `frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record` not
+applicable), and `signoff run signoff/alaotra_btb.toml --release` on the
+same build gave SIGNOFF PASS (28 passed); every project check passed (`runs/release_1_1.rst`). Release 1.1 rebuilds the clock tree
+from the floorplan, reorders the scan chains on it and repairs hold with the kit's hold buffers to a margin
+measured on the extraction. The RTL, the bench, the outline, the macros, the pins, the grid and the
+specification's margins are those of 1.0.1, and no timing exception was added.
 
-**Release 1.0.1** is commit `8056be8`, in which the flow repairs hold on every crossing (`runs/shift_hold.rst`),
-repeats stage for stage (`runs/repeat_test.rst`) and clears the kept wires that stopped the ECO's route
-(`runs/eco_route_cause.rst`). It is recorded in `runs/release_1_0_1.rst`. Two clean builds of it, `full_pass_5`
-and `full_pass_6`, each `make signoff SIGNOFF_ARGS=--record` from an empty folder, gave **SIGNOFF PASS** (27
-checks passed; `lock`, `frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable), and
-`signoff run signoff/alaotra_btb.toml --release` on the first gave SIGNOFF PASS (28 passed). The project's own
-checks passed in both. Every saved database of the second build, from synthesis to the final layout, equals the
-first's by content, and 114 of the 115 sign-off figures are equal (the other is a run time). Setup is met by
-+10.2 ps at SS and hold by +5.6 ps at FF in every mode, the crossings by +11.1 ps in `shift`. At `8056be8` a
-`make signoff` without `--record` fails `record` alone, since the record committed with that commit is release
-1.0's (15 timing exceptions, where 1.0.1 has 17). Release 1.0.1 misses the clock-path slew limit inside the
-tree (132.7 ps at SS at the input of an SRAM feed buffer), which the check at `8056be8` did not read
-(`runs/clock_slew_tree.rst`). What is weak or untested is listed under Verification notes.
+| Figure (estimates where they rest on the SRAM model) | 1.0 (`full_pass_4`) | 1.0.1 (`full_pass_5`) | 1.1 (`full_pass_7`) |
+|---|---|---|---|
+| `clk` register skew at SS, TT, FF (`func`) | 106.4, 86.7, 79.6 ps | 91.3, 77.0, 69.0 ps | 33.7, 28.2, 27.9 ps |
+| Mean insertion at SS | 353.7 ps | 356.1 ps | 312.3 ps |
+| Worst clock slew at any pin of the tree, SS | not read | 132.7 ps | 54.1 ps |
+| Setup WNS at SS, `func` and `bist` | +14.9 ps | +10.2 ps | +15.2 ps |
+| Hold WNS at FF, TT, SS (every mode) | +0.24 ps at FF (`shift`) | +5.6, +12.8, +15.2 ps | +2.8, +5.8, +9.4 ps |
+| Hold buffers in the final layout | 3,472 | 3,583 | 590 |
+| Cells, cell area | 57,855, 7,657.6 um2 | 58,011, 7,666.2 um2 | 54,510, 7,429.4 um2 |
+| Power at TT | 105.1 mW | 105.0 mW | 104.6 mW |
+| SLVT share | 0.9% | 0.8% | 0.6% |
 
-Commits after `8056be8` add the hand-off SDC per mode and corner with its check, the hold-buffer count, the
-clock-leaf listing and a clock-slew check that reads every pin of the tree. Since `a4e57d2` the flow builds the
-tree from the floorplan (the upper arm on a root of its own), reorders the scan chains leaf by leaf on the tree,
-and repairs hold to 5 ps (2 ps in the ECO) with the kit's hold buffers. From the same placement this took
-`clk` skew at SS on global route's estimate from 89.9 to 37.4 ps, the worst clock-tree slew from 189.6 to
-56.3 ps, and the hold buffers through global route from 3,496 to 590 (run `tree_flow`,
-`runs/tree_trials.rst`, `runs/hold_margin.rst`). Routed to a final layout in that trial, it read `clk` skew
-33.7 ps at SS, 54.1 ps of slew at the worst tree pin, 590 hold buffers and 54,510 cells, and `signoff run --only
-slack,clocks,electrical` passed (setup +15.2 ps at SS, hold +2.8 ps at FF). That is a trial from a saved
-placement with part of sign-off, not a release; the figures below are release 1.0.1's.
+Release 1.0 is commit `8232a77` (run `full_pass_4`, `runs/release_1_0.rst`). A rebuild of it failed `shift` hold
+at FF by 0.8 ps on the crossing from the BIST fail bits into the fabric clock's status synchronizer, which the
+flow had never repaired (`runs/release_1_0_rebuild.rst`). Release 1.0.1 is commit `8056be8` (runs `full_pass_5`
+and `full_pass_6`, `runs/release_1_0_1.rst`): the flow repairs hold on every crossing, repeats stage for stage
+and clears the kept wires that stopped the ECO's route; its two clean builds were equal database for database.
+Release 1.0.1 misses the clock-path slew limit inside the tree (132.7 ps at SS at the input of an SRAM feed
+buffer, `runs/clock_slew_tree.rst`); release 1.1 meets it.
+
+Open in release 1.1 (`runs/release_1_1.rst` lists each with its cause):
+
+- Sign-off's `clock_skew_ns` reads 51.7 ps at SS, over the 50 ps that this release aimed at, because it counts
+  the scan chains' lockup latch at its falling edge, which the tree delivers about 24 ps later than the rising
+  edge; the 4,759 registers' skew is 33.7 ps. A move of the latch at the tree stage cost 12.5 ps of setup at
+  global route through an unrelated hold buffer and was taken out (`runs/tree_trials.rst`).
+- 273 of the 590 hold buffers sit on port inputs, whose budgets start 0 ps after the reference register while
+  the arm's capture registers see the clock up to 29 ps later at FF; an earlier clock for them was not tried.
+- Hold at FF is +2.8 ps by design of the lower repair margins; hold at TT is not repaired by the flow.
+- Release 1.1 was built once; from the placement on, its databases equal those of the trial `tree_flow`.
 
 `lock` is not applicable in a clone that has no locked limits beside it. Run in the working checkout, where they
 are present, it passes on `signoff/alaotra_btb.limits.toml`.
 
 ## Targets and results
 
-Figures are from run `full_pass_5` (commit `8056be8`, `make signoff` and the release run on that build) unless a
-row names another run. Release 1.0's figures (`full_pass_4`) are in `runs/full_pass_5.rst` beside them.
+Figures are from run `full_pass_7` (release 1.1, commit `b5b3d72`, `make signoff` and the release run on that
+build) unless a row names another run. Releases 1.0 and 1.0.1 are set beside it in `runs/release_1_1.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.072 ns, WNS >= 0 | +10.2 ps in func and bist (sign-off, extracted final database); the patch stage swapped no cell | `full_pass_5`, 8056be8 |
-| Hold at FF (and SS, TT), every mode | >= 0 | +5.6 ps at FF in every mode (a scan link); the clock crossings +11.1 ps at FF in shift | `full_pass_5`, 8056be8 |
-| Data-pin slew and load | within the Liberty limits, every mode and corner | none over (sign-off electrical) | `full_pass_5`, 8056be8 |
-| Clock-path slew | at most 60 ps at every pin of the clock tree, every mode and corner | **missed**: 132.7 ps at SS at the input of an SRAM feed buffer, 27 tree pins over 60 ps (the corrected `make check-clocks`, `runs/clock_slew_tree.rst`); 39.1 ps at the registers' and SRAMs' clock pins, which were all that the check of `8056be8` read | `full_pass_5`, 8056be8 |
-| Port registers near the clock mean | within 53.6 ps | 20.2 ps at SS, 20.3 ps at TT, 20.2 ps at FF | `full_pass_5`, 8056be8 |
-| Cells | about 48,000 | 52,229 after synthesis (sign-off's count); 58,011 in the final layout | `full_pass_5`, 8056be8 |
-| Outline | the L of side 212.22 um, bounding box at most 45,040 um2 | 45,037 um2 | `full_pass_5`, 8056be8 |
-| Starting utilization | 53% | 52.9% of the L at the floorplan (`full_pass_1`); 58.0% in the final layout | `full_pass_5`, 8056be8 |
-| SLVT share | at most 35% of cells | 0.8% of the final layout | `full_pass_5`, 8056be8 |
-| Block lookups per cycle (one training in four cycles) | at least 1.5 | 1.75 | sign-off bench, `full_pass_5` |
-| Indirect predictions per cycle | at least 1.0 | 1.0 | sign-off bench, `full_pass_5` |
-| Trainings accepted per cycle | at least 0.25 | 0.25 | sign-off bench, `full_pass_5` |
-| Fetch to prediction | at most 5 cycles | 4 | sign-off bench, `full_pass_5` |
-| BIST, March C-, two backgrounds, 16 macros | under 6,000 cycles | 5,389 | sign-off bench, `full_pass_5` |
-| BIST on all 16 macros in netlist simulation, and a fault in each macro raising exactly its fail bit | passes | passes on the synthesis and final netlists (sign-off gatesim, 24 of 24) | release run on `full_pass_5`, 8056be8 |
-| Scan chains | 8, lengths within 5% | 8 chains of 604 registers; a shift through each passes on the final netlist | `full_pass_5`, 8056be8 |
-| Static IR drop per rail | at most 2% | VDD 1.39%, VSS 1.55% (bump model of the plan) | `full_pass_5`, 8056be8 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.072 ns, WNS >= 0 | +15.2 ps in func and bist (sign-off, extracted final database); the patch stage swapped no cell | `full_pass_7`, b5b3d72 |
+| Hold at FF (and SS, TT), every mode | >= 0 | +2.8 ps at FF, +5.8 ps at TT, +9.4 ps at SS, in every mode (a scan link at FF) | `full_pass_7`, b5b3d72 |
+| Data-pin slew and load | within the Liberty limits, every mode and corner | none over (sign-off electrical) | `full_pass_7`, b5b3d72 |
+| Clock-path slew | at most 60 ps at every pin of the clock tree, every mode and corner | 54.1 ps at SS, 47.0 ps at TT, 45.6 ps at FF, at `clkbuf_4_10_0_hclk/A` (`make check-clocks`, 8,331 pins) | `full_pass_7`, b5b3d72 |
+| Port registers near the clock mean | within 53.6 ps | 14.3 ps at SS, 11.9 ps at TT, 11.7 ps at FF | `full_pass_7`, b5b3d72 |
+| Cells | about 48,000 | 52,229 after synthesis (sign-off's count); 54,510 in the final layout | `full_pass_7`, b5b3d72 |
+| Outline | the L of side 212.22 um, bounding box at most 45,040 um2 | 45,037 um2 | `full_pass_7`, b5b3d72 |
+| Starting utilization | 53% | 52.9% of the L at the floorplan (`full_pass_1`); 57.3% in the final layout | `full_pass_7`, b5b3d72 |
+| SLVT share | at most 35% of cells | 0.6% of the final layout (332 cells) | `full_pass_7`, b5b3d72 |
+| Block lookups per cycle (one training in four cycles) | at least 1.5 | 1.75 | sign-off bench, `full_pass_7` |
+| Indirect predictions per cycle | at least 1.0 | 1.0 | sign-off bench, `full_pass_7` |
+| Trainings accepted per cycle | at least 0.25 | 0.25 | sign-off bench, `full_pass_7` |
+| Fetch to prediction | at most 5 cycles | 4 | sign-off bench, `full_pass_7` |
+| BIST, March C-, two backgrounds, 16 macros | under 6,000 cycles | 5,389 | sign-off bench, `full_pass_7` |
+| BIST on all 16 macros in netlist simulation, and a fault in each macro raising exactly its fail bit | passes | passes on the synthesis and final netlists (sign-off gatesim, 24 of 24) | `full_pass_7`, b5b3d72 |
+| Scan chains | 8, lengths within 5% | 8 chains of 604 registers; a shift through each passes on the final netlist | `full_pass_7`, b5b3d72 |
+| Static IR drop per rail | at most 2% | VDD 1.39%, VSS 1.55% (bump model of the plan) | `full_pass_7`, b5b3d72 |
 | Update-buffer depth | 8 to 24, 16 planned | 16 | synthesis, 8a5bea1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | release run on `full_pass_5`, 8056be8 |
-| Line and branch coverage | 90% | 99.6% of lines, 99.3% of branches | release run on `full_pass_5`, 8056be8 |
-| Power | no limit | 105.0 mW at TT (estimate) | `full_pass_5`, 8056be8 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `full_pass_7`, b5b3d72 |
+| Line and branch coverage | 90% | 99.6% of lines, 99.3% of branches | `full_pass_7`, b5b3d72 |
+| Power | no limit | 104.6 mW at TT (estimate), 91.4 mW of it in the macros | `full_pass_7`, b5b3d72 |
 
 Figures that rest on the SRAM Liberty, which has a typical corner only, are estimates. `runs/` holds the run
 table and a record of each run that decided something.
@@ -131,34 +137,33 @@ coalescing compare. BTB pushes take the lowest free entry and the credit rule ke
 push, so entry 15 never holds a BTB entry and no input reaches the mutant. The protocol models run at a buffer of
 two (and three for one case), not at the design's depth of 16.
 
-Open items and weak points of release 1.0.1, measured on `full_pass_5` unless named:
+Open items and weak points of release 1.1, measured on `full_pass_7` unless named:
 
-- The two clean builds of `8056be8` ran on one machine, at eight threads; the thread count was not varied.
-  The ECO was never run twice from one input in a repeat test; its outputs were equal across the two builds
-  (`runs/release_1_0_1.rst`).
-- Register skew of `clk` at SS is 91.3 ps (106.4 ps in `full_pass_4`). The causes are traced leaf by leaf in
-  `runs/skew_leaves.rst`: the upper arm's subtree is built in the lower half, and balancing delays are inherited
-  by child leaves. The flow since `a4e57d2` reads 37.4 ps at global route (`runs/tree_trials.rst`), but no
-  routed build has it yet. The final layout holds 3,583 hold buffers: 2,463 on scan links, 883 on port inputs,
-  217 between registers, 19 at SRAMs and 1 on a crossing (`make hold-buffers`).
+- Release 1.1 was built once, on one machine at eight threads. Its placement equals `full_pass_5`'s, and its
+  tree, global route, detailed route, ECO and final databases equal those of the trial `tree_flow`, which ran
+  the same flow from that placement (`runs/release_1_1.rst`); the two clean builds of 1.0.1 were equal stage
+  for stage. The thread count was not varied, and the ECO was never run twice from one input in a repeat test.
+- Sign-off's `clock_skew_ns` counts the lockup latch at its falling edge and reads 51.7 ps at SS; the registers'
+  skew is 33.7 ps. `make check-clocks` at `b5b3d72` reads registers only; since `cac7524` it reports latches as
+  sign-off counts them (`runs/tree_trials.rst`, The lockup latch).
+- 590 hold buffers remain: 317 on scan links between leaves and 273 on port inputs. The port-input class comes
+  from the budgets' minimum delay of 0 after the reference register against capture registers whose clock
+  arrives up to 29 ps later at FF (`runs/hold_margin.rst`). 696 leaf balancing delay cells (`clkdly*`) remain
+  in the tree.
 - The flow's own `shift` reports leave every register behind a clock gate untimed, since OpenSTA passes no edge
   through a gate whose SE is held at 1. The flow's repair sees them with `test_mode` free, and `make
-  check-hold-coverage` shows every endpoint that sign-off times in `shift` in the flow's table, equal within 1 ps
-  on `full_pass_4` (`runs/shift_hold.rst`). Hold at TT is not repaired or compared by the flow.
+  check-hold-coverage` finds every `shift` hold endpoint at FF that sign-off times in the flow's table, 10,868 of
+  10,869 within 1 ps. Hold at TT is not repaired or compared by the flow; sign-off reads +5.8 ps.
 - The wire estimate reads near-critical endpoints within 1.4 ps of the extraction on average, but single paths
-  scatter by about 13 ps either way, and its clock arrives 25 ps late on average
-  (`runs/parasitics_calibration.rst`). In `full_pass_5` global route read +19.8 ps at SS where the extraction
-  read -10.4 ps; the ECO repaired it.
-- Release 1.0.1's hand-off SDCs (`8056be8`) still resolve each port budget's reference register at SS, which
-  reads port hold at FF up to 6.5 ps worse than sign-off on `full_pass_4`. Later commits deliver one SDC per mode
-  and corner and check them (`make check-handoff-timing`, `doc/integration.rst`).
-- The ECO's route stopped on DRT-1231 where a kept wire ends on a scan pin's M2 shape at a worker edge, away
-  from every access point of the pin (`runs/eco_route_cause.rst`). The ECO now removes such wires before the
-  route; in `full_pass_5` it removed two and the route closed in one session. The check reads the access
-  points stored by the first route, and iterations after the third are not predicted, so the retry stays.
-- Release 1.0.1 misses the clock-path slew limit of 60 ps inside the tree: the inputs of the upper arm's SRAM
-  feed buffers read up to 132.7 ps at SS and 27 tree pins are over the limit in every mode
-  (`runs/clock_slew_tree.rst`). The check at `8056be8` read only the registers', SRAMs' and gates' clock pins
-  and passed, as did sign-off; the corrected check fails on that layout.
+  scatter by about 13 ps either way (`runs/parasitics_calibration.rst`). In `full_pass_7` global route read
+  +20.5 ps at SS where the extraction read -28.3 ps; the ECO repaired it with 11 cells.
+- Hold repair may spend setup. In a trial that moved the lockup latch at the tree stage (run `latch_tree`), it
+  put a second hold buffer on a port input whose path to another register then missed setup by 14.9 ps at
+  global route; the cause of that choice was not traced.
+- The ECO's route stopped on DRT-1231 in earlier builds where a kept wire ends on a scan pin's M2 shape at a
+  worker edge; the ECO removes such wires before the route (two in `full_pass_7`), and the retry stays
+  (`runs/eco_route_cause.rst`).
+- Releases 1.0 and 1.0.1 miss the clock-path slew limit inside the tree (132.7 ps at SS in 1.0.1,
+  `runs/clock_slew_tree.rst`), which the checks of their commits did not read; release 1.1 meets it.
 - Figures that rest on the SRAM's typical-only Liberty (every timing figure that touches a macro, power and
   drop) are estimates.
