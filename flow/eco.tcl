@@ -11,6 +11,8 @@ read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/clock_settings.tcl
 source $::env(FLOW_DIR)/figures.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
+source $::env(FLOW_DIR)/latch.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF)
 }
@@ -19,9 +21,10 @@ report_corners "eco, before"
 report_crossings "eco, before"
 
 set violations [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
-  || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
+  || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0
+  || [llength [late_latches $balance_tolerance]] > 0}]
 if {!$violations} {
-  puts "eco: no setup, hold, slew or capacitance violation, so the routed database is kept"
+  puts "eco: no setup, hold, slew or capacitance violation and no late latch, so the routed database is kept"
   write_db $::env(OUT)
   exit
 }
@@ -47,6 +50,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -verbose
 repair_hold $eco_hold_margin
+# after the repair, so that it sees the same database as before; the latch's two nets are routed again
+puts "eco: [rehang_late_latches $balance_tolerance $cluster_diameter $latch_net_slew] latches moved"
 report_corners "eco, after repair"
 report_crossings "eco, after repair"
 

@@ -133,7 +133,7 @@ $(FLOW)/%.spef: $(FLOW)/%.odb flow/extract.tcl
 	  || (tail -20 $(FLOW)/$*_extract.log; false)
 
 # ECO on the routed database for the last violations
-$(eval $(call content,eco,$(FLOW)/fill.odb $(FLOW)/fill.spef flow/eco.tcl flow/eco_route.tcl scripts/eco_access.py flow/fillers.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc,$(REPAIR_TNS)))
+$(eval $(call content,eco,$(FLOW)/fill.odb $(FLOW)/fill.spef flow/eco.tcl flow/eco_route.tcl scripts/eco_access.py flow/fillers.tcl flow/latch.tcl flow/clock_balance.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc,$(REPAIR_TNS)))
 $(FLOW)/eco.odb: $(FLOW)/eco.inputs
 	IN=$(FLOW)/fill.odb SPEF=$(FLOW)/fill.spef SDC=$(FLOW_SDC) OUT=$@ REPORTS=$(FLOW) $(OPENROAD) flow/eco.tcl \
 	  > $(FLOW)/eco.log 2>&1 || (tail -20 $(FLOW)/eco.log; false)

@@ -242,3 +242,26 @@ was not traced either. The move was taken out of the flow again (``2ab92f2``), s
 its leaf, and sign-off's skew figure with it. Not tried: the move after the tree stage's repair, or in the ECO,
 where only the latch's two nets would change; a hold repair at global route that may not spend setup, since
 setup has been repaired just before it there.
+
+The move in the ECO instead (run ``eco_latch``): ``flow/latch.tcl``, called by ``flow/eco.tcl`` after the ECO's
+repair, moves a latch whose late opening edge is more than 15 ps after its clock's registers' mean late arrival
+to the nearest clock net of its branch within 30 um that is expected to open it within 15 ps of that mean (the
+net's driver's rising edge plus the latch's own lag of its falling edge behind the rising one, read on the
+extraction) and whose slew is at most 40 ps. Only the latch's nets change, and the ECO routes them again with
+its other nets. Run from ``full_pass_7``'s routed and filled database (``make final`` in a build folder holding
+copies of ``full_pass_7``'s databases through fill, so every earlier stage was up to date):
+
+- the ECO read the latch at 372.4 ps against the registers' 336.3 ps (late edges at SS) and moved it from
+  ``clknet_leaf_22_clk_arm`` to ``clknet_4_6__leaf_clk_arm``, 15.6 um from that net's driver, expecting
+  341.8 ps; it added the same 11 cells as in ``full_pass_7`` and rerouted 107 nets (103 there), the route clean
+  in one session (39 min, 25.0 GB); the threshold-swap stage swapped nothing;
+- ``make check-clocks`` (``func``): the latch opens at 322.4 ps at SS, 10.0 ps after the register mean (239.6
+  and 195.3 ps at TT and FF, 4.7 and 3.5 ps after it); the registers' insertion, skew, SRAM clock pins and the
+  worst tree-pin slew are unchanged (33.7, 28.2 and 27.9 ps of skew), and the skew of registers and latch
+  together equals the registers';
+- ``signoff run --only slack,clocks,electrical,power``: all four passed; sign-off's ``clock_skew_ns`` 33.7 ps
+  (51.7 ps in ``full_pass_7``), setup +15.2 ps at SS, hold +2.8 ps at FF, +5.9 ps at TT and +9.4 ps at SS,
+  104.6 mW.
+
+This move is in the flow after release 1.1 (its commit follows ``92b9b45``); release 1.1 does not have it. No
+clean build has run it, and the rest of sign-off has not run on the trial's layout.
