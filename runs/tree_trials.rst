@@ -263,5 +263,5 @@ copies of ``full_pass_7``'s databases through fill, so every earlier stage was u
   (51.7 ps in ``full_pass_7``), setup +15.2 ps at SS, hold +2.8 ps at FF, +5.9 ps at TT and +9.4 ps at SS,
   104.6 mW.
 
-This move is in the flow after release 1.1 (its commit follows ``92b9b45``); release 1.1 does not have it. No
+This move is in the flow since commit ``7df7f73``, after release 1.1, which does not have it. No
 clean build has run it, and the rest of sign-off has not run on the trial's layout.

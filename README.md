@@ -11,12 +11,12 @@ L-shaped outline, with March C- BIST on every macro and eight scan chains.
 ![routed layout of run full_pass_7 (release 1.1), with the M8 (green) and M9 (orange) grid over the SRAMs (blue)](runs/final.png)
 
 This is **release 1.1**, commit `b5b3d72`, built by run `full_pass_7`: `make signoff SIGNOFF_ARGS=--record` on a
-fresh clone in an empty build folder gave **SIGNOFF PASS** (27 checks passed; `lock`, `frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record` not
-applicable), and `signoff run signoff/alaotra_btb.toml --release` on the
-same build gave SIGNOFF PASS (28 passed); every project check passed (`runs/release_1_1.rst`). Release 1.1 rebuilds the clock tree
-from the floorplan, reorders the scan chains on it and repairs hold with the kit's hold buffers to a margin
-measured on the extraction. The RTL, the bench, the outline, the macros, the pins, the grid and the
-specification's margins are those of 1.0.1, and no timing exception was added.
+fresh clone in an empty build folder gave **SIGNOFF PASS** (27 checks passed; `lock`, `frozen`, `antenna`,
+`rebuilt`, `levels`, `faults` and `record` not applicable), and `signoff run signoff/alaotra_btb.toml --release`
+on the same build gave SIGNOFF PASS (28 passed); every project check passed (`runs/release_1_1.rst`). Release
+1.1 rebuilds the clock tree from the floorplan, reorders the scan chains on it and repairs hold with the kit's
+hold buffers to a margin measured on the extraction. The RTL, the bench, the outline, the macros, the pins, the
+grid and the specification's margins are those of 1.0.1, and no timing exception was added.
 
 | Figure (estimates where they rest on the SRAM model) | 1.0 (`full_pass_4`) | 1.0.1 (`full_pass_5`) | 1.1 (`full_pass_7`) |
 |---|---|---|---|
@@ -43,7 +43,9 @@ Open in release 1.1 (`runs/release_1_1.rst` lists each with its cause):
 - Sign-off's `clock_skew_ns` reads 51.7 ps at SS, over the 50 ps that this release aimed at, because it counts
   the scan chains' lockup latch at its falling edge, which the tree delivers about 24 ps later than the rising
   edge; the 4,759 registers' skew is 33.7 ps. A move of the latch at the tree stage cost 12.5 ps of setup at
-  global route through an unrelated hold buffer and was taken out (`runs/tree_trials.rst`).
+  global route through an unrelated hold buffer and was taken out. Since `7df7f73`, after the release, the ECO
+  moves the latch instead; run from 1.1's routed database, that read 33.7 ps for sign-off's figure with slack,
+  clocks, electrical and power passed (run `eco_latch`, `runs/tree_trials.rst`). No clean build has it yet.
 - 273 of the 590 hold buffers sit on port inputs, whose budgets start 0 ps after the reference register while
   the arm's capture registers see the clock up to 29 ps later at FF; an earlier clock for them was not tried.
 - Hold at FF is +2.8 ps by design of the lower repair margins; hold at TT is not repaired by the flow.
