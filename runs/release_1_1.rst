@@ -186,8 +186,8 @@ What stays open
 - Sign-off's ``clock_skew_ns`` is 51.7 ps at SS, over the job's 50 ps, because it counts the lockup latch at
   its falling edge (above). The registers' skew is 33.7 ps. A move of the latch at the tree stage was tried
   and taken out again; the ECO has moved it since ``7df7f73``, which on this release's routed database gave
-  33.7 ps for sign-off's figure with slack, clocks, electrical and power passed (run ``eco_latch``,
-  ``runs/tree_trials.rst``). That commit is not released and no clean build has run it.
+  33.7 ps for sign-off's figure, and ``make signoff`` on that build passed in full (run ``eco_latch``,
+  ``runs/tree_trials.rst``). That commit is not released, and no clean build from an empty folder has run it.
 - 273 hold buffers sit on port inputs. Each port budget counts its earliest change 0 ps after the reference
   register's clock, and the capture registers in the arm see the clock up to 29 ps later at FF, about 20 ps of
   it the 5% derate on two clock paths that share only the root (``runs/hold_margin.rst``). An earlier clock

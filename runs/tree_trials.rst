@@ -263,5 +263,9 @@ copies of ``full_pass_7``'s databases through fill, so every earlier stage was u
   (51.7 ps in ``full_pass_7``), setup +15.2 ps at SS, hold +2.8 ps at FF, +5.9 ps at TT and +9.4 ps at SS,
   104.6 mW.
 
-This move is in the flow since commit ``7df7f73``, after release 1.1, which does not have it. No
-clean build has run it, and the rest of sign-off has not run on the trial's layout.
+``make signoff`` at ``7df7f73`` in that build folder then built the views and ran the whole sign-off, with
+every earlier stage up to date by content: SIGNOFF PASS (28 passed, ``record`` among them against release 1.1's
+figures; lock, frozen, antenna, rebuilt, levels and faults not applicable), and every project check passed
+(floorplan, SLVT, scan shift, the four-state check, arcs, views, pin order, hold coverage and the hand-off
+timing, 0.00 ps in nine mode and corner pairs). This move is in the flow since commit ``7df7f73``, after
+release 1.1, which does not have it; no clean build from an empty folder has run it.

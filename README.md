@@ -44,8 +44,9 @@ Open in release 1.1 (`runs/release_1_1.rst` lists each with its cause):
   the scan chains' lockup latch at its falling edge, which the tree delivers about 24 ps later than the rising
   edge; the 4,759 registers' skew is 33.7 ps. A move of the latch at the tree stage cost 12.5 ps of setup at
   global route through an unrelated hold buffer and was taken out. Since `7df7f73`, after the release, the ECO
-  moves the latch instead; run from 1.1's routed database, that read 33.7 ps for sign-off's figure with slack,
-  clocks, electrical and power passed (run `eco_latch`, `runs/tree_trials.rst`). No clean build has it yet.
+  moves the latch instead; run from 1.1's routed database, that read 33.7 ps for sign-off's figure, and `make
+  signoff` on that build gave SIGNOFF PASS with every project check passed (run `eco_latch`,
+  `runs/tree_trials.rst`). No clean build from an empty folder has it yet.
 - 273 of the 590 hold buffers sit on port inputs, whose budgets start 0 ps after the reference register while
   the arm's capture registers see the clock up to 29 ps later at FF; an earlier clock for them was not tried.
 - Hold at FF is +2.8 ps by design of the lower repair margins; hold at TT is not repaired by the flow.
