@@ -1,8 +1,9 @@
 # times in ps, capacitance in fF; test_mode and scan_en are left free here so that the
 # flow repairs shift paths too, and each mode's file holds them by case analysis
 
-# clocks
-create_clock -name clk -period 1072 [get_ports clk]
+# clocks; the core clock's period is the speed bin's (core_period.sdc), the fabric's is fixed
+source [file join [file dirname [info script]] core_period.sdc]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -61,12 +62,12 @@ set_output_delay {*}$fabric -min 0 [get_ports scan_out[7]]
 # bist_start comes from the chip's test controller on no clock and is taken in by a two-stage
 # synchronizer, so only its wire delay to the first stage is bounded, with no hold check
 set_input_delay {*}$core 0 [get_ports bist_start]
-set_max_delay 1072 -ignore_clock_latency -from [get_ports bist_start]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports bist_start]
 set_false_path -hold -from [get_ports bist_start]
 
 # clk and hclk meet only in the synchronizers and the command handshake, so each crossing is
 # bounded to one core period without clock latency; whether it keeps a hold check depends on the
 # mode (asynchronous in the functional and BIST modes, one waveform in shift), so each mode's file
 # says so, and the flow's constraints keep it
-set_max_delay 1072 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 1072 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]

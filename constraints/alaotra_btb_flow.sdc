@@ -12,10 +12,11 @@ set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}] -to [get_clock
 # the same ten cycles to the fabric clock's registers, where the crossing bound of one core period
 # would otherwise apply to the test controls, which are not a crossing in any mode; their hold
 # check there stays at the common edge of the two clocks, the launching edge
-set_max_delay 10720 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks hclk]
+set_max_delay [expr {10 * $core_period}] -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks hclk]
 
 # the crossings between clk and hclk keep their hold check here, although the functional and BIST
 # modes drop it: in shift both clocks come from one tester waveform and every crossing is held to
-# hold at the common edge, and with these periods (1072 and 2500 ps, both edges at 0) the flow's
-# hold check on a crossing is that same check, so each hold repair of the flow covers the shift
+# hold at the common edge; both clocks have a rising edge at 0 in this file too (the core period
+# being 937 or 1072 ps, the fabric's 2500 ps), and that pair of edges gives the strictest hold check of
+# a crossing, with a requirement of 0, so each hold repair of the flow covers the shift
 # crossings, the lockup latch of chain 7 included

@@ -14,8 +14,9 @@ ci: ci-function ci-early check-floorplan ci-repeat test-db-content test-compare-
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci -j $(THREADS)
 
+# the early check at each speed bin's period
 ci-early: $(FLOW)/gpl.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/gpl.odb -j $(THREADS)
+	$(foreach bin,$(BINS),signoff run $(SIGNOFF_CONFIG_$(bin)) --early $(FLOW)/gpl.odb -j $(THREADS) &&) true
 
 ci-repeat: $(FLOW)/gpl.odb
 	$(MAKE) repeat-test REPEAT_STAGES="floorplan scan grid gpl"

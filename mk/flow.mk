@@ -1,6 +1,18 @@
 FLOW_HOME ?= /opt/orfs/flow
 THREADS := 8
 FLOW := build/flow
+
+# The speed bins, one layout for both: the performance bin runs the core clock at 937 ps and the
+# efficiency bin at 1072 ps (the requirements' 933 MHz). The flow builds and repairs at the faster
+# bin's period; sign-off judges the final layout at each bin's period. The constraints read the period
+# from CORE_PERIOD_PS and have no default for it.
+BINS := performance efficiency
+PERIOD_PS_performance := 937
+PERIOD_PS_efficiency := 1072
+SIGNOFF_CONFIG_performance := signoff/alaotra_btb.toml
+SIGNOFF_CONFIG_efficiency := signoff/alaotra_btb_efficiency.toml
+CORE_PERIOD_PS := $(PERIOD_PS_performance)
+export CORE_PERIOD_PS
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
 # the platform's own list, with DFFHQx4 added, since it has no scan twin; synthesis maps to LVT
@@ -12,7 +24,7 @@ SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 
 ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_ROOT=$(CURDIR) \
   WORK_HOME=$(CURDIR)/$(FLOW)/orfs RTL_FILES="$(addprefix $(CURDIR)/,$(RTL_FILES))" NUM_CORES=$(THREADS) \
-  DONT_USE_CELLS="$(SYNTH_DONT_USE)"
+  DONT_USE_CELLS="$(SYNTH_DONT_USE)" ABC_CLOCK_PERIOD_IN_PS=$(CORE_PERIOD_PS)
 ORFS_RESULTS := $(FLOW)/orfs/results/asap7/alaotra_btb/base
 ORFS_REPORTS := $(FLOW)/orfs/reports/asap7/alaotra_btb/base
 REPAIR_TNS ?= 100
@@ -26,7 +38,7 @@ TCL_COMMON := flow/libraries.tcl flow/settings.tcl flow/layer_rc.tcl
 define content
 $(FLOW)/$(1).inputs: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@{ sha256sum $(2); echo '$(3)'; echo 'core period $(CORE_PERIOD_PS) ps'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -34,7 +46,7 @@ endef
 FORCE:
 
 # synthesis in ORFS
-$(eval $(call content,synth,$(RTL_FILES) flow/config.mk constraints/alaotra_btb.sdc,$(SYNTH_DONT_USE)))
+$(eval $(call content,synth,$(RTL_FILES) flow/config.mk constraints/alaotra_btb.sdc constraints/core_period.sdc,$(SYNTH_DONT_USE)))
 $(FLOW)/synth.v: $(FLOW)/synth.inputs
 	$(ORFS) clean_synth
 	$(ORFS) synth > $(FLOW)/synth.log 2>&1 || (tail -20 $(FLOW)/synth.log; false)
@@ -43,7 +55,7 @@ $(FLOW)/synth.v: $(FLOW)/synth.inputs
 synth: $(FLOW)/synth.v
 
 # floorplan, scan flops and power grid
-$(eval $(call content,floorplan,$(FLOW)/synth.v flow/floorplan.tcl $(TCL_COMMON) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc))
+$(eval $(call content,floorplan,$(FLOW)/synth.v flow/floorplan.tcl $(TCL_COMMON) constraints/alaotra_btb.sdc constraints/core_period.sdc constraints/alaotra_btb_flow.sdc))
 $(FLOW)/floorplan.odb: $(FLOW)/floorplan.inputs
 	NETLIST=$(FLOW)/synth.v SDC=$(FLOW_SDC) OUT=$@ $(OPENROAD) flow/floorplan.tcl > $(FLOW)/floorplan.log 2>&1 \
 	  || (tail -20 $(FLOW)/floorplan.log; false)
@@ -60,21 +72,21 @@ $(FLOW)/grid.odb: $(FLOW)/grid.inputs
 floorplan: $(FLOW)/grid.odb
 
 # global placement and scan stitching
-$(eval $(call content,gpl,$(FLOW)/grid.odb flow/gpl.tcl flow/stitch.tcl $(TCL_COMMON) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc))
+$(eval $(call content,gpl,$(FLOW)/grid.odb flow/gpl.tcl flow/stitch.tcl $(TCL_COMMON) constraints/alaotra_btb.sdc constraints/core_period.sdc constraints/alaotra_btb_flow.sdc))
 $(FLOW)/gpl.odb: $(FLOW)/gpl.inputs
 	IN=$(FLOW)/grid.odb SDC=$(FLOW_SDC) OUT=$@ $(OPENROAD) flow/gpl.tcl > $(FLOW)/gpl.log 2>&1 \
 	  || (tail -20 $(FLOW)/gpl.log; false)
 gpl: $(FLOW)/gpl.odb
 
 # timing repair and detailed placement
-$(eval $(call content,place,$(FLOW)/gpl.odb flow/place.tcl $(TCL_COMMON) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc))
+$(eval $(call content,place,$(FLOW)/gpl.odb flow/place.tcl $(TCL_COMMON) constraints/alaotra_btb.sdc constraints/core_period.sdc constraints/alaotra_btb_flow.sdc))
 $(FLOW)/place.odb: $(FLOW)/place.inputs
 	IN=$(FLOW)/gpl.odb SDC=$(FLOW_SDC) OUT=$@ $(OPENROAD) flow/place.tcl > $(FLOW)/place.log 2>&1 \
 	  || (tail -20 $(FLOW)/place.log; false)
 
 MODES := func bist
 $(foreach mode,$(MODES),$(eval $(call content,place_$(mode),$(FLOW)/place.odb flow/report.tcl $(TCL_COMMON) \
-  constraints/alaotra_btb.sdc constraints/alaotra_btb_$(mode).sdc)))
+  constraints/alaotra_btb.sdc constraints/core_period.sdc constraints/alaotra_btb_$(mode).sdc)))
 $(FLOW)/place_%.rpt: $(FLOW)/place_%.inputs
 	IN=$(FLOW)/place.odb SDC=$(CURDIR)/constraints/alaotra_btb_$*.sdc MODE=$* $(OPENROAD) flow/report.tcl > $@ 2>&1 \
 	  || (tail -20 $@; false)
@@ -103,14 +115,14 @@ clean::
 
 # clock tree, with timing repair against the propagated tree
 POST_CTS_TCL := $(TCL_COMMON) flow/clock_settings.tcl flow/figures.tcl
-$(eval $(call content,cts,$(FLOW)/place.odb flow/cts.tcl flow/clock_balance.tcl flow/restitch.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc,$(REPAIR_TNS)))
+$(eval $(call content,cts,$(FLOW)/place.odb flow/cts.tcl flow/clock_balance.tcl flow/restitch.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/core_period.sdc constraints/alaotra_btb_flow.sdc,$(REPAIR_TNS)))
 $(FLOW)/cts.odb: $(FLOW)/cts.inputs
 	IN=$(FLOW)/place.odb SDC=$(FLOW_SDC) OUT=$@ PRE_REPAIR=$(FLOW)/cts_tree.odb $(OPENROAD) flow/cts.tcl > $(FLOW)/cts.log 2>&1 \
 	  || (tail -20 $(FLOW)/cts.log; false)
 cts: $(FLOW)/cts.odb
 
 # global route with repair, then detailed route and fill
-$(eval $(call content,grt,$(FLOW)/cts.odb flow/grt.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc,$(REPAIR_TNS)))
+$(eval $(call content,grt,$(FLOW)/cts.odb flow/grt.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/core_period.sdc constraints/alaotra_btb_flow.sdc,$(REPAIR_TNS)))
 $(FLOW)/grt.odb: $(FLOW)/grt.inputs
 	IN=$(FLOW)/cts.odb SDC=$(FLOW_SDC) OUT=$@ REPORTS=$(FLOW) $(OPENROAD) flow/grt.tcl > $(FLOW)/grt.log 2>&1 \
 	  || (tail -20 $(FLOW)/grt.log; false)
@@ -133,7 +145,7 @@ $(FLOW)/%.spef: $(FLOW)/%.odb flow/extract.tcl
 	  || (tail -20 $(FLOW)/$*_extract.log; false)
 
 # ECO on the routed database for the last violations
-$(eval $(call content,eco,$(FLOW)/fill.odb $(FLOW)/fill.spef flow/eco.tcl flow/eco_route.tcl scripts/eco_access.py flow/fillers.tcl flow/latch.tcl flow/clock_balance.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc,$(REPAIR_TNS)))
+$(eval $(call content,eco,$(FLOW)/fill.odb $(FLOW)/fill.spef flow/eco.tcl flow/eco_route.tcl scripts/eco_access.py flow/fillers.tcl flow/latch.tcl flow/clock_balance.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/core_period.sdc constraints/alaotra_btb_flow.sdc,$(REPAIR_TNS)))
 $(FLOW)/eco.odb: $(FLOW)/eco.inputs
 	IN=$(FLOW)/fill.odb SPEF=$(FLOW)/fill.spef SDC=$(FLOW_SDC) OUT=$@ REPORTS=$(FLOW) $(OPENROAD) flow/eco.tcl \
 	  > $(FLOW)/eco.log 2>&1 || (tail -20 $(FLOW)/eco.log; false)
@@ -151,7 +163,7 @@ test-eco-access:
 # corner, as sign-off times them; the wires stay as routed
 PATCH_MODES := func bist
 $(eval $(call content,patch,$(FLOW)/eco.odb $(FLOW)/eco.spef flow/patch.tcl flow/hold_guard.tcl flow/corner_libraries.tcl \
-  flow/open_corner.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc \
+  flow/open_corner.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/core_period.sdc constraints/alaotra_btb_flow.sdc \
   $(foreach mode,$(PATCH_MODES),constraints/alaotra_btb_$(mode).sdc)))
 $(FLOW)/final.odb: $(FLOW)/patch.inputs
 	IN=$(FLOW)/eco.odb SPEF=$(FLOW)/eco.spef SDC=$(FLOW_SDC) CORNER=fast OUT=$(FLOW)/patch_guard.txt \
@@ -171,7 +183,7 @@ FINAL_CORNERS := slow fast
 FINAL_REPORTS := $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(FLOW)/final_$(mode)_$(corner).rpt))
 $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(eval $(call content,final_$(mode)_$(corner),\
   $(FLOW)/final.odb $(FLOW)/final.spef flow/final_report.tcl flow/corner_libraries.tcl flow/open_corner.tcl $(TCL_COMMON) \
-  constraints/alaotra_btb.sdc constraints/alaotra_btb_$(mode).sdc))))
+  constraints/alaotra_btb.sdc constraints/core_period.sdc constraints/alaotra_btb_$(mode).sdc))))
 $(FLOW)/final_%.rpt: $(FLOW)/final_%.inputs
 	IN=$(FLOW)/final.odb SPEF=$(FLOW)/final.spef SDC=$(CURDIR)/constraints/alaotra_btb_$(word 1,$(subst _, ,$*)).sdc \
 	  MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
@@ -200,7 +212,6 @@ bumps: $(FLOW)/grid.odb scripts/bumps.py
 .PHONY: bumps
 
 # clock skew, insertion delay and clock-path slew of the final layout, by mode and corner
-SIGNOFF_CONFIG ?= signoff/alaotra_btb.toml
 CHECK_CORNERS := slow typical fast
 CLOCK_CHECKS := $(foreach mode,$(FINAL_MODES),$(foreach corner,$(CHECK_CORNERS),$(FLOW)/clocks_$(mode)_$(corner).rpt))
 $(FLOW)/clocks_%.rpt: $(FLOW)/final.odb $(FLOW)/final.spef scripts/check_clocks.tcl $(SDC_FILES)
@@ -225,13 +236,15 @@ tree-clocks:
 	$(MAKE) -k $(TREE_CLOCKS)
 .PHONY: tree-clocks
 
-# the whole build to GDS and views, the sign-off command and the project's own checks; a failed
-# check does not stop the others, and the target fails at the end. SIGNOFF_ARGS=--record writes the
-# run's figures to runs/signoff.csv, as a change that moves them needs
+# the whole build to GDS and views, the sign-off command at each bin's period and the project's own
+# checks; a failed check does not stop the others, and the target fails at the end.
+# SIGNOFF_ARGS=--record writes each bin's figures to runs/signoff.csv under its configuration's name,
+# as a change that moves them needs
 SIGNOFF_ARGS ?=
 signoff: $(FLOW)/synth.v final views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D flow=$(FLOW) $(SIGNOFF_ARGS) || status=1; \
+	$(foreach bin,$(BINS),echo "sign-off, $(bin) bin, $(PERIOD_PS_$(bin)) ps"; \
+	  signoff run $(SIGNOFF_CONFIG_$(bin)) -j $(THREADS) -D flow=$(FLOW) $(SIGNOFF_ARGS) || status=1;) \
 	$(MAKE) CHECK_ODB=$(FLOW)/final.odb check-floorplan || status=1; \
 	openroad -no_init -exit -python scripts/check_slvt.py $(FLOW)/final.odb || status=1; \
 	$(MAKE) -k check-clocks || status=1; \

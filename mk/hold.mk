@@ -2,8 +2,9 @@
 # layout is timed with the flow's constraints at each corner (flow/hold_endpoints.tcl), and every
 # endpoint that sign-off times for hold in each mode must be in that table with a slack no better
 # than sign-off's by more than 1 ps (scripts/compare_hold.py). Sign-off's tables come from its
-# last run in SIGNOFF_OUT; the typical corner, where the flow repairs nothing, is not compared.
-SIGNOFF_OUT ?= build/signoff/alaotra_btb
+# last run of each speed bin's configuration in SIGNOFF_OUTS; the typical corner, where the flow
+# repairs nothing, is not compared.
+SIGNOFF_OUTS ?= build/signoff/alaotra_btb build/signoff/alaotra_btb_efficiency
 HOLD_CORNERS := slow:SS fast:FF
 HOLD_TABLES := $(foreach pair,$(HOLD_CORNERS),$(FLOW)/hold_flow_$(word 1,$(subst :, ,$(pair))).tsv)
 
@@ -15,10 +16,11 @@ $(FLOW)/hold_flow_%.tsv: $(FLOW)/final.odb $(FLOW)/final.spef flow/hold_endpoint
 
 check-hold-coverage: $(HOLD_TABLES)
 	status=0; for pair in $(HOLD_CORNERS); do corner=$${pair%%:*}; signoff_corner=$${pair##*:}; \
-	  for mode in $(FINAL_MODES); do echo "hold coverage, $$mode at $$signoff_corner:"; \
+	  for out in $(SIGNOFF_OUTS); do for mode in $(FINAL_MODES); do \
+	    echo "hold coverage, $$mode at $$signoff_corner, $$out:"; \
 	    python3 scripts/compare_hold.py $(FLOW)/hold_flow_$$corner.tsv \
-	      $(SIGNOFF_OUT)/timing/$$mode/$$signoff_corner/sta.tsv || status=1; \
-	  done; done; exit $$status
+	      $$out/timing/$$mode/$$signoff_corner/sta.tsv || status=1; \
+	  done; done; done; exit $$status
 
 # the comparison, seen to fail: an endpoint missing from the flow's table, one that the flow reads
 # better than sign-off, and a table that cannot be parsed

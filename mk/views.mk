@@ -16,11 +16,14 @@ $(VIEWS)/alaotra_btb_%.lib: $(CORNER_SESSION) $(patsubst constraints/%,$(VIEWS)/
 # against a named register and need no sign-off helper to read. Sign-off picks the register nearest
 # the mean clock arrival at each corner alone, and the one picked at SS is early at FF, so one file
 # resolved at SS read FF hold at the fetch and training inputs 6.5 ps worse than sign-off
-VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/alaotra_btb_$(mode)_$(corner).sdc))
+VIEW_SDCS := $(foreach bin,$(BINS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(VIEWS)/alaotra_btb_$(bin)_$(mode)_$(corner).sdc)))
+# each speed bin's constraints carry that bin's core period (bin, mode and corner from the name)
+view_word = $(word $(1),$(subst _, ,$(2)))
 $(VIEW_SDCS): $(VIEWS)/alaotra_btb_%.sdc: $(CORNER_SESSION) $(SDC_FILES)
 	@mkdir -p $(@D)
-	IN=$(FLOW)/final.odb SPEF=$(FLOW)/final.spef SDC=$(CURDIR)/constraints/alaotra_btb_$(word 1,$(subst _, ,$*)).sdc \
-	  CORNER=$(word 2,$(subst _, ,$*)) OUT=$@ \
+	IN=$(FLOW)/final.odb SPEF=$(FLOW)/final.spef SDC=$(CURDIR)/constraints/alaotra_btb_$(call view_word,2,$*).sdc \
+	  CORNER=$(call view_word,3,$*) OUT=$@ CORE_PERIOD_PS=$(PERIOD_PS_$(call view_word,1,$*)) \
 	  $(OPENROAD) flow/timing_view.tcl > $(VIEWS)/sdc_$*.log 2>&1 || (tail -20 $(VIEWS)/sdc_$*.log; false)
 
 # the abstract session also writes the final netlist, with and without supply pins
@@ -48,7 +51,8 @@ READ_OPENROAD := FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads 4 scrip
 READ_STA := FLOW_HOME=$(FLOW_HOME) sta -no_init -no_splash -exit -threads 4 scripts/read_view.tcl
 VIEW_PORTS := python3 scripts/view_ports.py
 VIEW_CHECKS := netlist netlist_power linked abstract $(foreach corner,$(VIEW_CORNERS),liberty_$(corner) \
-  yosys_$(corner) spef_$(corner)) $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),sdc_$(mode)_$(corner)))
+  yosys_$(corner) spef_$(corner)) $(foreach bin,$(BINS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  sdc_$(bin)_$(mode)_$(corner))))
 
 $(CHECK_OUT)/chip_top.v: doc/interface.rst scripts/interface_plan.py scripts/view_ports.py
 	@mkdir -p $(@D)
@@ -99,8 +103,10 @@ $(CHECK_OUT)/yosys_%.ok: $(CHECK_OUT)/yosys_%.json $(CHECK_OUT)/netlist.log
 	$(VIEW_PORTS) yosys $< --netlist $(CHECK_OUT)/netlist.log && touch $@
 $(CHECK_OUT)/spef_%.ok: $(CHECK_OUT)/spef_%.log $(CHECK_OUT)/netlist.log
 	$(VIEW_PORTS) spef $(CHECK_VIEWS)/alaotra_btb_$*.spef $< --netlist $(CHECK_OUT)/netlist.log && touch $@
+# a functional or BIST constraint file must give clk its bin's period; shift runs at the tester's
 $(CHECK_OUT)/sdc_%.ok: $(CHECK_OUT)/sdc_%.log
-	$(VIEW_PORTS) sdc $< && touch $@
+	$(VIEW_PORTS) sdc $< $(if $(filter shift,$(call view_word,2,$*)),,--clock-period clk=$(PERIOD_PS_$(call view_word,1,$*))) \
+	  && touch $@
 
 # every read runs afresh, and one that fails does not stop the others; the reads' own logs are kept
 .SECONDARY: $(foreach check,$(VIEW_CHECKS),$(CHECK_OUT)/$(check).log) \
@@ -141,21 +147,21 @@ test-check-views:
 
 # the worst port setup and hold of each port group, timed on the final layout with the mode's own
 # constraints as sign-off times them, and on the delivered netlist, SPEF and SDC of that mode and
-# corner; one corner a session, and the two must agree within 1 ps
+# corner, in each speed bin at its own period; one corner a session, and the two must agree within 1 ps
 HANDOFF_OUT ?= $(FLOW)/handoff_timing
 PORT_TIMING := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow THREADS=4 openroad -no_init -exit scripts/port_timing.tcl
 COMPARE_PORT_TIMING := python3 scripts/compare_port_timing.py
-HANDOFF_CASES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+HANDOFF_CASES := $(foreach bin,$(BINS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(bin)_$(mode)_$(corner))))
 
 $(HANDOFF_OUT)/design_%.tsv:
 	@mkdir -p $(@D)
-	STEP=design IN=$(FLOW)/final.odb SPEF=$(FLOW)/final.spef \
-	  SDC=$(CURDIR)/constraints/alaotra_btb_$(word 1,$(subst _, ,$*)).sdc CORNER=$(word 2,$(subst _, ,$*)) OUT=$@ \
+	STEP=design IN=$(FLOW)/final.odb SPEF=$(FLOW)/final.spef CORE_PERIOD_PS=$(PERIOD_PS_$(call view_word,1,$*)) \
+	  SDC=$(CURDIR)/constraints/alaotra_btb_$(call view_word,2,$*).sdc CORNER=$(call view_word,3,$*) OUT=$@ \
 	  $(PORT_TIMING) > $(@:.tsv=.log) 2>&1 || (tail -5 $(@:.tsv=.log); false)
 $(HANDOFF_OUT)/view_%.tsv:
 	@mkdir -p $(@D)
-	STEP=view NETLIST=$(CHECK_VIEWS)/alaotra_btb.v SPEF=$(CHECK_VIEWS)/alaotra_btb_$(word 2,$(subst _, ,$*)).spef \
-	  SDC=$(CHECK_VIEWS)/alaotra_btb_$*.sdc CORNER=$(word 2,$(subst _, ,$*)) OUT=$@ \
+	STEP=view NETLIST=$(CHECK_VIEWS)/alaotra_btb.v SPEF=$(CHECK_VIEWS)/alaotra_btb_$(call view_word,3,$*).spef \
+	  SDC=$(CHECK_VIEWS)/alaotra_btb_$*.sdc CORNER=$(call view_word,3,$*) OUT=$@ \
 	  $(PORT_TIMING) > $(@:.tsv=.log) 2>&1 || (tail -5 $(@:.tsv=.log); false)
 $(HANDOFF_OUT)/%.ok: $(HANDOFF_OUT)/design_%.tsv $(HANDOFF_OUT)/view_%.tsv
 	$(COMPARE_PORT_TIMING) $^ > $(@:.ok=.txt) 2>&1; status=$$?; \
@@ -178,7 +184,7 @@ test-handoff-timing:
 	STEP=design IN=$(FLOW)/final.odb SPEF=$(FLOW)/final.spef SDC=$(CURDIR)/constraints/alaotra_btb_func.sdc \
 	  CORNER=fast OUT=$(HANDOFF_TEST)/design.tsv $(PORT_TIMING) > $(HANDOFF_TEST)/design.log 2>&1
 	STEP=view NETLIST=$(CHECK_VIEWS)/alaotra_btb.v SPEF=$(CHECK_VIEWS)/alaotra_btb_fast.spef \
-	  SDC=$(CHECK_VIEWS)/alaotra_btb_func_slow.sdc CORNER=fast OUT=$(HANDOFF_TEST)/view.tsv \
+	  SDC=$(CHECK_VIEWS)/alaotra_btb_performance_func_slow.sdc CORNER=fast OUT=$(HANDOFF_TEST)/view.tsv \
 	  $(PORT_TIMING) > $(HANDOFF_TEST)/view.log 2>&1
 	$(COMPARE_PORT_TIMING) $(HANDOFF_TEST)/design.tsv $(HANDOFF_TEST)/view.tsv > $(HANDOFF_TEST)/resolved_at_slow.txt; \
 	  test $$? -eq 1

@@ -134,6 +134,9 @@ switch $step {
     link_design alaotra_btb
     read_sdc $::env(VIEW)
     puts "clocks [lmap clock [all_clocks] {get_name $clock}]"
+    foreach clock [all_clocks] {
+      puts "clock [get_name $clock] period [get_property $clock period]"
+    }
   }
   default {
     error "unknown step $step"

@@ -209,13 +209,23 @@ def check_spef(path, report, netlist, plan):
           f"{partial[0]} partially annotated")
 
 
-def check_sdc(path):
+def check_sdc(path, clock_period):
+    """A mode's constraints as sta reads them; with --clock-period CLOCK=PS, that clock's period must be PS,
+    so that a speed bin's constraints are seen to carry the bin's period."""
     with open(path) as handle:
-        clocks = re.findall(r"^clocks (.+)$", handle.read(), re.MULTILINE)
+        text = handle.read()
+    clocks = re.findall(r"^clocks (.+)$", text, re.MULTILINE)
     if not clocks:
         sys.exit(f"FAIL sdc: {path} has no clock list")
+    periods = dict(re.findall(r"^clock (\S+) period (\S+)$", text, re.MULTILINE))
+    if clock_period:
+        name, _, wanted = clock_period.partition("=")
+        if name not in periods:
+            sys.exit(f"FAIL sdc: {path} gives no period for clock {name}")
+        if abs(float(periods[name]) - float(wanted)) > 0.01:
+            fail(f"sdc: clock {name} has a period of {periods[name]} ps, not the {wanted} ps expected")
     scan_log("sdc", path)
-    print(f"sdc: clocks {clocks[0]}")
+    print(f"sdc: clocks {clocks[0]}; periods " + ", ".join(f"{name} {period}" for name, period in sorted(periods.items())))
 
 
 def mutate(lef, out, pin, action):
@@ -270,6 +280,7 @@ command.add_argument("dump")
 command.add_argument("--netlist", required=True)
 command = commands.add_parser("sdc")
 command.add_argument("dump")
+command.add_argument("--clock-period", help="CLOCK=PS: the period that the constraints must give CLOCK")
 command = commands.add_parser("spef")
 command.add_argument("spef")
 command.add_argument("report")
@@ -304,7 +315,7 @@ elif arguments.command == "linked":
     scan_log("linked", arguments.dump, ("ORD-2011", "ODB-0394"))
     print(f"linked: chip_top holds {linked} instances")
 elif arguments.command == "sdc":
-    check_sdc(arguments.dump)
+    check_sdc(arguments.dump, arguments.clock_period)
 else:
     reference = netlist_ports(arguments.netlist)
     if arguments.command == "abstract":
