@@ -25,10 +25,12 @@ CLASSES = (
     ("update-buffer forward match", "L1", r".", r"^u_forward\."),
     ("macro address fanout and BIST muxes", "L1", r".", r"u_collar\.|/(addr_in|wd_in|ce_in|we_in|w_mask_in)"),
     ("tag carry and folds", "L1", r"^u_index\.", r"^u_index\."),
-    ("bank read with compare, select and forward", "L2", r"u_macro/rd_out|^u_arbiter\.|^u_index\.|^u_forward\.",
+    ("bank read with compare, select and forward", "L2",
+     r"u_macro/rd_out|^u_arbiter\.|^u_index\.|^u_forward\.|^u_trainer\.",
      r"^u_(cmp_even|cmp_odd|ota_cmp)\."),
     ("region expansion and override", "L3", r"^u_(cmp_even|cmp_odd|ota_cmp|region|predict)\.", r"^u_(predict|region)\."),
     ("prediction outputs", "out", r".", r"^pred_"),
+    ("scan and status outputs", "out", r".", r"^(scan_out|bist_done|bist_fail)"),
     ("flush and initialisation into the trainer and update buffer", "T1 probe", r"^u_flush\.",
      r"^u_trainer\.|^u_ub\.|^train_ready$"),
     ("trainer probe issue", "T1 probe", r"^u_(trainer|ub)\.", r"^u_(trainer|arbiter|index)\.|^train_ready$"),
@@ -74,13 +76,15 @@ def make_up(check):
     if points and points[0].get("cell", "").startswith("fakeram"):
         macro = True
     # the skew the path pays: a later launch or an earlier capture, less the common path's credit;
-    # a port's launch is its budget against the reference register, so it has none here
+    # a port's launch is its budget against the reference register, and an ideal clock (a path of the
+    # port and the pin alone) has no tree, so neither has any here
     launch = check.get("source_clock_path") or []
     capture = check.get("target_clock_path") or []
-    skew = (launch[-1]["arrival"] - capture[-1]["arrival"] - check.get("crpr", 0.0)) if launch and capture else 0.0
+    propagated = len(launch) > 2 and len(capture) > 2
+    skew = (launch[-1]["arrival"] - capture[-1]["arrival"] - check.get("crpr", 0.0)) if propagated else 0.0
     return {"cell": cell * 1e12, "wire": wire * 1e12, "depth": depth, "fanout": fanout, "holds": holds,
             "flavours": dict(flavours), "macro": macro, "skew": skew * 1e12, "slack": check["slack"] * 1e12,
-            "start": check["startpoint"], "end": check["endpoint"]}
+            "start": check["startpoint"], "end": check["endpoint"], "check": check}
 
 
 def cause(figures):
@@ -109,6 +113,7 @@ def main():
     parser.add_argument("report")
     parser.add_argument("out", nargs="?")
     parser.add_argument("--title", default="")
+    parser.add_argument("--paths", action="store_true", help="list the worst path of each class, pin by pin")
     arguments = parser.parse_args()
     try:
         with open(arguments.report) as handle:
@@ -146,6 +151,24 @@ def main():
     for row in rows:
         lines.append(" ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
     lines.append(rule)
+    if arguments.paths:
+        for (name, stage), paths in sorted(classes.items(), key=lambda item: order.index(item[0][0])):
+            worst = min(paths, key=lambda figures: figures["slack"])
+            check = worst["check"]
+            lines += ["", f"{name} ({stage}), slack {worst['slack']:.1f} ps", "", "::", ""]
+            launch = (check.get("source_clock_path") or [{}])[-1].get("arrival")
+            capture = (check.get("target_clock_path") or [{}])[-1].get("arrival")
+            if len(check.get("source_clock_path") or []) > 2 and len(check.get("target_clock_path") or []) > 2:
+                lines.append(f"  launch clock {launch * 1e12:.1f} ps, capture clock {capture * 1e12:.1f} ps, "
+                             f"credit {check.get('crpr', 0) * 1e12:.1f} ps")
+            previous = None
+            for point in check["source_path"]:
+                step = (point["arrival"] - previous) * 1e12 if previous is not None else 0.0
+                previous = point["arrival"]
+                fanout = f" fanout {point['fanout']}" if point.get("fanout") else ""
+                lines.append(f"  {step:6.1f} {point['arrival'] * 1e12:7.1f}  {point['pin']} ({point.get('cell', '')})"
+                             f"{fanout}")
+            lines.append(f"  required {check['required_time'] * 1e12:.1f}, setup {check.get('margin', 0) * 1e12:.1f}")
     for check in unclassed:
         lines.append(f"FAIL no class for {check['startpoint']} to {check['endpoint']}")
     text = "\n".join(lines) + "\n"
