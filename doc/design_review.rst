@@ -5,7 +5,8 @@ Alaotra-BTB Design Review
 The plan was reviewed before any design work by working concrete cases through it: sizes against the
 floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row below is a fault shown by a failing case, with the fix now in the Design Specification and the
-run that covers it. Rows 10 and 11 were found by a second reading of the fixed plan. The status column names the
+run that covers it. Rows 10 and 11 were found by a second reading of the fixed plan, and rows 12 to 16 by a
+reading for the performance bin (937 ps) before any work on it. The status column names the
 run whose result settles the row.
 
 .. list-table::
@@ -117,3 +118,60 @@ run whose result settles the row.
        probes in the first cycle after that push, three cycles a training.
      - the one-block loop, direct variant, and sequential fetch, each with a training every four cycles
      - bench runs loop and seqfetch pass (commit f81db27; again at commit 978cff6 in sign-off's bench check of run full_pass_4)
+   * - 12
+     - The core reset's minimum of 12 ``clk`` cycles is derived at 1.072 ns. At 937 ps the reset must cover
+       0.937 + 7.5 + 2.5 + 0.937 = 11.87 ns, 12.7 periods, and 12 cycles last 11.24 ns, so an AHB command
+       request pending at the reset can still be high when the core leaves reset and be taken as a new command.
+     - high
+     - Each reset's minimum is given per bin: ``rst_n`` low for 13 ``clk`` cycles in the performance bin and 12
+       in the efficiency bin; ``hresetn`` 4 ``hclk`` cycles in both (Design Specification, Resets).
+     - the reset derivation; bench runs resets and ahb at 1.072 ns with 12 cycles; ``make sim-performance-reset``
+       runs resets (two seeds) and ahb at 937 ps with 13 cycles
+     - ``make sim-performance-reset`` passes at 13 cycles (commit 780fd81). It also passes at 12, since a
+       simulated synchronizer takes the new value at the first edge that samples it, while the derivation allows
+       for a first sample that resolves to the old value. The simulation cannot show the 0.63 ns shortfall, and
+       the 13 cycles rest on the derivation
+   * - 13
+     - The 273 port-input hold buffers of release 1.1 sit on the fetch-address stage, which has 389 ps at 937 ps.
+       ``fetch_history[21]`` to ``u_index.ota_index_q[3]`` read +99.0 ps at global route at 1.072 ns with one
+       hold buffer, about -36 ps at 937 ps. Moving the history fold into L1 instead would leave about 850 ps of
+       work against 847 ps.
+     - high
+     - Port-input hold is fixed at its cause, the zero minimum input delay at the mean clock arrival against
+       capture registers clocked up to 29 ps later at FF, not by buffers on the input stage. Hold repair leaves
+       every path's setup at or above its stage's aim. No hold buffer may sit on a fetch or training input path
+       whose setup at 937 ps is under +20 ps.
+     - the failing-endpoint table by stage; ``make hold-buffers`` by class with each port path's setup
+     - open. On release 1.1's layout at 937 ps no failing class has a hold buffer on its worst path
+       (``runs/performance_bin_measure.rst``)
+   * - 14
+     - The worst path at 937 ps runs from the trainer's decision to the update buffer's entry word, about
+       -120 ps. Deciding a cycle earlier or later looks like a fix, but the entries' select, location and age are
+       already registered, and a later push breaks the rule that a same-set training probing in the next cycles
+       sees the push, which cuts same-set trainings to the offered rate with no margin.
+     - high
+     - The decision logic itself is made shorter; the push cycle and the forwarding rules stay as they are.
+     - bench runs collide and loop and the workload's training rate; the Murphi model of the update path; the
+       plan's review of any moved stage boundary
+     - open
+   * - 15
+     - The specification's period and crossing bound are longest values (1.072 ns), so a run meant for 937 ps
+       whose period falls back to 1.072 ns, or whose crossings keep a fixed 1.072 ns bound, still passes. Two
+       bins under one configuration name would also share one record of figures.
+     - high
+     - Every mode's constraints read the core period from ``CORE_PERIOD_PS``, which has no default. The
+       crossings, ``bist_start`` and the scan enable's window follow it. Each bin has its own sign-off
+       configuration, with a goal on ``period_ns`` and a record under its own name.
+     - ``make test-core-period``; the hand-off constraint check of each bin's clock period; each bin's
+       sign-off record naming its period
+     - ``make test-core-period`` passes (commit 780fd81): without the variable, or with a value that is not a
+       number, the constraints stop. The bins' records come with the next full build
+   * - 16
+     - "Any other port at 55% of its clock's period" would give 515 ps at 937 ps, 75 ps less for the chip than
+       the 590 ps that the Interface Specification gives ``rst_n``, the test pins, the BIST pins and
+       ``scan_out``.
+     - low
+     - Those ports keep 590 ps in both bins; every port budget is written in picoseconds.
+     - the constraints and each bin's hand-off constraints
+     - the constraints give 590 ps at both periods (commit dbf8e2f); the hand-off constraints of each bin come
+       with the next full build

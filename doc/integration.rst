@@ -157,8 +157,9 @@ Resets
 ============ ======= ================ ========================================================================
 Reset        Clock   Minimum length   Effect
 ============ ======= ================ ========================================================================
-``rst_n``    clk     12 cycles        core state cleared, then the 256-cycle initialisation flush; the AHB
-                                      registers keep their values
+``rst_n``    clk     12 cycles at     core state cleared, then the 256-cycle initialisation flush; the AHB
+                     1.072 ns, 13 at  registers keep their values
+                     937 ps
 ``hresetn``  hclk    4 cycles         AHB registers to their defaults; the core keeps running
 ============ ======= ================ ========================================================================
 

@@ -15,7 +15,8 @@ Ports
 =====
 
 The budget is the input or output delay of the specification's limits and the time left inside the block after
-the 35 ps setup uncertainty and a 33 ps flip-flop setup. Inputs in ``func`` and ``bist`` have a minimum delay
+the 35 ps setup uncertainty and a 33 ps flip-flop setup, at the efficiency bin's 1.072 ns. The delays are the
+same in the performance bin, so the time inside is 135 ps shorter at 937 ps. Inputs in ``func`` and ``bist`` have a minimum delay
 of zero, and in ``shift`` each data port has 2.5 ns of the 10 ns period on each side. Unlisted drivers are
 ``BUFx2_ASAP7_75t_R`` and unlisted loads 5 fF.
 
@@ -29,7 +30,8 @@ Port       Dir  Width Clock   Budget                               Edge         
 ``rst_n``  in   1     clk     590 ps in, 414 ps inside             bottom, centre M5
 ========== ==== ===== ======= ==================================== ============== =====
 
-``rst_n`` is active low and synchronous. It must be held low for at least 12 ``clk`` cycles.
+``rst_n`` is active low and synchronous. It must be held low for at least 12 ``clk`` cycles in the efficiency
+bin (1.072 ns) and 13 in the performance bin (937 ps).
 
 Fetch
 -----
@@ -392,8 +394,8 @@ Both resets together
    Each behaves as above, and nothing else follows from their overlap. A command cannot be under way after both
    have ended.
 
-The minimum lengths (12 ``clk`` cycles, 4 ``hclk`` cycles) are derived in the Design Specification, section
-Resets. Shorter pulses are outside the specification.
+The minimum lengths (12 ``clk`` cycles in the efficiency bin and 13 in the performance bin, 4 ``hclk`` cycles
+in both) are derived in the Design Specification, section Resets. Shorter pulses are outside the specification.
 
 BIST register use
 =================

@@ -3,8 +3,9 @@ Alaotra-BTB Design Specification
 ===================================
 
 Alaotra-BTB is the branch target buffer and indirect target predictor of the core's fetch pipeline. It is one
-flat ASAP7 block, ``alaotra_btb``, clocked at 933 MHz (1.072 ns), with sixteen ``fakeram_256x64`` macros and
-about 48,000 standard cells. Every fetch cycle it looks up the 32-byte block at the fetch address and the block
+flat ASAP7 block, ``alaotra_btb``, with sixteen ``fakeram_256x64`` macros and about 48,000 standard cells. One
+layout serves two speed bins: the efficiency bin clocks it at 933 MHz (1.072 ns) and the performance bin at
+1,066.7 MHz (937 ps). Every fetch cycle it looks up the 32-byte block at the fetch address and the block
 after it, and returns a prediction for each four cycles later. It learns from trainings sent by the branch unit
 and is controlled through an AHB-Lite slave on the fabric clock.
 
@@ -158,19 +159,20 @@ to 40 ps with the slews. The macro figures come from the typical-only SRAM Liber
 with a 10% derate. Figures that use them are estimates.
 
 ===== ============================================= ================ =============================================
-Stage Budget                                        Available        Content and estimate
+Stage Budget                                        Available at     Content and estimate
+                                                    1,072 / 937 ps
 ===== ============================================= ================ =============================================
-L0    1,072 - 480 input delay - 33 setup - 35       524 ps           8-bit set increment and the 9-input XOR of the
+L0    period - 480 input delay - 33 setup - 35      524 / 389 ps     8-bit set increment and the 9-input XOR of the
                                                                      OTA index, about 250 ps in LVT (estimate)
-L1    1,072 - 35 - 55 macro setup (50 + 10%)        982 ps           arbitration, set mux, collar mux and a fanout
+L1    period - 35 - 55 macro setup (50 + 10%)       982 / 847 ps     arbitration, set mux, collar mux and a fanout
                                                                      to four macros, about 600 ps (estimate)
-L2    1,072 - 35 - 33 - 240 access (218 + 10%)      764 ps after     forward mux 60, tag compare 220, select 150,
-                                                    the access       way mux 100, so 530 ps, 557 ps with OCV. The
-                                                                     stage totals about 865 ps in RVT and about
+L2    period - 35 - 33 - 240 access (218 + 10%)     764 / 629 ps     forward mux 60, tag compare 220, select 150,
+                                                    after the        way mux 100, so 530 ps, 557 ps with OCV. The
+                                                    access           stage totals about 865 ps in RVT and about
                                                                      750 ps with LVT on the path (estimate)
-L3    1,072 - 35 - 33                               1,004 ps         parity, region mux of 32, replacement mux,
+L3    period - 35 - 33                              1,004 / 869 ps   parity, region mux of 32, replacement mux,
                                                                      about 400 ps (estimate)
-Out   1,072 - 430 output delay - 35                 607 ps           clock insertion, clock to output and the wire
+Out   period - 430 output delay - 35                607 / 472 ps     clock insertion, clock to output and the wire
                                                                      from the output register to the pin
 ===== ============================================= ================ =============================================
 
@@ -484,19 +486,21 @@ Each domain learns of the other's reset through a two-stage synchronized reset f
 handshake abandons it when it sees the other's flag. The minimum lengths come from what each reset must clear.
 
 Core reset
-   The core reset flag crosses into ``hclk`` within one core period (1.072 ns, the specification's crossing
-   limit). The two-stage synchronizer shows it within three ``hclk`` periods (7.5 ns), the worst case being a
-   first sample that resolves to the old value. The AHB side then drops its command request at the next ``hclk``
-   edge (2.5 ns), and the request's fall reaches the core's synchronizer within another 1.072 ns. That is 12.14 ns or
-   11.3 core periods. A request pending at the reset is then gone before the core leaves reset and cannot be taken
-   for a new command. The pipeline itself is cleared by one edge.
-   **rst_n must be held low for at least 12 clk cycles.**
+   The core reset flag crosses into ``hclk`` within one core period (the crossing limit). The two-stage
+   synchronizer shows it within three ``hclk`` periods (7.5 ns), the worst case being a first sample that
+   resolves to the old value. The AHB side then drops its command request at the next ``hclk`` edge (2.5 ns),
+   and the request's fall reaches the core's synchronizer within another core period. That is 12.14 ns or 11.3
+   periods at 1.072 ns, and 11.87 ns or 12.7 periods at 937 ps. A request pending at the reset is then gone
+   before the core leaves reset and cannot be taken for a new command. The pipeline itself is cleared by one
+   edge. **rst_n must be held low for at least 12 clk cycles in the efficiency bin and 13 in the performance
+   bin.**
 
 AHB reset
-   The AHB reset flag crosses into ``clk`` within 1.072 ns and is shown within three core periods (3.22 ns). The
-   core side drops its acknowledge at the next core edge (1.07 ns), and the fall reaches the AHB side's
-   synchronizer within 1.072 ns, 6.43 ns or 2.6 ``hclk`` periods in all. The AHB registers are cleared by one
-   edge. **hresetn must be held low for at least 4 hclk cycles**, which leaves more than one period to spare.
+   The AHB reset flag crosses into ``clk`` within one core period and is shown within three core periods. The
+   core side drops its acknowledge at the next core edge, and the fall reaches the AHB side's synchronizer
+   within another core period, six core periods in all: 6.43 ns or 2.6 ``hclk`` periods at 1.072 ns, and
+   5.62 ns or 2.2 at 937 ps. The AHB registers are cleared by one edge. **hresetn must be held low for at least
+   4 hclk cycles** in both bins, which leaves more than one period to spare.
 
 Clock-domain crossings
 ======================
@@ -521,12 +525,16 @@ done, fail and the 16 fail bits                        cycles before done rises 
 Clocks and modes
 ================
 
-========== ========= =========== ===========================================================
-Clock      Period    Source      Domain
-========== ========= =========== ===========================================================
-``clk``    1.072 ns  port        arrays, pipeline, trainer, update buffer, BIST, flush
-``hclk``   2.5 ns    port        AHB-Lite slave and its registers, asynchronous to ``clk``
-========== ========= =========== ===========================================================
+========== ================= =========== ===========================================================
+Clock      Period            Source      Domain
+========== ================= =========== ===========================================================
+``clk``    1.072 ns, 937 ps  port        arrays, pipeline, trainer, update buffer, BIST, flush
+``hclk``   2.5 ns            port        AHB-Lite slave and its registers, asynchronous to ``clk``
+========== ================= =========== ===========================================================
+
+The core clock's period is 1.072 ns in the efficiency bin and 937 ps in the performance bin. The constraints
+take it from ``CORE_PERIOD_PS``, which has no default, and every bound derived from it (the crossings, the
+``bist_start`` path and the scan enable's ten-cycle window) follows it.
 
 ========== ========================================== ==============================================================
 Mode       Clocks                                     Case analysis
