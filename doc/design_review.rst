@@ -127,10 +127,10 @@ run whose result settles the row.
        in the efficiency bin; ``hresetn`` 4 ``hclk`` cycles in both (Design Specification, Resets).
      - the reset derivation; bench runs resets and ahb at 1.072 ns with 12 cycles; ``make sim-performance-reset``
        runs resets (two seeds) and ahb at 937 ps with 13 cycles
-     - ``make sim-performance-reset`` passes at 13 cycles (commit 780fd81). It also passes at 12, since a
-       simulated synchronizer takes the new value at the first edge that samples it, while the derivation allows
-       for a first sample that resolves to the old value. The simulation cannot show the 0.63 ns shortfall, and
-       the 13 cycles rest on the derivation
+     - ``make sim-performance-reset`` passes at 13 cycles (commit 780fd81) and fails at 1. It also passes at
+       12 and at 3, since a simulated synchronizer takes the new value at the first edge that samples it, while
+       the derivation allows for a first sample that resolves to the old value. The simulation cannot show the
+       0.63 ns shortfall, and the 13 cycles rest on the derivation
    * - 13
      - The 273 port-input hold buffers of release 1.1 sit on the fetch-address stage, which has 389 ps at 937 ps.
        ``fetch_history[21]`` to ``u_index.ota_index_q[3]`` read +99.0 ps at global route at 1.072 ns with one
