@@ -33,7 +33,7 @@ CLASSES = (
     ("scan and status outputs", "out", r".", r"^(scan_out|bist_done|bist_fail)"),
     ("flush and initialisation into the trainer and update buffer", "T1 probe", r"^u_flush\.",
      r"^u_trainer\.|^u_ub\.|^train_ready$"),
-    ("trainer probe issue", "T1 probe", r"^u_(trainer|ub)\.", r"^u_(trainer|arbiter|index)\.|^train_ready$"),
+    ("trainer probe issue", "T1 probe", r"^u_(trainer|ub|index)\.", r"^u_(trainer|arbiter|index)\.|^train_ready$"),
     ("update-buffer drain", "drain", r"^u_(ub|cmp_even|cmp_odd)\.", r"^u_ub\.|^scan_out"),
 )
 
