@@ -31,7 +31,7 @@ CLASSES = (
     ("region expansion and override", "L3", r"^u_(cmp_even|cmp_odd|ota_cmp|region|predict)\.", r"^u_(predict|region)\."),
     ("prediction outputs", "out", r".", r"^pred_"),
     ("scan and status outputs", "out", r".", r"^(scan_out|bist_done|bist_fail)"),
-    ("flush and initialisation into the trainer and update buffer", "T1 probe", r"^u_flush\.",
+    ("flush, initialisation and BIST into the trainer and update buffer", "T1 probe", r"^u_(flush|mbist)\.",
      r"^u_trainer\.|^u_ub\.|^train_ready$"),
     ("trainer probe issue", "T1 probe", r"^u_(trainer|ub|index)\.", r"^u_(trainer|arbiter|index)\.|^train_ready$"),
     ("update-buffer drain", "drain", r"^u_(ub|cmp_even|cmp_odd)\.", r"^u_ub\.|^scan_out"),
