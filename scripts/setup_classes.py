@@ -20,7 +20,7 @@ CLASSES = (
     ("BIST controller", "BIST", r"^u_mbist\.", r"^u_mbist\."),
     ("fetch-address input stage", "L0", r"^(fetch_|rst_n$)", r"^u_index\.|^u_arbiter\."),
     ("training input stage", "T0", r"^train_", r"."),
-    ("trainer to update buffer", "T3 push", r"^u_(trainer|cmp_even|cmp_odd|ota_cmp|ub)\.",
+    ("trainer to update buffer", "T3 push", r"^u_(trainer|cmp_even|cmp_odd|ota_cmp|ub|region)\.",
      r"^u_ub\.|^u_ota_cmp\.age_word"),
     ("update-buffer forward match", "L1", r".", r"^u_forward\."),
     ("macro address fanout and BIST muxes", "L1", r".", r"u_collar\.|/(addr_in|wd_in|ce_in|we_in|w_mask_in)"),
