@@ -4,9 +4,10 @@ Alaotra-BTB Integration Notes
 
 Alaotra-BTB is delivered as one flat hard block, ``alaotra_btb``, placed beside the fetch block in each of the
 application processor's eight cores. It is an L-shaped ASAP7 layout with sixteen ``fakeram_256x64`` macros,
-clocked by the core clock ``clk`` (933 MHz) and the AHB-Lite fabric clock ``hclk`` (400 MHz). Figures in these
-notes come from run ``full_pass_7``, release 1.1 (a clean build of commit ``b5b3d72``, signed off in ``make
-signoff`` and the release run), unless another run is named. The Alaotra-BTB Design
+clocked by the core clock ``clk`` (933 MHz, 1.072 ns, in the efficiency bin) and the AHB-Lite fabric clock
+``hclk`` (400 MHz). Figures in these notes come from run ``full_pass_8``, release 1.1.1 (a clean build of commit
+``f4a4b8e``, signed off in ``make signoff`` and the release run at 1.072 ns), unless another run is named. The
+performance bin (937 ps) is not yet signed off; see Speed bins. The Alaotra-BTB Design
 Specification and Interface Specification remain the reference for function and ports.
 
 Views
@@ -30,8 +31,10 @@ Timing              ``alaotra_btb_<corner>.lib``         one file for each corne
 Netlist             ``alaotra_btb.v``                    final netlist with scan chains and clock tree
 Parasitics          ``alaotra_btb_<corner>.spef``        one extraction with the platform's rules, copied for
                                                          each corner, since the kit has a single rule set
-Constraints         ``alaotra_btb_<mode>_<corner>.sdc``  one file for each of ``func``, ``bist`` and ``shift``
-                                                         at each corner, written by ``write_sdc`` on the final
+Constraints         ``alaotra_btb_<bin>_<mode>_         one file for each speed bin (``performance``,
+                    <corner>.sdc``                       ``efficiency``), for each of ``func``, ``bist`` and
+                                                         ``shift`` at each corner, written by ``write_sdc`` on
+                                                         the final
                                                          database in a session of that corner, so no sign-off
                                                          helper is needed. Port budgets count from the clock pin
                                                          of the register nearest the mean clock arrival at that
@@ -45,7 +48,7 @@ the final database with each mode's own constraints, as sign-off does, and the d
 one corner a session, in every mode and at every corner. It fails where the worst setup or hold slack of a port
 group (the groups of ``constraints/alaotra_btb.sdc``) differs between the two by more than 1 ps, and ``make
 test-handoff-timing`` shows it failing on the ``func`` file resolved at SS and timed at FF. On the final
-database of release 1.1 (``full_pass_7``) each corner's own file gives every one of the 20 port-group checks the
+database of release 1.1.1 (``full_pass_8``, one file per mode and corner at 1.072 ns) each corner's own file gives every one of the 20 port-group checks the
 slack of the final reports, in all nine mode and corner pairs (worst difference 0.00 ps). On ``full_pass_4``,
 the files resolved at SS, as releases 1.0 and 1.0.1 delivered them, read the hold of the ``clk`` inputs up to
 6.5 ps worse at FF and their setup up to 3.8 ps better. The worst difference of any port group from sign-off on
@@ -87,13 +90,12 @@ Signals route on M1 to M7. The place of every pin is given in the Alaotra-BTB Pi
 Clocks
 ======
 
-``clk`` and ``hclk`` are asynchronous to each other. ``clk`` runs 1:1 with the LPDDR5X-7467 command clock in the
-efficiency bin, which does not change the block's constraints. In scan shift both clocks take one 10 ns waveform.
+``clk`` and ``hclk`` are asynchronous to each other. In scan shift both clocks take one 10 ns waveform.
 
 The block's trees start at the ``clk`` and ``hclk`` pins. Port budgets count from the mean clock arrival at the
 block's registers, not from the clock pin, so the core's tree must bring ``clk`` to the registers of the fetch
 and branch units at about the mean insertion delay below. The table gives ``make check-clocks`` on the final
-database of ``full_pass_7`` with its extracted parasitics, in mode ``func`` (estimates, see Estimates).
+database of ``full_pass_8`` with its extracted parasitics, in mode ``func`` (estimates, see Estimates).
 Insertion is measured from the clock pin to each clock pin of a register, midway between early and late
 arrival, skew is the spread of the registers, and the slew is the worst at any pin of the clock tree (buffers,
 delay cells, gates and clock pins, 8,331 pins).
@@ -118,13 +120,27 @@ and ``shift`` modes time fewer registers; they read the same latest insertion an
 later (``shift`` at FF) and port registers at most 13.6 ps from the mean.
 
 The scan chains' lockup latch ``scan_lockup_7`` opens on the falling edge of ``clk``, which the tree delivers
-about 24 ps later than the rising edge. Counted at that edge less the half period, as the sign-off tool counts
-a clock's sinks, it opens at 348.4 ps at SS, 17.9 ps after the latest register, and the spread of registers and
-latch together is 51.7 ps (read on the same layout in ``runs/tree_trials.rst``, The lockup latch). It matters
-for scan shift only.
+about 24 ps later than the rising edge. Counted at that edge less the half period, as the sign-off tool counts a
+clock's sinks, it opens at 322.4 ps at SS, 10.0 ps after the register mean (4.7 ps at TT, 3.5 ps at FF), so the
+spread of registers and latch together equals the registers' skew at every corner. Release 1.1 had the latch on
+another leaf, opening at 348.4 ps at SS and spreading the sinks to 51.7 ps. The latch matters for scan shift
+only.
 
 Release 1.0 (``full_pass_4``) read 106.4 ps of register skew and a mean of 353.7 ps at SS; ``runs/release_1_1.rst``
-sets the releases side by side.
+and ``runs/release_1_1_1.rst`` set the releases side by side.
+
+Speed bins
+----------
+
+The application processor is sold in two speed bins cut from one die, so one layout serves both. The efficiency
+bin runs ``clk`` at 933 MHz (1.072 ns), 1:1 with the LPDDR5X-7467 command clock, and the performance bin at
+1,066.7 MHz, taken as 937 ps, 1:1 with LPDDR5X-8533. The port budgets are the same picoseconds in both bins, the
+crossings and ``bist_start`` are bounded to one core period of the bin, and ``rst_n`` must be held low for 12
+``clk`` cycles in the efficiency bin and 13 in the performance bin. The constraints read the core period from
+``CORE_PERIOD_PS``, which has no default. Release 1.1.1 is signed off in the efficiency bin only; timed at 937 ps
+its worst setup path misses by 119.8 ps (``runs/performance_bin_measure.rst``).
+
+
 
 Port budgets
 ============
@@ -185,7 +201,7 @@ or M9.
 The specification's limit is a static drop of 2% on each rail (14 mV at 0.7 V), and it is the block's own share.
 It is measured from ideal supplies at feed points on the block's M9 straps, so every drop above them (bumps,
 package, chip-level grid) adds to it and must be budgeted at chip level. The sign-off run of
-``full_pass_7`` reads 1.39% (9.74 mV) on VDD and 1.55% (10.9 mV) on VSS, both estimates. A chip budget of
+``full_pass_8`` reads 1.39% (9.74 mV) on VDD and 1.55% (10.9 mV) on VSS, both estimates. A chip budget of
 2% for the whole path from bump to cell therefore leaves 0.61% on VDD and 0.45% on VSS for the levels above.
 
 The drop analysis assumes this bump model:
@@ -199,7 +215,7 @@ Pads                16 um square; pads that would leave the L are dropped, which
 Feed points         every 2 um along the M9 strap of the pad's rail under each pad, 216 for each rail
                     (``signoff/bumps.toml``, written by ``make bumps`` with ``scripts/bumps.py``)
 Load                3 mW for each of the sixteen macros, all active, and the cells' power from the sign-off power
-                    analysis (104.61 mW in all, ``full_pass_7``)
+                    analysis (104.61 mW in all, ``full_pass_8``)
 =================== ===========================================================================================
 
 M9 carries a VSS strap 3 um left and a VDD strap 3 um right of each pad column, so every pad has a strap of its
@@ -216,7 +232,7 @@ started by the AHB ``BIST`` register or by a rising edge on ``bist_start`` from 
 it reports on ``bist_done``, ``bist_fail`` and the ``BIST_FAIL`` register. A run with the flush that follows it
 takes 5,389 ``clk`` cycles from the first edge that samples ``bist_start`` high, and ``bist_done`` rises after
 5,132 (bench ``test=flushbist`` in the sign-off run of ``full_pass_2_patch``, on the RTL and the final netlist).
-The sign-off runs of ``full_pass_4`` and ``full_pass_7`` recorded the same 5,389 cycles.
+The sign-off runs of ``full_pass_4``, ``full_pass_7`` and ``full_pass_8`` recorded the same 5,389 cycles.
 The Alaotra-BTB BIST Register Map gives the registers, both start sequences and the macro behind each fail bit.
 
 Scan has eight chains, ``scan_in[i]`` to ``scan_out[i]`` on the left edge, shifted at 100 MHz with ``test_mode``
@@ -235,9 +251,9 @@ Chain Registers ``clk``   ``hclk``   Notes
 
 The lockup latch is stitched as ``DLLx1`` and was resized to ``DLLx2_ASAP7_75t_R`` by repair. The scan
 flip-flops (``SDFHx1``) have only an inverted output, so a chain of odd length inverts the shifted data. All
-eight chains of ``full_pass_7`` have even length and none inverts. ``make scan-sim`` traced the chains in
+eight chains of ``full_pass_8`` have even length and none inverts. ``make scan-sim`` traced the chains in
 its final netlist and shifted a pattern through each with no mismatch and no unknown bit. Sign-off gives the
-``shift`` mode a setup slack of +618.9 ps at SS and +810.4 ps at FF, and a hold slack of +2.8 ps at FF
+``shift`` mode a setup slack of +616.1 ps at SS and +809.1 ps at FF, and a hold slack of +2.8 ps at FF
 (estimates).
 
 Estimates
@@ -252,7 +268,8 @@ straps, bump model, BIST cycle counts and scan chains do not depend on it.
 Open items
 ==========
 
-The figures above come from ``full_pass_7``, release 1.1 (commit ``b5b3d72``). Against release 1.0.1 its tree
+The figures above come from ``full_pass_8``, release 1.1.1 (commit ``f4a4b8e``), whose layout differs from release
+1.1's (``full_pass_7``) only in the lockup latch's leaf. Against release 1.0.1 the tree of 1.1
 cuts the ``clk`` skew at SS from 91.3 to 33.7 ps and the mean insertion from 356.1 to 312.3 ps, and the final
 layout holds 590 hold buffers instead of 3,583. Hold margins are thinner than 1.0.1's (+2.8 ps at FF), since
 the repair aims closer to zero. The delivered SDCs are one per mode and corner. The bump pitch is to be settled
