@@ -14,7 +14,8 @@ The build
 
 Run ``full_pass_8`` is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of ``f4a4b8e`` in an empty build
 folder, at eight threads, with an empty home folder and only ``PATH``, ``FLOW_HOME`` and ``PYTHON_EXE`` in the
-environment: 2 h 45 min from synthesis to the end of the project's checks. Then
+environment: 3 h 21 min from synthesis to the end of the project's checks, beside trial runs of other work at
+three and four threads. Then
 ``signoff run signoff/alaotra_btb.toml --release`` ran on the same build.
 
 =================================================== ============================================================
@@ -23,16 +24,17 @@ Run                                                 Verdict
 ``make signoff SIGNOFF_ARGS=--record``              SIGNOFF PASS: 27 passed; not applicable: lock, frozen,
                                                     antenna, rebuilt, levels, faults, record; every project
                                                     check passed
-``signoff run signoff/alaotra_btb.toml --release``  RELEASE_VERDICT
+``signoff run signoff/alaotra_btb.toml --release``  SIGNOFF PASS: 28 passed; not applicable: lock, frozen,
+                                                    antenna, rebuilt, levels, faults; 16 min
 =================================================== ============================================================
 
 ``lock`` is not applicable in a clone without the locked limits beside it. In the working checkout, where they
-are present, ``signoff run signoff/alaotra_btb.toml --only lock`` passed (3 of 3) at LOCK_COMMIT.
+are present, ``signoff run signoff/alaotra_btb.toml --only lock`` passed (3 of 3) at ``d05cd1e``, whose locked limits and bench are those of ``f4a4b8e``.
 
 The project's checks in the same run: floorplan and chains, SLVT, ``make check-clocks`` in nine mode and corner
 pairs (latches included), the scan shift on the final netlist, the four-state check and its bad case, the
 corner arcs, the views, the pin order, hold coverage and ``make check-handoff-timing`` (20 port groups in each of
-nine mode and corner pairs, worst difference HANDOFF_DIFF). ``runs/signoff.csv`` is this build's record; against
+nine mode and corner pairs, worst difference 0.00 ps). ``runs/signoff.csv`` is this build's record; against
 1.1's it moves setup from +15.17 to +15.24 ps, power from 104.613 to 104.614 mW and the wire by 7 um.
 
 The ECO repeats

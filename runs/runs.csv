@@ -29,3 +29,4 @@ tree_flow_final,2026-12-25,a4e57d2 (make final on run tree_flow; signoff run --o
 latch_tree,2026-12-25,1177b43 (make grt from an empty folder at eight threads),grt,-12.5,-20.8,5.0,0,,,"the lockup latch moved to clknet_4_6__leaf_clk_arm at the tree stage: on the estimate it opens 9.2 ps (tree) and 9.8 ps (grt) after the register mean instead of 36.6 and 37.3 ps; register skew at SS on the grt estimate 42.8 ps (37.4 at b5b3d72); a second HB4xp67 on fetch_history[21] took setup to -12.5 ps; move taken out again in 2ab92f2; see runs/tree_trials.rst"
 full_pass_7,2026-12-25,b5b3d72 (make signoff SIGNOFF_ARGS=--record from an empty folder; signoff run --release on the same build),"GDS, views, whole signoff run and own checks",15.2,0,2.8,0,0 after the ECO's route,7429,"release 1.1: SIGNOFF PASS (27 passed); every project check passed; 3 h 0 min; placement equals full_pass_5's, every later database equals tree_flow's; clk register skew SS 33.7 ps (sign-off clock_skew 51.7 ps with the lockup latch); 590 hold buffers (317 scan, 273 port input); 54,510 cells; 104.6 mW at TT (estimate); IR VDD 1.39%, VSS 1.55%; hand-off timing 0.00 ps from the final reports in nine mode and corner pairs; see runs/release_1_1.rst"
 eco_latch,2026-12-25,7df7f73 (the ECO latch move) on full_pass_7's fill.odb (make final in a build folder with copies of full_pass_7's databases through fill),final,15.2,0,2.8,0,0 after the ECO's route,,"lockup latch moved to clknet_4_6__leaf_clk_arm in the ECO: it opens at 322.4 ps at SS, 10.0 ps after the register mean (348.4 ps before); register clocks unchanged; sign-off clock_skew_ns 33.7 ps (51.7 before); signoff --only slack,clocks,electrical,power passed; then make signoff at 7df7f73 on that build: SIGNOFF PASS (28 passed, record among them), every project check passed; 107 nets rerouted, route clean in one session"
+full_pass_8,2026-12-26,f4a4b8e (make signoff SIGNOFF_ARGS=--record from an empty folder with an empty home; signoff run --release on the same build),"GDS, views, whole signoff run and own checks",15.2,0,2.8,0,0 after the ECO's route,7429,"release 1.1.1: SIGNOFF PASS (27 passed), release run SIGNOFF PASS (28 passed, 16 min); every project check passed; 3 h 21 min beside trials; every database equals full_pass_7's through fill and eco_latch's for the ECO and final (scripts/db_content.py); sign-off clock_skew_ns 33.7 ps with the lockup latch (51.7 in 1.1); hand-off timing 0.00 ps in nine pairs; see runs/release_1_1_1.rst"

@@ -12,8 +12,8 @@ alaotra_btb,exceptions,17
 alaotra_btb,hold_slack_ns,0.002808
 alaotra_btb,max_delays_ns,1.072
 alaotra_btb,period_ns,1.072
-alaotra_btb,power_mw,104.613
-alaotra_btb,setup_slack_ns,0.015173
+alaotra_btb,power_mw,104.614
+alaotra_btb,setup_slack_ns,0.015243
 alaotra_btb,synth_cells,52229
 alaotra_btb,timed_endpoints,31821
-alaotra_btb,wire_length_um,783141
+alaotra_btb,wire_length_um,783148

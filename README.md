@@ -13,7 +13,7 @@ L-shaped outline, with March C- BIST on every macro and eight scan chains.
 This is **release 1.1.1**, commit `f4a4b8e`, built by run `full_pass_8`: `make signoff SIGNOFF_ARGS=--record` on
 a fresh clone in an empty build folder gave **SIGNOFF PASS** (27 checks passed; `lock`, `frozen`, `antenna`,
 `rebuilt`, `levels`, `faults` and `record` not applicable), and `signoff run signoff/alaotra_btb.toml --release`
-on the same build gave RELEASE_VERDICT; every project check passed (`runs/release_1_1_1.rst`). Release 1.1.1 is
+on the same build gave SIGNOFF PASS (28 passed); every project check passed (`runs/release_1_1_1.rst`). Release 1.1.1 is
 release 1.1 with the scan chains' lockup latch moved by the ECO onto a leaf that opens it with the registers, so
 that sign-off's `clock_skew_ns`, which counts the latch at its falling edge, reads 33.7 ps instead of 51.7 ps.
 Every database of the build equals release 1.1's (`full_pass_7`) up to the filled layout and the trial
