@@ -79,6 +79,7 @@ module alaotra_btb
   logic                          flush_write;
   logic [7:0]                    flush_set;
   logic                          blank;
+  logic                          idle;
   logic                          init_busy;
   logic                          flush_busy;
 
@@ -448,6 +449,7 @@ module alaotra_btb
     .clk              (clk),
     .rst              (core_reset_q),
     .blank            (blank),
+    .idle             (idle),
     .test_mode        (test_mode),
     .train_valid      (train_valid),
     .train_ready      (train_ready),
@@ -514,6 +516,7 @@ module alaotra_btb
     .flush_write (flush_write),
     .flush_set   (flush_set),
     .blank       (blank),
+    .idle        (idle),
     .init_busy   (init_busy),
     .flush_busy  (flush_busy)
   );

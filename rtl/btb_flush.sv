@@ -7,6 +7,7 @@ module btb_flush (
   output logic       flush_write,
   output logic [7:0] flush_set,
   output logic       blank,
+  output logic       idle,
   output logic       init_busy,
   output logic       flush_busy
 );
@@ -16,6 +17,7 @@ module btb_flush (
   logic       init_busy_q;
   logic       flush_busy_q;
   logic       busy;
+  logic       idle_q;
   logic [7:0] set_q;
 
   assign busy = init_busy_q | flush_busy_q;
@@ -38,6 +40,18 @@ module btb_flush (
     end
   end
 
+  // a copy of the walker's idle state for train_ready alone, which has little time after the clock and
+  // must not wait for blank's fanout
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle_q <= 1'b0;
+    end else if (busy) begin
+      idle_q <= set_q == 8'hff;
+    end else begin
+      idle_q <= ~(flush_start | bist_run_end);
+    end
+  end
+
   assign flush_write = busy;
   assign flush_set   = set_q;
   assign init_busy   = init_busy_q;
@@ -45,5 +59,6 @@ module btb_flush (
 
   // march results are still in the arrays in the cycle of run_end
   assign blank = busy | bist_busy | bist_run_end;
+  assign idle  = idle_q & ~bist_busy & ~bist_run_end;
 
 endmodule

@@ -4,6 +4,7 @@ module btb_trainer
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   blank,
+  input  logic                   idle,
   input  logic                   test_mode,
   // training link
   input  logic                   train_valid,
@@ -101,14 +102,6 @@ module btb_trainer
     logic        polymorphic;
   } btb_found_t;
 
-  typedef struct packed {
-    logic [3:0]  usable;
-    logic [3:0]  useful;
-    logic [3:0]  match;
-    logic [63:0] age_word;
-    logic [1:0]  age_way;
-  } ota_found_t;
-
   // skid buffer
   logic [1:0]        skid_valid_q;
   logic              skid_head_q;
@@ -117,6 +110,7 @@ module btb_trainer
   logic              accept;
   logic              store;
   logic [1:0]        skid_clk;
+  logic              skid_full;
   logic              move;
   logic              fill_index;
   work_t [1:0]       entry_fill;
@@ -161,6 +155,10 @@ module btb_trainer
   logic              last_issue;
   logic [1:0]        retired;
   logic [1:0]        next_valid;
+  logic [1:0]        retained_btb;
+  logic [1:0]        retained_ota;
+  logic [1:0]        retained_rewrite;
+  logic              next_oldest;
 
   // probe pipeline
   logic              l2_issue_q;
@@ -175,13 +173,22 @@ module btb_trainer
   logic              l3_slot_q;
   work_t             l3_job_q;
   logic              l3_probed_btb_q;
+  logic              l3_even_q;
+  logic              l3_kept_btb_q;
+  logic              l3_kept_ota_q;
+  logic              l3_btb_parity_q;
+  logic              l3_ota_parity_q;
+  logic [3:0]        l3_rewrite_way_q;
   logic [1:0]        l3_age_way_q;
   logic [1:0]        age_way;
 
   // results of a probe that issued before its training's last one. Only the training that issues
   // can have a probe outstanding, so one copy serves both slots.
   btb_found_t        kept_btb_q;
-  ota_found_t        kept_ota_q;
+  logic              kept_ota_age_q;
+  logic [3:0]        kept_ota_way_q;
+  logic [1:0]        kept_age_way_q;
+  ota_entry_t        kept_aged_word_q;
   logic              same_sets_q;
 
   logic [1:0][1:0]   age_pointer_q;
@@ -195,8 +202,16 @@ module btb_trainer
   logic [3:0]        way_usable;
   btb_found_t        fresh_btb;
   btb_found_t        found;
-  ota_found_t        fresh_ota;
-  ota_found_t        ota;
+  logic [3:0]        way_equal;
+  logic              fresh_equal;
+  logic              kept_equal;
+  logic              found_equal;
+  logic [3:0]        fresh_free;
+  logic              fresh_age;
+  logic [3:0]        fresh_choice;
+  logic [3:0]        fresh_ota_way;
+  ota_entry_t        fresh_aged_word;
+  logic [1:0]        ota_age_way;
   logic [4:0]        region;
   logic              target_equal;
   logic              indirect;
@@ -212,11 +227,7 @@ module btb_trainer
   logic [2:0]        branch_type;
   logic [3:0]        victim_way;
   btb_entry_t        btb_word;
-  logic              btb_static_parity;
-  logic              ota_static_parity;
   logic              region_parity;
-  logic [3:0]        ota_free;
-  logic [3:0]        ota_choice;
   logic              ota_age;
   ota_entry_t        ota_word;
   ota_entry_t        aged_word;
@@ -224,12 +235,14 @@ module btb_trainer
   logic              aging;
 
   // skid buffer: train_ready depends on its occupancy alone
-  assign train_ready = ~(&skid_valid_q) & ~rst & ~blank;
+  assign skid_full = &skid_valid_q;
+  assign train_ready = ~skid_full & ~rst & idle;
   assign accept = train_valid & train_ready;
   // a not-taken branch changes nothing, so it is accepted and dropped
   assign store = accept & train_taken;
   assign skid_write_index = skid_valid_q[skid_head_q] ? ~skid_head_q : skid_head_q;
-  assign move = skid_valid_q[skid_head_q] & ~(&slot_valid_q) & ~blank;
+  // a flush or reset clears the slots that a move during it would fill
+  assign move = skid_valid_q[skid_head_q] & ~(&slot_valid_q);
   assign fill_index = slot_valid_q[0];
 
   always_ff @(posedge clk) begin
@@ -252,9 +265,11 @@ module btb_trainer
     logic [42:0] fetch_block;
     logic [8:0]  ota_index;
 
+    // the free entry that the next training would take loads the training ports in every cycle, and
+    // its valid bit decides. train_valid arrives too late for the gate's enable setup.
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (store & (skid_write_index == e[0])),
+      .enable     (~skid_full & (skid_write_index == e[0])),
       .test_enable(test_mode),
       .gated_clk  (skid_clk[e])
     );
@@ -340,7 +355,7 @@ module btb_trainer
   // the two probes of a training issue together when both banks grant them
   assign btb_issue     = btb_probe_request & btb_probe_grant;
   assign ota_issue     = ota_probe_request & ota_probe_grant;
-  assign rewrite_issue = go & pending_rewrite_q[choose] & ~blank;
+  assign rewrite_issue = go & pending_rewrite_q[choose];
   assign any_issue     = btb_issue | ota_issue | rewrite_issue;
   assign last_issue    = any_issue & (btb_issue | ~pending_btb_q[choose]) & (ota_issue | ~pending_ota_q[choose]);
 
@@ -354,45 +369,55 @@ module btb_trainer
     end
   end
 
+  // next slot state before a reset or flush clears it. The issue choice and the probe's sets are taken
+  // from it, since a cleared trainer has no work and ignores both.
   always_comb begin
-    valid_next           = next_valid;
-    pending_btb_next     = pending_btb_q;
-    pending_ota_next     = pending_ota_q;
-    pending_rewrite_next = pending_rewrite_q;
-    oldest_next          = oldest_q;
+    retained_btb     = pending_btb_q;
+    retained_ota     = pending_ota_q;
+    retained_rewrite = pending_rewrite_q;
+    next_oldest      = oldest_q;
     for (int s = 0; s < 2; s++) begin
       if (move & (fill_index == s[0])) begin
-        pending_btb_next[s]     = ~(fill.branch_type[2] & skid_q[skid_head_q].ota_hit);
-        pending_ota_next[s]     = fill.branch_type[2] & ~skid_q[skid_head_q].ota_hit;
-        pending_rewrite_next[s] = fill.branch_type[2] & skid_q[skid_head_q].ota_hit;
+        retained_btb[s]     = ~(fill.branch_type[2] & skid_q[skid_head_q].ota_hit);
+        retained_ota[s]     = fill.branch_type[2] & ~skid_q[skid_head_q].ota_hit;
+        retained_rewrite[s] = fill.branch_type[2] & skid_q[skid_head_q].ota_hit;
       end else if (choose == s[0]) begin
         if (btb_issue) begin
-          pending_btb_next[s] = 1'b0;
+          retained_btb[s] = 1'b0;
         end
         if (ota_issue) begin
-          pending_ota_next[s] = 1'b0;
+          retained_ota[s] = 1'b0;
         end
         if (rewrite_issue) begin
-          pending_rewrite_next[s] = 1'b0;
+          retained_rewrite[s] = 1'b0;
         end
       end
     end
     if (move & next_valid[~fill_index]) begin
-      oldest_next = ~fill_index;
+      next_oldest = ~fill_index;
     end else if (next_valid[0] ^ next_valid[1]) begin
-      oldest_next = next_valid[1];
+      next_oldest = next_valid[1];
     end
+  end
+
+  always_comb begin
     if (rst | blank) begin
       valid_next           = '0;
       pending_btb_next     = '0;
       pending_ota_next     = '0;
       pending_rewrite_next = '0;
       oldest_next          = 1'b0;
+    end else begin
+      valid_next           = next_valid;
+      pending_btb_next     = retained_btb;
+      pending_ota_next     = retained_ota;
+      pending_rewrite_next = retained_rewrite;
+      oldest_next          = next_oldest;
     end
   end
 
-  assign has_work_next = valid_next & (pending_btb_next | pending_ota_next | pending_rewrite_next);
-  assign choose_next = has_work_next[oldest_next] ? oldest_next : ~oldest_next;
+  assign has_work_next = next_valid & (retained_btb | retained_ota | retained_rewrite);
+  assign choose_next = has_work_next[next_oldest] ? next_oldest : ~next_oldest;
 
   // the probe's banks and sets are registered copies of the chosen slot's, so that the forward
   // compares start from flops
@@ -448,33 +473,46 @@ module btb_trainer
   // probe pipeline
   always_ff @(posedge clk) begin
     if (rst | blank) begin
-      l2_issue_q <= 1'b0;
-      l2_btb_q   <= 1'b0;
-      l2_ota_q   <= 1'b0;
-      l2_last_q  <= 1'b0;
-      l3_btb_q   <= 1'b0;
-      l3_ota_q   <= 1'b0;
-      l3_last_q  <= 1'b0;
+      l2_issue_q    <= 1'b0;
+      l2_btb_q      <= 1'b0;
+      l2_ota_q      <= 1'b0;
+      l2_last_q     <= 1'b0;
+      l3_btb_q      <= 1'b0;
+      l3_ota_q      <= 1'b0;
+      l3_last_q     <= 1'b0;
+      l3_kept_btb_q <= 1'b1;
+      l3_kept_ota_q <= 1'b1;
     end else begin
-      l2_issue_q <= any_issue;
-      l2_btb_q   <= btb_issue;
-      l2_ota_q   <= ota_issue;
-      l2_last_q  <= last_issue;
-      l3_btb_q   <= l2_btb_q;
-      l3_ota_q   <= l2_ota_q;
-      l3_last_q  <= l2_last_q;
+      l2_issue_q    <= any_issue;
+      l2_btb_q      <= btb_issue;
+      l2_ota_q      <= ota_issue;
+      l2_last_q     <= last_issue;
+      l3_btb_q      <= l2_btb_q;
+      l3_ota_q      <= l2_ota_q;
+      l3_last_q     <= l2_last_q;
+      l3_kept_btb_q <= ~l2_btb_q;
+      l3_kept_ota_q <= ~l2_ota_q;
     end
   end
 
+  // the chosen slot's job is taken in every cycle, and only an issue carries it into L3, so that the
+  // issue decision does not reach the job's enables
   always_ff @(posedge clk) begin
-    if (any_issue) begin
-      l2_slot_q <= choose;
-      l2_job_q  <= work_q[choose];
-    end
+    l2_slot_q <= choose;
+    l2_job_q  <= work_q[choose];
+  end
+
+  // L3 copies of the job's terms, so that the decision starts from flops
+  always_ff @(posedge clk) begin
     if (l2_issue_q) begin
-      l3_slot_q       <= l2_slot_q;
-      l3_job_q        <= l2_job_q;
-      l3_probed_btb_q <= probed_btb_q[l2_slot_q];
+      l3_slot_q        <= l2_slot_q;
+      l3_job_q         <= l2_job_q;
+      l3_probed_btb_q  <= probed_btb_q[l2_slot_q];
+      l3_even_q        <= ~l2_job_q.btb_bank;
+      l3_btb_parity_q  <= parity_bit({1'b1, l2_job_q.btb_tag, 3'b000, l2_job_q.offset, 2'b00, 1'b0, 5'b00000,
+                                      l2_job_q.target[35:1]});
+      l3_ota_parity_q  <= parity_bit({1'b1, l2_job_q.ota_tag, 1'b0, 9'b0, 5'b00000, l2_job_q.target[35:1]});
+      l3_rewrite_way_q <= 4'b0001 << l2_job_q.ota_way;
     end
     l3_age_way_q <= age_way;
   end
@@ -491,7 +529,7 @@ module btb_trainer
     for (int b = 0; b < 2; b++) begin
       age_pointer_next[b] = age_pointer_q[b];
       if (aging & (job.ota_bank == b[0])) begin
-        age_pointer_next[b] = ota.age_way + 2'd1;
+        age_pointer_next[b] = ota_age_way + 2'd1;
       end
     end
   end
@@ -499,25 +537,27 @@ module btb_trainer
   // the probe in L2 reads the word at its bank's pointer, or at the next way when the push ahead of
   // it ages that bank. Both words are selected ahead of the late aging decision.
   assign age_way_held  = age_pointer_q[l2_job_q.ota_bank];
-  assign age_way_moved = ota.age_way + 2'd1;
+  assign age_way_moved = ota_age_way + 2'd1;
   assign age_moved     = aging & (job.ota_bank == l2_job_q.ota_bank);
   assign age_way       = age_moved ? age_way_moved : age_way_held;
 
-  // probe results of this cycle, or those kept from an earlier probe
+  // BTB probe result of this cycle
   assign job = l3_job_q;
-  assign ways = bank_probe_ways[job.btb_bank];
+  assign ways = l3_even_q ? bank_probe_ways[0] : bank_probe_ways[1];
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       way_match[w]  = ways[w].match;
       way_usable[w] = ways[w].usable;
+      way_equal[w]  = ways[w].same_target & (ways[w].region == region_match);
     end
   end
 
   always_comb begin
     logic [3:0] select;
     select = lowest4(way_match);
-    victim_way = (&way_usable) ? (4'b0001 << victim_pointer_q[job.btb_bank]) : lowest4(~way_usable);
+    victim_way = (&way_usable) ? (4'b0001 << (l3_even_q ? victim_pointer_q[0] : victim_pointer_q[1]))
+                               : lowest4(~way_usable);
     fresh_btb = '0;
     fresh_btb.match = |way_match;
     fresh_btb.way = fresh_btb.match ? select : victim_way;
@@ -530,31 +570,46 @@ module btb_trainer
         fresh_btb.polymorphic = ways[w].polymorphic;
       end
     end
+    fresh_equal = |(select & way_equal);
   end
 
-  assign fresh_ota.usable   = ota_probe_usable;
-  assign fresh_ota.useful   = ota_probe_useful;
-  assign fresh_ota.match    = ota_probe_match;
-  assign fresh_ota.age_word = ota_age_word;
-  assign fresh_ota.age_way  = l3_age_way_q;
+  // OTA probe result of this cycle: allocation way, or the aged word at the bank's pointer
+  assign fresh_free = ~ota_probe_usable | ~ota_probe_useful;
+  assign fresh_age = ~(|ota_probe_match) & ~(|fresh_free);
+  assign fresh_choice = (|ota_probe_match) ? lowest4(ota_probe_match) : lowest4(fresh_free);
+  assign fresh_ota_way = fresh_age ? (4'b0001 << l3_age_way_q) : fresh_choice;
 
+  always_comb begin
+    fresh_aged_word = ota_age_word;
+    fresh_aged_word.useful = 1'b0;
+    fresh_aged_word.parity = ~fresh_aged_word.parity;
+  end
+
+  // kept results, with the OTA allocation already resolved
   always_ff @(posedge clk) begin
     if (l3_btb_q) begin
       kept_btb_q <= fresh_btb;
     end
     if (l3_ota_q) begin
-      kept_ota_q <= fresh_ota;
+      kept_ota_age_q   <= fresh_age;
+      kept_ota_way_q   <= fresh_ota_way;
+      kept_age_way_q   <= l3_age_way_q;
+      kept_aged_word_q <= fresh_aged_word;
     end
   end
 
-  assign found = l3_btb_q ? fresh_btb : kept_btb_q;
-  assign ota = l3_ota_q ? fresh_ota : kept_ota_q;
+  assign kept_equal = kept_btb_q.same_target & (kept_btb_q.region == region_match);
+  assign found = l3_kept_btb_q ? kept_btb_q : fresh_btb;
+  assign found_equal = l3_kept_btb_q ? kept_equal : fresh_equal;
+  assign ota_age = l3_kept_ota_q ? kept_ota_age_q : fresh_age;
+  assign ota_age_way = l3_kept_ota_q ? kept_age_way_q : l3_age_way_q;
+  assign aged_word = l3_kept_ota_q ? kept_aged_word_q : fresh_aged_word;
 
   // training policy
   assign finish_btb = l3_last_q & l3_probed_btb_q;
   assign finish_rewrite = l3_last_q & ~l3_probed_btb_q;
   assign region = region_hit ? region_match : region_free;
-  assign target_equal = found.same_target & region_hit & (found.region == region_match);
+  assign target_equal = found_equal & region_hit;
   assign indirect = job.branch_type[2];
   assign poly_rule = found.polymorphic & indirect;
 
@@ -602,9 +657,6 @@ module btb_trainer
 
   // a kept target is the training's own, so tag, offset, region and target never come from the probe
   assign region_parity = region_hit ? (^region_match) : (^region_free);
-  assign btb_static_parity = parity_bit({1'b1, job.btb_tag, 3'b000, job.offset, 2'b00, 1'b0, 5'b00000,
-                                         job.target[35:1]});
-  assign ota_static_parity = parity_bit({1'b1, job.ota_tag, 1'b0, 9'b0, 5'b00000, job.target[35:1]});
 
   always_comb begin
     btb_word.valid       = 1'b1;
@@ -615,21 +667,11 @@ module btb_trainer
     btb_word.polymorphic = polymorphic;
     btb_word.region      = region;
     btb_word.target      = job.target[35:1];
-    btb_word.parity      = btb_static_parity ^ region_parity ^ (^{branch_type, hysteresis, polymorphic});
+    btb_word.parity      = l3_btb_parity_q ^ region_parity ^ (^{branch_type, hysteresis, polymorphic});
   end
 
   // OTA allocation: the tag's own way, else the lowest invalid or not useful way, else age one way
-  assign ota_free = ~ota.usable | ~ota.useful;
-  assign ota_age = ~(|ota.match) & ~(|ota_free);
-  assign ota_choice = (|ota.match) ? lowest4(ota.match) : lowest4(ota_free);
-  assign aging = finish_btb & ota_age & found.match & indirect & ~target_equal & (found.polymorphic
-               | (found.hysteresis == 2'd0));
-
-  always_comb begin
-    aged_word = ota.age_word;
-    aged_word.useful = 1'b0;
-    aged_word.parity = ~aged_word.parity;
-  end
+  assign aging = finish_btb & ota_age & ota_allocate;
 
   always_comb begin
     ota_word = '0;
@@ -638,14 +680,14 @@ module btb_trainer
     ota_word.useful = ~l3_probed_btb_q;
     ota_word.region = region;
     ota_word.target = job.target[35:1];
-    ota_word.parity = ota_static_parity ^ region_parity ^ ~l3_probed_btb_q;
+    ota_word.parity = l3_ota_parity_q ^ region_parity ^ ~l3_probed_btb_q;
     if (~l3_probed_btb_q) begin
-      ota_way = 4'b0001 << job.ota_way;
-    end else if (ota_age) begin
-      ota_word = aged_word;
-      ota_way = 4'b0001 << ota.age_way;
+      ota_way = l3_rewrite_way_q;
     end else begin
-      ota_way = ota_choice;
+      if (ota_age) begin
+        ota_word = aged_word;
+      end
+      ota_way = l3_kept_ota_q ? kept_ota_way_q : fresh_ota_way;
     end
   end
 

@@ -60,14 +60,18 @@ module btb_update_buffer
   logic [DEPTH-1:0]              ota_slot;
   logic [DEPTH-1:0]              btb_here;
   logic [DEPTH-1:0]              ota_here;
-  logic [DEPTH-1:0]              btb_match;
-  logic [DEPTH-1:0]              ota_match;
+  logic [3:0]                    btb_here_way;
+  logic [3:0]                    ota_here_way;
+  logic [3:0]                    btb_write_way;
+  logic [3:0]                    ota_write_way;
   logic                          btb_new;
   logic                          ota_new;
   logic [DEPTH-1:0]              btb_alloc;
   logic [DEPTH-1:0]              ota_alloc;
-  logic [DEPTH-1:0]              write;
+  logic [DEPTH-1:0]              rewrite;
   logic [DEPTH-1:0]              entry_clk;
+  logic [4:0]                    free_less_one;
+  logic [4:0]                    free_less_two;
 
   function automatic logic [DEPTH-1:0] lowest(input logic [DEPTH-1:0] request);
     logic [DEPTH-1:0] taken;
@@ -181,22 +185,33 @@ module btb_update_buffer
     end
   end
 
-  // coalescing push: never into the entry that drains in this cycle
+  // coalescing push: never into the entry that drains in this cycle. The pending ways of the pushed
+  // sets are gathered from registered state and the grants, so the late push way and valid only meet
+  // a four-way AND-OR here and a four-way mux in each entry.
   always_comb begin
+    btb_here_way = '0;
+    ota_here_way = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      btb_here[i] = valid_q[i] & (target_q[i] == {1'b0, push_btb_bank}) & (set_q[i] == push_btb_set);
-      ota_here[i] = valid_q[i] & (target_q[i] == {1'b1, push_ota_bank}) & (set_q[i] == push_ota_set);
-      btb_match[i] = btb_here[i] & (|(way_select[i] & push_btb_way)) & ~draining[i];
-      ota_match[i] = ota_here[i] & (|(way_select[i] & push_ota_way)) & ~draining[i];
+      btb_here[i] = valid_q[i] & (target_q[i] == {1'b0, push_btb_bank}) & (set_q[i] == push_btb_set) & ~draining[i];
+      ota_here[i] = valid_q[i] & (target_q[i] == {1'b1, push_ota_bank}) & (set_q[i] == push_ota_set) & ~draining[i];
+      btb_here_way = btb_here_way | (way_select[i] & {4{btb_here[i]}});
+      ota_here_way = ota_here_way | (way_select[i] & {4{ota_here[i]}});
     end
   end
 
-  assign btb_new = push_btb_valid & ~(|btb_match);
-  assign ota_new = push_ota_valid & ~(|ota_match);
+  assign btb_write_way = push_btb_way & {4{push_btb_valid}};
+  assign ota_write_way = push_ota_way & {4{push_ota_valid}};
+  assign btb_new = push_btb_valid & ~(|(btb_here_way & push_btb_way));
+  assign ota_new = push_ota_valid & ~(|(ota_here_way & push_ota_way));
   assign btb_alloc = btb_slot & {DEPTH{btb_new}};
   assign ota_alloc = ota_slot & {DEPTH{ota_new}};
-  assign write = btb_alloc | ota_alloc | (btb_match & {DEPTH{push_btb_valid}})
-               | (ota_match & {DEPTH{push_ota_valid}});
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      rewrite[i] = (btb_here[i] & (|(way_select[i] & btb_write_way)))
+                 | (ota_here[i] & (|(way_select[i] & ota_write_way)));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
@@ -215,12 +230,18 @@ module btb_update_buffer
   end
 
   assign free_drained = free_q + {2'b0, drained};
+  assign free_less_one = free_drained - 5'd1;
+  assign free_less_two = free_drained - 5'd2;
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
       free_q <= 5'(DEPTH);
     end else begin
-      free_q <= free_drained - {4'b0, btb_new} - {4'b0, ota_new};
+      case ({btb_new, ota_new})
+        2'b00:   free_q <= free_drained;
+        2'b11:   free_q <= free_less_two;
+        default: free_q <= free_less_one;
+      endcase
     end
   end
 
@@ -255,16 +276,21 @@ module btb_update_buffer
   // (a valid entry or one of the two free slots), from registered state only, and the write itself
   // selects new data or the old. A gate enabled by the write decision would have to settle a quarter
   // period early, since the gate's clock pin sits high in the tree, and missed setup there.
+  // A free slot takes its push's word in every push cycle, whether or not the push allocates it, so its
+  // select is registered state. Only the rewrite of a pending entry waits for the push decision, and a
+  // rewrite keeps the entry's location.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic [3:0]  location_q;
     logic [7:0]  location_set_q;
     logic [63:0] word_q;
     logic        from_ota;
     logic        open;
+    logic [63:0] push_word;
 
     // the data select follows the entry's array, or for a free entry its slot, never the push decision
     assign from_ota = valid_q[i] ? location_q[3] : ~btb_slot[i];
     assign open = push_cycle & (valid_q[i] | btb_slot[i] | ota_slot[i]);
+    assign push_word = from_ota ? push_ota_data : push_btb_data;
 
     clock_gate u_gate (
       .clk        (clk),
@@ -274,16 +300,12 @@ module btb_update_buffer
     );
 
     always_ff @(posedge entry_clk[i]) begin
-      if (write[i]) begin
-        if (from_ota) begin
-          location_q     <= {1'b1, push_ota_bank, encode4(push_ota_way)};
-          location_set_q <= push_ota_set;
-          word_q         <= push_ota_data;
-        end else begin
-          location_q     <= {1'b0, push_btb_bank, encode4(push_btb_way)};
-          location_set_q <= push_btb_set;
-          word_q         <= push_btb_data;
-        end
+      if (~valid_q[i]) begin
+        location_q     <= from_ota ? {1'b1, push_ota_bank, encode4(push_ota_way)} : {1'b0, push_btb_bank, encode4(push_btb_way)};
+        location_set_q <= from_ota ? push_ota_set : push_btb_set;
+        word_q         <= push_word;
+      end else if (rewrite[i]) begin
+        word_q <= push_word;
       end
     end
 
