@@ -509,6 +509,7 @@ module alaotra_btb
 
   btb_flush u_flush (
     .clk         (clk),
+    .rst_n       (rst_n),
     .rst         (core_reset_q),
     .flush_start (core_flush_start),
     .bist_busy   (bist_busy),

@@ -1,5 +1,6 @@
 module btb_flush (
   input  logic       clk,
+  input  logic       rst_n,
   input  logic       rst,
   input  logic       flush_start,
   input  logic       bist_busy,
@@ -40,10 +41,10 @@ module btb_flush (
     end
   end
 
-  // a copy of the walker's idle state for train_ready alone, which has little time after the clock and
-  // must not wait for blank's fanout
+  // idle for train_ready alone, which has little time after the clock. It is registered from the reset
+  // port beside the core's reset register, so that train_ready waits for neither reset's nor blank's fanout.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (~rst_n | rst) begin
       idle_q <= 1'b0;
     end else if (busy) begin
       idle_q <= set_q == 8'hff;

@@ -236,7 +236,7 @@ module btb_trainer
 
   // skid buffer: train_ready depends on its occupancy alone
   assign skid_full = &skid_valid_q;
-  assign train_ready = ~skid_full & ~rst & idle;
+  assign train_ready = ~skid_full & idle;
   assign accept = train_valid & train_ready;
   // a not-taken branch changes nothing, so it is accepted and dropped
   assign store = accept & train_taken;

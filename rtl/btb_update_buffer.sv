@@ -185,15 +185,14 @@ module btb_update_buffer
     end
   end
 
-  // coalescing push: never into the entry that drains in this cycle. The pending ways of the pushed
-  // sets are gathered from registered state and the grants, so the late push way and valid only meet
-  // a four-way AND-OR here and a four-way mux in each entry.
+  // coalescing push: never into the entry that drains in this cycle. The pending ways of the pushed sets
+  // come from registers and grants alone, so the late push way meets only a four-way AND-OR.
   always_comb begin
     btb_here_way = '0;
     ota_here_way = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      btb_here[i] = valid_q[i] & (target_q[i] == {1'b0, push_btb_bank}) & (set_q[i] == push_btb_set) & ~draining[i];
-      ota_here[i] = valid_q[i] & (target_q[i] == {1'b1, push_ota_bank}) & (set_q[i] == push_ota_set) & ~draining[i];
+      btb_here[i] = valid_q[i] & ~draining[i] & (target_q[i] == {1'b0, push_btb_bank}) & (set_q[i] == push_btb_set);
+      ota_here[i] = valid_q[i] & ~draining[i] & (target_q[i] == {1'b1, push_ota_bank}) & (set_q[i] == push_ota_set);
       btb_here_way = btb_here_way | (way_select[i] & {4{btb_here[i]}});
       ota_here_way = ota_here_way | (way_select[i] & {4{ota_here[i]}});
     end
@@ -275,10 +274,9 @@ module btb_update_buffer
   // entry data on gated clocks. The gate opens in a push cycle for every entry that a push can write
   // (a valid entry or one of the two free slots), from registered state only, and the write itself
   // selects new data or the old. A gate enabled by the write decision would have to settle a quarter
-  // period early, since the gate's clock pin sits high in the tree, and missed setup there.
-  // A free slot takes its push's word in every push cycle, whether or not the push allocates it, so its
-  // select is registered state. Only the rewrite of a pending entry waits for the push decision, and a
-  // rewrite keeps the entry's location.
+  // period early, since the gate's clock pin sits high in the tree, and missed setup there. A free slot
+  // takes its push's word in every push cycle, allocated or not, so only the rewrite of a pending entry
+  // waits for the push decision. A rewrite keeps the entry's location.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic [3:0]  location_q;
     logic [7:0]  location_set_q;
@@ -301,7 +299,8 @@ module btb_update_buffer
 
     always_ff @(posedge entry_clk[i]) begin
       if (~valid_q[i]) begin
-        location_q     <= from_ota ? {1'b1, push_ota_bank, encode4(push_ota_way)} : {1'b0, push_btb_bank, encode4(push_btb_way)};
+        location_q     <= from_ota ? {1'b1, push_ota_bank, encode4(push_ota_way)}
+                                   : {1'b0, push_btb_bank, encode4(push_btb_way)};
         location_set_q <= from_ota ? push_ota_set : push_btb_set;
         word_q         <= push_word;
       end else if (rewrite[i]) begin
