@@ -19,14 +19,28 @@ module btb_compare
 );
 
   btb_entry_t [3:0] word;
+  btb_entry_t [3:0] read;
+  btb_entry_t [3:0] forwarded;
   logic [11:0]      tag;
   logic [3:0]       first_offset;
+  logic [3:0]       read_tag_equal;
+  logic [3:0]       forwarded_tag_equal;
+  logic [3:0]       forwarded_match;
   logic [3:0]       tag_equal;
-  logic [3:0]       match;
-  logic [3:0]       select;
+  logic [3:0][3:0]  ahead;
   logic [3:0]       parity_ok;
   btb_fields_t [3:0] way_fields;
   btb_fields_t      selected;
+
+  // Synthesis takes the macro read to arrive with the registers, so it folds compare trees that
+  // it finds short into chains. These nets are kept to hold the trees as written.
+  (* keep *) logic [3:0][1:0]      read_lookup_half;
+  (* keep *) logic [3:0][1:0]      read_probe_half;
+  (* keep *) logic [3:0]           read_lookup_after;
+  (* keep *) logic [3:0]           read_probe_after;
+  (* keep *) logic [3:0]           match;
+  (* keep *) logic [3:0]           select;
+  (* keep *) btb_fields_t [1:0]    selected_pair;
 
   logic             hit_q;
   logic [3:0]       select_q;
@@ -37,6 +51,8 @@ module btb_compare
   // forward data is zero without a hit, so the 2:1 mux reduces to an AND-OR
   always_comb begin
     for (int w = 0; w < 4; w++) begin
+      read[w] = rdata[w];
+      forwarded[w] = forward_data[w];
       word[w] = forward_data[w] | (rdata[w] & {64{~forward_hit[w]}});
     end
   end
@@ -52,38 +68,79 @@ module btb_compare
     end
   end
 
+  // The macro word is compared against the lookup and the probe apart, and the forwarded word
+  // against the chosen one. The forward hit and the probe flag are registers, so they pick a
+  // result at the end and the late read data sees only the compare itself.
+  for (genvar w = 0; w < 4; w++) begin : g_read
+    assign read_lookup_half[w][0] = read[w].tag[5:0] == lookup_tag[5:0];
+    assign read_lookup_half[w][1] = read[w].tag[11:6] == lookup_tag[11:6];
+    assign read_probe_half[w][0] = read[w].tag[5:0] == probe_tag[5:0];
+    assign read_probe_half[w][1] = read[w].tag[11:6] == probe_tag[11:6];
+    assign read_lookup_after[w] = read[w].offset >= lookup_offset;
+    assign read_probe_after[w] = read[w].offset >= probe_offset;
+  end
+
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      tag_equal[w] = word[w].tag == tag;
-      match[w] = word[w].valid & tag_equal[w] & (word[w].offset >= first_offset);
-      parity_ok[w] = ~(^word[w]);
+      read_tag_equal[w] = probe ? &read_probe_half[w] : &read_lookup_half[w];
+      forwarded_tag_equal[w] = forwarded[w].tag == tag;
+      forwarded_match[w] = forwarded[w].valid & forwarded_tag_equal[w] & (forwarded[w].offset >= first_offset);
+      tag_equal[w] = forward_hit[w] ? forwarded_tag_equal[w] : read_tag_equal[w];
+      parity_ok[w] = forward_hit[w] ? ~(^forwarded[w]) : ~(^read[w]);
     end
   end
 
-  // earliest branch, pairwise and in parallel
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      select[w] = match[w];
-      for (int v = 0; v < 4; v++) begin
-        if (v < w) begin
-          select[w] = select[w] & ~(match[v] & (word[v].offset <= word[w].offset));
-        end else if (v > w) begin
-          select[w] = select[w] & ~(match[v] & (word[v].offset < word[w].offset));
-        end
+      if (forward_hit[w]) begin
+        match[w] = forwarded_match[w];
+      end else if (probe) begin
+        match[w] = read[w].valid & (&read_probe_half[w]) & read_probe_after[w];
+      end else begin
+        match[w] = read[w].valid & (&read_lookup_half[w]) & read_lookup_after[w];
       end
     end
+  end
+
+  // ahead[v][w]: way v's offset not past way w's, for v below w
+  for (genvar v = 0; v < 4; v++) begin : g_order
+    for (genvar w = 0; w < 4; w++) begin : g_way
+      if (w > v) begin : g_pair
+        assign ahead[v][w] = word[v].offset <= word[w].offset;
+      end else begin : g_none
+        assign ahead[v][w] = 1'b0;
+      end
+    end
+  end
+
+  // earliest branch, pairwise and in parallel; the lower way wins a tie
+  for (genvar w = 0; w < 4; w++) begin : g_select
+    logic [3:0] blocked;
+
+    for (genvar v = 0; v < 4; v++) begin : g_way
+      if (v < w) begin : g_lower
+        assign blocked[v] = match[v] & ahead[v][w];
+      end else if (v > w) begin : g_upper
+        assign blocked[v] = match[v] & ~ahead[w][v];
+      end else begin : g_self
+        assign blocked[v] = 1'b0;
+      end
+    end
+
+    assign select[w] = match[w] & ~(|blocked);
   end
 
   for (genvar w = 0; w < 4; w++) begin : g_way
     assign way_fields[w] = word[w][50:1];
   end
 
-  always_comb begin
-    selected = '0;
-    for (int w = 0; w < 4; w++) begin
-      selected = selected | (way_fields[w] & {50{select[w]}});
-    end
+  // way mux as two pairs
+  for (genvar p = 0; p < 2; p++) begin : g_pair
+    assign selected_pair[p] = (way_fields[2 * p] & {50{select[2 * p]}})
+                            | (way_fields[2 * p + 1] & {50{select[2 * p + 1]}});
   end
+
+  assign selected = selected_pair[0] | selected_pair[1];
 
   always_ff @(posedge clk) begin
     hit_q       <= |match;

@@ -26,12 +26,19 @@ module btb_index
   logic [63:0] history_q;
   logic [7:0]  even_set_q;
   logic [7:0]  odd_set_q;
+  logic [7:0]  next_set;
+  logic [7:0]  even_set;
   logic [8:0]  ota_index;
   logic [8:0]  ota_index_q;
 
   logic [33:0] upper0;
   logic [33:0] upper1;
-  logic        block_carry;
+  logic [33:0] upper_carry;
+
+  // Synthesis takes the carry to be short and would share it along a chain. These nets are kept
+  // to hold the groups as written.
+  (* keep *) logic [9:0]  carry_group;
+  (* keep *) logic [1:0]  carry_block;
 
   logic        bank0_q;
   logic [11:0] tag0;
@@ -42,7 +49,17 @@ module btb_index
   logic [11:0] ota_tag_q;
 
   // L0: only what the macros need at the end of L1
-  assign ota_index = fetch_addr[13:5] ^ history_fold9(fetch_history);
+
+  // set and set + 1 from A[13:6], A[5] picks
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      next_set[i] = fetch_addr[6 + i] ^ (&(fetch_addr[13:6] | (8'hff << i)));
+    end
+  end
+
+  assign even_set = fetch_addr[5] ? next_set : fetch_addr[13:6];
+
+  assign ota_index = history_fold9(fetch_history) ^ fetch_addr[13:5];
 
   // the port itself qualifies the request, not core_reset_q, so that a fetch in the
   // first cycle with rst_n high is taken and one in the first cycle with it low is not
@@ -53,7 +70,7 @@ module btb_index
   always_ff @(posedge clk) begin
     addr_q      <= fetch_addr[47:1];
     history_q   <= fetch_history;
-    even_set_q  <= fetch_addr[13:6] + {7'b0, fetch_addr[5]};
+    even_set_q  <= even_set;
     odd_set_q   <= fetch_addr[13:6];
     ota_index_q <= ota_index;
   end
@@ -66,9 +83,40 @@ module btb_index
   assign l1_ota_set  = ota_index_q[8:1];
 
   // L1: tag carry and folds, first used in L2
-  assign block_carry = &addr_q[13:5];
+
+  // Carry into upper bit j is the AND of A[13+j:5], taken from whole blocks of 16 bits, whole
+  // groups of 4 and single bits, so that no carry ripples.
+  for (genvar k = 0; k < 10; k++) begin : g_group
+    assign carry_group[k] = &addr_q[5 + 4 * k +: 4];
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_block
+    assign carry_block[m] = &carry_group[4 * m +: 4];
+  end
+
+  always_comb begin
+    for (int j = 0; j < 34; j++) begin
+      upper_carry[j] = 1'b1;
+      for (int m = 0; m < 2; m++) begin
+        if (4 * m + 4 <= (9 + j) / 4) begin
+          upper_carry[j] = upper_carry[j] & carry_block[m];
+        end
+      end
+      for (int k = 0; k < 10; k++) begin
+        if (k >= (9 + j) / 16 * 4 && k < (9 + j) / 4) begin
+          upper_carry[j] = upper_carry[j] & carry_group[k];
+        end
+      end
+      for (int p = 0; p < 42; p++) begin
+        if (p >= (9 + j) / 4 * 4 && p < 9 + j) begin
+          upper_carry[j] = upper_carry[j] & addr_q[5 + p];
+        end
+      end
+    end
+  end
+
   assign upper0 = addr_q[47:14];
-  assign upper1 = addr_q[47:14] + {33'b0, block_carry};
+  assign upper1 = upper0 ^ upper_carry;
 
   assign tag0 = btb_tag(upper0);
   assign tag1 = btb_tag(upper1);

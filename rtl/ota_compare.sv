@@ -29,13 +29,18 @@ module ota_compare
   logic [1:0][3:0]       word_parity_ok;
   ota_entry_t [3:0]      probe_word;
   logic [1:0][3:0]       bank_match;
-  logic [1:0][3:0]       bank_select;
-  logic [3:0]            match;
-  logic [3:0]            select;
   logic [3:0]            parity_ok;
   logic [3:0]            probe_parity_ok;
-  logic [1:0][3:0][40:1] way_target;
+  ota_entry_t [3:0]      lookup_word;
+  logic [3:0][40:1]      way_target;
   logic [40:1]           selected;
+
+  // Synthesis takes the macro read to arrive with the registers, so it folds compare trees that
+  // it finds short into chains. These nets are kept to hold the trees as written.
+  (* keep *) logic [1:0][3:0][1:0] read_half;
+  (* keep *) logic [3:0]           match;
+  (* keep *) logic [3:0]           select;
+  (* keep *) logic [1:0][40:1]     selected_pair;
 
   logic                  hit_q;
   logic [3:0]            select_q;
@@ -47,11 +52,12 @@ module ota_compare
   logic [3:0]            probe_parity_ok_q;
   logic [63:0]           age_word_q;
 
-  // parity of all eight words, ahead of the bank muxes
+  // parity of all eight words, ahead of the bank muxes; the read and the forwarded word each
+  // have their own tree, so that the forward mux is not in front of the read's
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar w = 0; w < 4; w++) begin : g_way
       assign word[b][w] = forward_data[b][w] | (rdata[b][w] & {64{~forward_hit[b][w]}});
-      assign word_parity_ok[b][w] = ~(^word[b][w]);
+      assign word_parity_ok[b][w] = forward_hit[b][w] ? ~(^forward_data[b][w]) : ~(^rdata[b][w]);
     end
   end
 
@@ -60,26 +66,28 @@ module ota_compare
   // and the forwarded word are compared apart, so that the forward mux is not on the tag path.
   for (genvar b = 0; b < 2; b++) begin : g_lookup
     for (genvar w = 0; w < 4; w++) begin : g_way
+      assign read_half[b][w][0] = rdata[b][w][56:51] == l2_ota_tag[5:0];
+      assign read_half[b][w][1] = rdata[b][w][62:57] == l2_ota_tag[11:6];
       assign bank_match[b][w] = forward_hit[b][w]
                               ? forward_data[b][w][63] & (forward_data[b][w][62:51] == l2_ota_tag)
-                              : rdata[b][w][63] & (rdata[b][w][62:51] == l2_ota_tag);
+                              : rdata[b][w][63] & (&read_half[b][w]);
     end
-
-    assign bank_select[b] = lowest4(bank_match[b]) & {4{l2_ota_bank == b[0]}};
   end
 
   assign match = bank_match[l2_ota_bank];
-  assign select = bank_select[0] | bank_select[1];
+  assign select = lowest4(match);
   assign parity_ok = word_parity_ok[l2_ota_bank];
 
-  for (genvar b = 0; b < 2; b++) begin : g_select
-    for (genvar w = 0; w < 4; w++) begin : g_way
-      assign way_target[b][w] = word[b][w][40:1] & {40{bank_select[b][w]}};
-    end
+  // the bank is known from a register, so the words are muxed by bank ahead of the way select
+  assign lookup_word = word[l2_ota_bank];
+
+  for (genvar w = 0; w < 4; w++) begin : g_select
+    assign way_target[w] = lookup_word[w][40:1] & {40{select[w]}};
   end
 
-  assign selected = way_target[0][0] | way_target[0][1] | way_target[0][2] | way_target[0][3]
-                  | way_target[1][0] | way_target[1][1] | way_target[1][2] | way_target[1][3];
+  assign selected_pair[0] = way_target[0] | way_target[1];
+  assign selected_pair[1] = way_target[2] | way_target[3];
+  assign selected = selected_pair[0] | selected_pair[1];
 
   // probe, in its own bank or sharing the lookup's read
   assign probe_word = word[probe_bank];
