@@ -299,6 +299,8 @@ module alaotra_btb
     .lookup_set  (lookup_set),
     .probe_set   (probe_set),
     .probe_read  (probe_read),
+    .ota_lookup_bank(l1_ota_bank),
+    .ota_probe_bank (ota_probe_bank),
     .forward_hit (forward_hit),
     .forward_data(forward_data)
   );

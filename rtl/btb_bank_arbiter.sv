@@ -53,25 +53,28 @@ module btb_bank_arbiter
   logic [1:0]       ota_drain_aged;
 
   logic [1:0]       first_here;
-  logic [1:0]       second_here;
-  logic [1:0]       btb_probe_here;
-  logic [1:0]       btb_drain_here;
+  logic [1:0]       btb_probe_open;
+  logic [1:0]       btb_probe_read;
+  logic [1:0]       btb_drain_ready;
   logic [1:0]       btb_grant_probe;
   logic [1:0]       btb_grant_drain;
   logic [1:0]       btb_grant_lookup;
 
   logic [1:0]       ota_lookup_here;
-  logic [1:0]       ota_probe_here;
   logic [1:0]       ota_shared;
-  logic [1:0]       ota_drain_here;
+  logic [1:0]       ota_probe_open;
+  logic [1:0]       ota_probe_read;
+  logic [1:0]       ota_drain_ready;
   logic [1:0]       ota_grant_probe;
   logic [1:0]       ota_grant_shared;
   logic [1:0]       ota_grant_drain;
   logic [1:0]       ota_grant_lookup;
 
-  logic [TARGETS-1:0]      grant_read;
-  logic [TARGETS-1:0]      grant_lookup;
   logic [TARGETS-1:0]      grant_probe;
+  logic [TARGETS-1:0]      drain_ready;
+  logic [TARGETS-1:0]      lookup_here;
+  logic [TARGETS-1:0]      enable_early;
+  logic [TARGETS-1:0][7:0] set_early;
 
   logic             valid_q;
   logic             blank_q;
@@ -107,17 +110,17 @@ module btb_bank_arbiter
     end
   end
 
-  // BTB bank: flush or BIST, aged probe, aged drain, lookup 0, probe, drain, lookup 1
+  // BTB bank: flush or BIST, aged probe, aged drain, lookup 0, probe, drain, lookup 1. The terms that
+  // come from registers are settled first, so that the trainer's late request meets one gate.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       first_here[b] = l1_valid & (l1_bank0 == b[0]);
-      second_here[b] = l1_valid & (l1_bank0 != b[0]);
-      btb_probe_here[b] = ~blank & btb_probe_request & (btb_probe_bank == b[0]);
-      btb_drain_here[b] = ~blank & drain_request[b];
-      btb_grant_probe[b] = btb_probe_here[b]
-                         & (btb_probe_aged | (~first_here[b] & ~(btb_drain_here[b] & btb_drain_aged[b])));
-      btb_grant_drain[b] = btb_drain_here[b] & ~btb_grant_probe[b] & (btb_drain_aged[b] | ~first_here[b]);
-      btb_grant_lookup[b] = ~blank & (first_here[b] | second_here[b]) & ~btb_grant_probe[b] & ~btb_grant_drain[b];
+      btb_probe_open[b] = ~first_here[b] & ~(drain_request[b] & btb_drain_aged[b]);
+      btb_drain_ready[b] = ~blank & drain_request[b] & (btb_drain_aged[b] | ~first_here[b]);
+      btb_probe_read[b] = btb_probe_request & (btb_probe_bank == b[0]) & (btb_probe_aged | btb_probe_open[b]);
+      btb_grant_probe[b] = ~blank & btb_probe_read[b];
+      btb_grant_drain[b] = btb_drain_ready[b] & ~btb_grant_probe[b];
+      btb_grant_lookup[b] = ~blank & l1_valid & ~btb_grant_probe[b] & ~btb_drain_ready[b];
     end
   end
 
@@ -125,14 +128,15 @@ module btb_bank_arbiter
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       ota_lookup_here[b] = l1_valid & (l1_ota_bank == b[0]);
-      ota_probe_here[b] = ~blank & ota_probe_request & (ota_probe_bank == b[0]);
       ota_shared[b] = ota_lookup_here[b] & ota_probe_same_set;
-      ota_drain_here[b] = ~blank & drain_request[2 + b];
-      ota_grant_probe[b] = ota_probe_here[b] & ~ota_shared[b]
-                         & (ota_probe_aged | (~ota_lookup_here[b] & ~(ota_drain_here[b] & ota_drain_aged[b])));
-      ota_grant_drain[b] = ota_drain_here[b] & ~ota_grant_probe[b] & (ota_drain_aged[b] | ~ota_lookup_here[b]);
-      ota_grant_lookup[b] = ~blank & ota_lookup_here[b] & ~ota_grant_probe[b] & ~ota_grant_drain[b];
-      ota_grant_shared[b] = ota_probe_here[b] & ota_shared[b] & ota_grant_lookup[b];
+      ota_probe_open[b] = ~ota_lookup_here[b] & ~(drain_request[2 + b] & ota_drain_aged[b]);
+      ota_drain_ready[b] = ~blank & drain_request[2 + b] & (ota_drain_aged[b] | ~ota_lookup_here[b]);
+      ota_probe_read[b] = ota_probe_request & (ota_probe_bank == b[0]) & (ota_probe_aged | ota_probe_open[b]);
+      ota_grant_probe[b] = ~blank & ota_probe_read[b] & ~ota_shared[b];
+      ota_grant_drain[b] = ota_drain_ready[b] & ~ota_grant_probe[b];
+      ota_grant_lookup[b] = ~blank & ota_lookup_here[b] & ~ota_grant_probe[b] & ~ota_drain_ready[b];
+      ota_grant_shared[b] = ~blank & ota_probe_request & (ota_probe_bank == b[0]) & ota_shared[b]
+                          & ota_grant_lookup[b];
     end
   end
 
@@ -141,9 +145,9 @@ module btb_bank_arbiter
   assign drain_grant = {ota_grant_drain, btb_grant_drain};
 
   // macro address and controls
-  assign grant_lookup = {ota_grant_lookup, btb_grant_lookup};
   assign grant_probe = {ota_grant_probe, btb_grant_probe};
-  assign grant_read = grant_lookup | grant_probe;
+  assign drain_ready = {ota_drain_ready, btb_drain_ready};
+  assign lookup_here = {ota_lookup_here, l1_valid, l1_valid};
   assign lookup_set[0] = l1_even_set;
   assign lookup_set[1] = l1_odd_set;
   assign lookup_set[2] = l1_ota_set;
@@ -153,35 +157,31 @@ module btb_bank_arbiter
   assign probe_set[2] = ota_probe_set;
   assign probe_set[3] = ota_probe_set;
 
-  // the flush set, write and zero data come straight from the walker's registers
+  // everything but the probe grant is chosen ahead, so the grant drives only the last mux and the
+  // enables. The flush set, write and zero data come straight from the walker's registers.
   always_comb begin
     for (int k = 0; k < TARGETS; k++) begin
       if (flush_write) begin
-        bank_set[k] = flush_set;
-      end else if (grant_probe[k]) begin
-        bank_set[k] = probe_set[k];
-      end else if (drain_grant[k]) begin
-        bank_set[k] = drain_set[k];
+        set_early[k] = flush_set;
+      end else if (drain_ready[k]) begin
+        set_early[k] = drain_set[k];
       end else begin
-        bank_set[k] = lookup_set[k];
+        set_early[k] = lookup_set[k];
       end
+      enable_early[k] = flush_write | drain_ready[k] | (~blank & lookup_here[k]);
+      bank_set[k] = grant_probe[k] ? probe_set[k] : set_early[k];
       bank_wdata[k] = drain_data[k] & {64{~flush_write}};
       for (int w = 0; w < 4; w++) begin
-        macro_we[4 * k + w] = flush_write | (drain_grant[k] & (drain_way[k] == w[1:0]));
-        macro_ce[4 * k + w] = flush_write | grant_read[k] | drain_grant[k];
+        macro_we[4 * k + w] = flush_write | (drain_ready[k] & ~grant_probe[k] & (drain_way[k] == w[1:0]));
+        macro_ce[4 * k + w] = enable_early[k] | grant_probe[k];
       end
     end
   end
 
-  // the forward's read select leaves out blank, since nothing reads the forward during a flush or BIST
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      probe_read[b] = btb_probe_request & (btb_probe_bank == b[0])
-                    & (btb_probe_aged | (~first_here[b] & ~(drain_request[b] & btb_drain_aged[b])));
-      probe_read[2 + b] = ota_probe_request & (ota_probe_bank == b[0]) & ~ota_shared[b]
-                        & (ota_probe_aged | (~ota_lookup_here[b] & ~(drain_request[2 + b] & ota_drain_aged[b])));
-    end
-  end
+  // the forward's read select leaves out blank, since nothing reads the forward during a flush or
+  // BIST. It also leaves out the shared OTA read, in which the probe's set is the lookup's, and a
+  // bank that drains forwards nothing that is used.
+  assign probe_read = {ota_probe_read, btb_probe_read};
 
   // L2 control
   always_ff @(posedge clk) begin
