@@ -1,8 +1,13 @@
 # times in ps, capacitance in fF; test_mode and scan_en are left free here so that the
 # flow repairs shift paths too, and each mode's file holds them by case analysis
 
-# clocks; the core clock's period is the speed bin's (core_period.sdc), the fabric's is fixed
-source [file join [file dirname [info script]] core_period.sdc]
+# clocks
+# the core period is the speed bin's, 937 ps (performance) or 1072 ps (efficiency), and has no default,
+# so that a run that names no bin stops here; the crossings and bist_start below follow it
+if {![info exists ::env(CORE_PERIOD_PS)] || ![string is double -strict $::env(CORE_PERIOD_PS)]} {
+  error "CORE_PERIOD_PS is not set to a number: name the speed bin's core clock period in ps"
+}
+set core_period $::env(CORE_PERIOD_PS)
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 35 [all_clocks]

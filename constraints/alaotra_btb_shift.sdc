@@ -52,7 +52,10 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 # bist_start has no clock in any mode and is taken in by a two-stage synchronizer, so only
 # its wire delay to the first stage is bounded, with no hold check
 set_input_delay {*}$core 0 [get_ports bist_start]
-# its bound is one core period of the speed bin, as in the functional and BIST modes
-source [file join [file dirname [info script]] core_period.sdc]
+# its bound is one core period of the speed bin, as in the functional and BIST modes, with no default
+if {![info exists ::env(CORE_PERIOD_PS)] || ![string is double -strict $::env(CORE_PERIOD_PS)]} {
+  error "CORE_PERIOD_PS is not set to a number: name the speed bin's core clock period in ps"
+}
+set core_period $::env(CORE_PERIOD_PS)
 set_max_delay $core_period -ignore_clock_latency -from [get_ports bist_start]
 set_false_path -hold -from [get_ports bist_start]

@@ -46,7 +46,7 @@ endef
 FORCE:
 
 # synthesis in ORFS
-$(eval $(call content,synth,$(RTL_FILES) flow/config.mk constraints/alaotra_btb.sdc constraints/core_period.sdc,$(SYNTH_DONT_USE)))
+$(eval $(call content,synth,$(RTL_FILES) flow/config.mk constraints/alaotra_btb.sdc,$(SYNTH_DONT_USE)))
 $(FLOW)/synth.v: $(FLOW)/synth.inputs
 	$(ORFS) clean_synth
 	$(ORFS) synth > $(FLOW)/synth.log 2>&1 || (tail -20 $(FLOW)/synth.log; false)
@@ -55,7 +55,7 @@ $(FLOW)/synth.v: $(FLOW)/synth.inputs
 synth: $(FLOW)/synth.v
 
 # floorplan, scan flops and power grid
-$(eval $(call content,floorplan,$(FLOW)/synth.v flow/floorplan.tcl $(TCL_COMMON) constraints/alaotra_btb.sdc constraints/core_period.sdc constraints/alaotra_btb_flow.sdc))
+$(eval $(call content,floorplan,$(FLOW)/synth.v flow/floorplan.tcl $(TCL_COMMON) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc))
 $(FLOW)/floorplan.odb: $(FLOW)/floorplan.inputs
 	NETLIST=$(FLOW)/synth.v SDC=$(FLOW_SDC) OUT=$@ $(OPENROAD) flow/floorplan.tcl > $(FLOW)/floorplan.log 2>&1 \
 	  || (tail -20 $(FLOW)/floorplan.log; false)
@@ -72,21 +72,21 @@ $(FLOW)/grid.odb: $(FLOW)/grid.inputs
 floorplan: $(FLOW)/grid.odb
 
 # global placement and scan stitching
-$(eval $(call content,gpl,$(FLOW)/grid.odb flow/gpl.tcl flow/stitch.tcl $(TCL_COMMON) constraints/alaotra_btb.sdc constraints/core_period.sdc constraints/alaotra_btb_flow.sdc))
+$(eval $(call content,gpl,$(FLOW)/grid.odb flow/gpl.tcl flow/stitch.tcl $(TCL_COMMON) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc))
 $(FLOW)/gpl.odb: $(FLOW)/gpl.inputs
 	IN=$(FLOW)/grid.odb SDC=$(FLOW_SDC) OUT=$@ $(OPENROAD) flow/gpl.tcl > $(FLOW)/gpl.log 2>&1 \
 	  || (tail -20 $(FLOW)/gpl.log; false)
 gpl: $(FLOW)/gpl.odb
 
 # timing repair and detailed placement
-$(eval $(call content,place,$(FLOW)/gpl.odb flow/place.tcl $(TCL_COMMON) constraints/alaotra_btb.sdc constraints/core_period.sdc constraints/alaotra_btb_flow.sdc))
+$(eval $(call content,place,$(FLOW)/gpl.odb flow/place.tcl $(TCL_COMMON) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc))
 $(FLOW)/place.odb: $(FLOW)/place.inputs
 	IN=$(FLOW)/gpl.odb SDC=$(FLOW_SDC) OUT=$@ $(OPENROAD) flow/place.tcl > $(FLOW)/place.log 2>&1 \
 	  || (tail -20 $(FLOW)/place.log; false)
 
 MODES := func bist
 $(foreach mode,$(MODES),$(eval $(call content,place_$(mode),$(FLOW)/place.odb flow/report.tcl $(TCL_COMMON) \
-  constraints/alaotra_btb.sdc constraints/core_period.sdc constraints/alaotra_btb_$(mode).sdc)))
+  constraints/alaotra_btb.sdc constraints/alaotra_btb_$(mode).sdc)))
 $(FLOW)/place_%.rpt: $(FLOW)/place_%.inputs
 	IN=$(FLOW)/place.odb SDC=$(CURDIR)/constraints/alaotra_btb_$*.sdc MODE=$* $(OPENROAD) flow/report.tcl > $@ 2>&1 \
 	  || (tail -20 $@; false)
@@ -115,14 +115,14 @@ clean::
 
 # clock tree, with timing repair against the propagated tree
 POST_CTS_TCL := $(TCL_COMMON) flow/clock_settings.tcl flow/figures.tcl
-$(eval $(call content,cts,$(FLOW)/place.odb flow/cts.tcl flow/clock_balance.tcl flow/restitch.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/core_period.sdc constraints/alaotra_btb_flow.sdc,$(REPAIR_TNS)))
+$(eval $(call content,cts,$(FLOW)/place.odb flow/cts.tcl flow/clock_balance.tcl flow/restitch.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc,$(REPAIR_TNS)))
 $(FLOW)/cts.odb: $(FLOW)/cts.inputs
 	IN=$(FLOW)/place.odb SDC=$(FLOW_SDC) OUT=$@ PRE_REPAIR=$(FLOW)/cts_tree.odb $(OPENROAD) flow/cts.tcl > $(FLOW)/cts.log 2>&1 \
 	  || (tail -20 $(FLOW)/cts.log; false)
 cts: $(FLOW)/cts.odb
 
 # global route with repair, then detailed route and fill
-$(eval $(call content,grt,$(FLOW)/cts.odb flow/grt.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/core_period.sdc constraints/alaotra_btb_flow.sdc,$(REPAIR_TNS)))
+$(eval $(call content,grt,$(FLOW)/cts.odb flow/grt.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc,$(REPAIR_TNS)))
 $(FLOW)/grt.odb: $(FLOW)/grt.inputs
 	IN=$(FLOW)/cts.odb SDC=$(FLOW_SDC) OUT=$@ REPORTS=$(FLOW) $(OPENROAD) flow/grt.tcl > $(FLOW)/grt.log 2>&1 \
 	  || (tail -20 $(FLOW)/grt.log; false)
@@ -145,7 +145,7 @@ $(FLOW)/%.spef: $(FLOW)/%.odb flow/extract.tcl
 	  || (tail -20 $(FLOW)/$*_extract.log; false)
 
 # ECO on the routed database for the last violations
-$(eval $(call content,eco,$(FLOW)/fill.odb $(FLOW)/fill.spef flow/eco.tcl flow/eco_route.tcl scripts/eco_access.py flow/fillers.tcl flow/latch.tcl flow/clock_balance.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/core_period.sdc constraints/alaotra_btb_flow.sdc,$(REPAIR_TNS)))
+$(eval $(call content,eco,$(FLOW)/fill.odb $(FLOW)/fill.spef flow/eco.tcl flow/eco_route.tcl scripts/eco_access.py flow/fillers.tcl flow/latch.tcl flow/clock_balance.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc,$(REPAIR_TNS)))
 $(FLOW)/eco.odb: $(FLOW)/eco.inputs
 	IN=$(FLOW)/fill.odb SPEF=$(FLOW)/fill.spef SDC=$(FLOW_SDC) OUT=$@ REPORTS=$(FLOW) $(OPENROAD) flow/eco.tcl \
 	  > $(FLOW)/eco.log 2>&1 || (tail -20 $(FLOW)/eco.log; false)
@@ -163,7 +163,7 @@ test-eco-access:
 # corner, as sign-off times them; the wires stay as routed
 PATCH_MODES := func bist
 $(eval $(call content,patch,$(FLOW)/eco.odb $(FLOW)/eco.spef flow/patch.tcl flow/hold_guard.tcl flow/corner_libraries.tcl \
-  flow/open_corner.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/core_period.sdc constraints/alaotra_btb_flow.sdc \
+  flow/open_corner.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc \
   $(foreach mode,$(PATCH_MODES),constraints/alaotra_btb_$(mode).sdc)))
 $(FLOW)/final.odb: $(FLOW)/patch.inputs
 	IN=$(FLOW)/eco.odb SPEF=$(FLOW)/eco.spef SDC=$(FLOW_SDC) CORNER=fast OUT=$(FLOW)/patch_guard.txt \
@@ -183,7 +183,7 @@ FINAL_CORNERS := slow fast
 FINAL_REPORTS := $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(FLOW)/final_$(mode)_$(corner).rpt))
 $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(eval $(call content,final_$(mode)_$(corner),\
   $(FLOW)/final.odb $(FLOW)/final.spef flow/final_report.tcl flow/corner_libraries.tcl flow/open_corner.tcl $(TCL_COMMON) \
-  constraints/alaotra_btb.sdc constraints/core_period.sdc constraints/alaotra_btb_$(mode).sdc))))
+  constraints/alaotra_btb.sdc constraints/alaotra_btb_$(mode).sdc))))
 $(FLOW)/final_%.rpt: $(FLOW)/final_%.inputs
 	IN=$(FLOW)/final.odb SPEF=$(FLOW)/final.spef SDC=$(CURDIR)/constraints/alaotra_btb_$(word 1,$(subst _, ,$*)).sdc \
 	  MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \

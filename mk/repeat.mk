@@ -29,7 +29,7 @@ $(foreach stage,$(filter-out synth,$(REPEAT_STAGES)),$(eval $(call repeat_run,$(
 # synthesis twice in work folders of its own; the netlists are compared without their source
 # attributes, which name the checkout's path
 define repeat_synth
-$(REPEAT)/synth_$(1).v: $(RTL_FILES) flow/config.mk constraints/alaotra_btb.sdc constraints/core_period.sdc
+$(REPEAT)/synth_$(1).v: $(RTL_FILES) flow/config.mk constraints/alaotra_btb.sdc
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_ROOT=$(CURDIR) \
 	  WORK_HOME=$(CURDIR)/$(REPEAT)/synth_$(1) RTL_FILES="$(addprefix $(CURDIR)/,$(RTL_FILES))" NUM_CORES=$(THREADS) \
 	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" ABC_CLOCK_PERIOD_IN_PS=$(CORE_PERIOD_PS) synth > $(REPEAT)/synth_$(1).log 2>&1 || (tail -20 $(REPEAT)/synth_$(1).log; false)

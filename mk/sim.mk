@@ -58,3 +58,30 @@ sim-icarus: $(SIM_DIR)/icarus/xcheck.vvp
 	vvp -n $< +skip_core_reset > $(SIM_DIR)/icarus/xcheck_bad.log 2>&1; grep '^XCHECK' $(SIM_DIR)/icarus/xcheck_bad.log
 	grep -q '^XCHECK FAIL' $(SIM_DIR)/icarus/xcheck_bad.log
 	@echo "four-state check passes on the RTL and fails without the core reset"
+
+# the performance bin's core reset: the bench holds rst_n for 12 clk cycles, the efficiency bin's minimum
+# at 1.072 ns; a copy that holds it for PERFORMANCE_RESET_CYCLES runs the reset and AHB tests at 0.937 ns
+PERFORMANCE_RESET_CYCLES ?= 13
+PERFORMANCE_DIR := $(SIM_DIR)/performance_$(PERFORMANCE_RESET_CYCLES)
+PERFORMANCE_RUNS := +test=resets +test=resets,+seed=4 +test=ahb
+$(PERFORMANCE_DIR)/alaotra_btb_tb.sv: tb/alaotra_btb_tb.sv
+	mkdir -p $(@D)
+	sed 's/localparam int RESET_CLK_CYCLES = 12;/localparam int RESET_CLK_CYCLES = $(PERFORMANCE_RESET_CYCLES);/' $< > $@
+	grep -q 'RESET_CLK_CYCLES = $(PERFORMANCE_RESET_CYCLES);' $@
+$(PERFORMANCE_DIR)/obj/Valaotra_btb_tb: $(SIM_DIR)/fakeram_256x64.v tb/icg_cell_model.sv $(SIM_RTL) \
+  $(PERFORMANCE_DIR)/alaotra_btb_tb.sv
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	  --top-module alaotra_btb_tb -Mdir $(PERFORMANCE_DIR)/obj -j 4 \
+	  $(SIM_DIR)/fakeram_256x64.v tb/icg_cell_model.sv $(SIM_RTL) $(PERFORMANCE_DIR)/alaotra_btb_tb.sv \
+	  > $(PERFORMANCE_DIR)/build.log 2>&1 || { tail -40 $(PERFORMANCE_DIR)/build.log; exit 1; }
+sim-performance-reset: $(PERFORMANCE_DIR)/obj/Valaotra_btb_tb
+	@failed=0; for run in $(PERFORMANCE_RUNS); do \
+	  args=$$(echo "$$run" | tr ',' ' '); name=$$(echo "$$run" | tr -d '+' | tr '=,' '__'); \
+	  case "$$args" in *test=resets*) args="$$args +verilator+rand+reset+2 +verilator+seed+7";; esac; \
+	  timeout 120 $(PERFORMANCE_DIR)/obj/Valaotra_btb_tb $$args +period_ns=0.937 > $(PERFORMANCE_DIR)/$$name.log 2>&1; \
+	  if grep -v '^- ' $(PERFORMANCE_DIR)/$$name.log | tail -n 1 | grep -qx 'BENCH PASS' \
+	    && ! grep -q 'BENCH FAIL' $(PERFORMANCE_DIR)/$$name.log; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	  echo "$$run at 0.937 ns, rst_n low $(PERFORMANCE_RESET_CYCLES) cycles: $$verdict"; \
+	  grep -h 'BENCH FAIL' $(PERFORMANCE_DIR)/$$name.log | head -n 3 | sed 's/^/    /'; \
+	done; exit $$failed
+.PHONY: sim-performance-reset
