@@ -28,6 +28,8 @@ module btb_forward
   logic [3:0][64:0]        ota_lookup_word;
   logic [3:0][64:0]        ota_probe_word;
   logic [MACROS-1:0][64:0] word;
+  logic [MACROS-1:0]       hit;
+  logic [MACROS-1:0][63:0] data;
   logic [MACROS-1:0]       hit_q;
   logic [MACROS-1:0][63:0] data_q;
 
@@ -79,11 +81,14 @@ module btb_forward
     assign word[12 + w] = probe_read[3] ? ota_probe_word[w] : ota_lookup_word[w];
   end
 
+  for (genvar m = 0; m < MACROS; m++) begin : g_macro
+    assign hit[m]  = word[m][64];
+    assign data[m] = word[m][63:0];
+  end
+
   always_ff @(posedge clk) begin
-    for (int m = 0; m < MACROS; m++) begin
-      hit_q[m]  <= word[m][64];
-      data_q[m] <= word[m][63:0];
-    end
+    hit_q  <= hit;
+    data_q <= data;
   end
 
   assign forward_hit  = hit_q;
