@@ -12,6 +12,7 @@ module btb_forward
   input  logic [TARGETS-1:0][7:0]  lookup_set,
   input  logic [TARGETS-1:0][7:0]  probe_set,
   input  logic [TARGETS-1:0]       probe_read,
+  input  logic                     btb_probe_bank,
   input  logic                     ota_lookup_bank,
   input  logic                     ota_probe_bank,
   output logic [MACROS-1:0]        forward_hit,
@@ -20,7 +21,8 @@ module btb_forward
 
   logic [1:0][DEPTH-1:0]   btb_lookup_equal;
   logic [DEPTH-1:0]        btb_probe_equal;
-  logic [1:0][DEPTH-1:0]   btb_set_equal;
+  logic [3:0][DEPTH-1:0]   btb_probe_match;
+  logic [3:0][64:0]        btb_probe_word;
   logic [DEPTH-1:0]        ota_lookup_equal;
   logic [DEPTH-1:0]        ota_probe_equal;
   logic [3:0][DEPTH-1:0]   ota_lookup_match;
@@ -45,24 +47,29 @@ module btb_forward
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     assign btb_lookup_equal[0][i] = entry_set[i] == lookup_set[0];
     assign btb_lookup_equal[1][i] = entry_set[i] == lookup_set[1];
-    assign btb_probe_equal[i] = entry_set[i] == probe_set[0];
+    assign btb_probe_equal[i] = (entry_set[i] == probe_set[0]) & (entry_macro[i][2] == btb_probe_bank);
     assign ota_lookup_equal[i] = (entry_set[i] == lookup_set[2]) & (entry_macro[i][2] == ota_lookup_bank);
     assign ota_probe_equal[i] = (entry_set[i] == probe_set[2]) & (entry_macro[i][2] == ota_probe_bank);
   end
 
-  // BTB banks: the grant picks each entry's compare. A bank that writes in this cycle forwards
-  // nothing that is used.
-  assign btb_set_equal[0] = probe_read[0] ? btb_probe_equal : btb_lookup_equal[0];
-  assign btb_set_equal[1] = probe_read[1] ? btb_probe_equal : btb_lookup_equal[1];
-
+  // BTB banks: each macro's lookup word, and one probe word for each way, built for the probed bank
   for (genvar m = 0; m < 8; m++) begin : g_btb
     logic [DEPTH-1:0] match;
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-      assign match[i] = entry_valid[i] & (entry_macro[i] == m) & btb_set_equal[m / 4][i];
+      assign match[i] = entry_valid[i] & (entry_macro[i] == m) & btb_lookup_equal[m / 4][i];
     end
 
-    assign word[m] = pick(match, entry_data);
+    assign word[m] = probe_read[m / 4] ? btb_probe_word[m % 4] : pick(match, entry_data);
+  end
+
+  for (genvar w = 0; w < 4; w++) begin : g_btb_way
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+      assign btb_probe_match[w][i] = entry_valid[i] & ~entry_macro[i][3] & (entry_macro[i][1:0] == w)
+                                   & btb_probe_equal[i];
+    end
+
+    assign btb_probe_word[w] = pick(btb_probe_match[w], entry_data);
   end
 
   // OTA banks share one lookup set and one probe set, so each way's lookup word and probe word are
