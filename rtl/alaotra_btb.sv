@@ -299,9 +299,6 @@ module alaotra_btb
     .lookup_set  (lookup_set),
     .probe_set   (probe_set),
     .probe_read  (probe_read),
-    .btb_probe_bank (btb_probe_bank),
-    .ota_lookup_bank(l1_ota_bank),
-    .ota_probe_bank (ota_probe_bank),
     .forward_hit (forward_hit),
     .forward_data(forward_data)
   );
