@@ -85,3 +85,24 @@ sim-performance-reset: $(PERFORMANCE_DIR)/obj/Valaotra_btb_tb
 	  grep -h 'BENCH FAIL' $(PERFORMANCE_DIR)/$$name.log | head -n 3 | sed 's/^/    /'; \
 	done; exit $$failed
 .PHONY: sim-performance-reset
+
+# the update-path bench: every prediction and train_ready checked each cycle against its own reference,
+# on the runs that sign-off's extra bench makes
+UPDATE_DIR := $(SIM_DIR)/update
+UPDATE_RUNS := +test=order +test=coalesce +test=ota +test=mix +test=fill +test=fill,+seed=2 +test=fill,+seed=3
+$(UPDATE_DIR)/obj/Valaotra_btb_update_tb: $(SIM_DIR)/fakeram_256x64.v tb/icg_cell_model.sv $(SIM_RTL) tb/alaotra_btb_update_tb.sv
+	mkdir -p $(UPDATE_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	  --top-module alaotra_btb_update_tb -Mdir $(UPDATE_DIR)/obj -j 4 \
+	  $(SIM_DIR)/fakeram_256x64.v tb/icg_cell_model.sv $(SIM_RTL) tb/alaotra_btb_update_tb.sv > $(UPDATE_DIR)/build.log 2>&1 \
+	  || { tail -40 $(UPDATE_DIR)/build.log; exit 1; }
+sim-update: $(UPDATE_DIR)/obj/Valaotra_btb_update_tb
+	@failed=0; for run in $(UPDATE_RUNS); do \
+	  args=$$(echo "$$run" | tr ',' ' '); name=$$(echo "$$run" | tr -d '+' | tr '=,' '__'); \
+	  timeout 60 $(UPDATE_DIR)/obj/Valaotra_btb_update_tb $$args +period_ns=1.072 > $(UPDATE_DIR)/$$name.log 2>&1; \
+	  if grep -v '^- ' $(UPDATE_DIR)/$$name.log | tail -n 1 | grep -qx 'BENCH PASS' \
+	    && ! grep -q 'BENCH FAIL' $(UPDATE_DIR)/$$name.log; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	  printf '%-22s %s\n' "$$run" "$$verdict"; \
+	  grep -h '^run \|^checked\|BENCH FAIL' $(UPDATE_DIR)/$$name.log | head -n 4 | sed 's/^/    /'; \
+	done; exit $$failed
+.PHONY: sim-update

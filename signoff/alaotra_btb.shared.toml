@@ -84,3 +84,11 @@ reason = "no register of the map has a field in these bits of hrdata, and the ID
 what = "latch"
 names = ["scan_lockup_7"]
 reason = "lockup latch of scan chain 7, added by the flow between the core clock's last register and the fabric clock's first, so that the fabric's register gets its hold time in shift mode"
+
+# the update-path bench: exact predictions and train_ready in every cycle, with the buffer filled,
+# pushes beside and onto pending entries, and trainings whose issue order shows at the ports
+[[extra_bench]]
+top = "alaotra_btb_update_tb"
+files = ["tb/alaotra_btb_update_tb.sv"]
+plusargs = ["+test=order", "+test=coalesce", "+test=ota", "+test=mix", "+test=fill", "+test=fill +seed=2",
+  "+test=fill +seed=3"]
