@@ -244,3 +244,306 @@ proc balance_clock_roots {late early delay_cell limit} {
     insert_buffer -net $root -buffer_cell $delay_cell -location $location -buffer_name clkdly_root_${late}_$count
   }
 }
+
+# the worst slew at the pins of a net, in ps
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set slew [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
+# Registers that take a fetch or training input straight from its port move to leaves of their own
+# that see the clock early. The port budgets let an input change at the reference register's clock
+# (the register nearest the mean arrival), and an input path to such a register carries the 5% derate
+# of two clock paths that share only the root, about 20 ps at FF and 32 ps at SS, so each of those
+# registers read hold under zero on the tree and took a hold buffer. A register moves when its hold
+# slack is under the repair margin and its setup slack is at least the floor, which leaves out the
+# fetch stage's own logic. Its new leaf taps the buffered or gated clock net of its branch within
+# reach whose arrival, with up to three delay cells and the leaf buffer, lands nearest the target;
+# the cells sit at the tap and the leaf drives the wire to its registers. The target is the offset
+# ahead of the register mean, but no more than the skew budget ahead of the latest register.
+proc early_port_registers {ports hold_margin setup_floor offset skew_budget tolerance reach tap_loads leaf_cell
+                           delay_cell slew_limit} {
+  set block [ord::get_db_block]
+  set groups {}
+  set group_nets {}
+  set count 0
+  foreach pin [get_fanout -from [get_ports $ports] -endpoints_only -trace_arcs enabled] {
+    if {[get_property $pin direction] ne "input"} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {$hold eq "" || $setup eq "" || $hold >= $hold_margin || $setup < $setup_floor} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    dict lappend groups [[$clock_pin getNet] getName] $clock_pin
+    dict set group_nets [[$clock_pin getNet] getName] [$clock_pin getNet]
+    incr count
+  }
+  lassign [register_arrivals clk] earliest mean latest
+  set target [expr {max($mean - $offset, $latest - $skew_budget)}]
+  puts [format "early leaves: %d registers on %d leaves, registers %.1f to %.1f ps, mean %.1f, target %.1f ps" \
+    $count [dict size $groups] $earliest $latest $mean $target]
+
+  # taps: clock nets driven by a buffer or a clock gate, with the driver's arrival and place
+  set taps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match ICG* $master]} continue
+    set arrival [get_property [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    if {$arrival eq ""} continue
+    lassign [$driver getAvgXY] found x y
+    lappend taps [list $net $arrival $x $y [branch_of $net] [net_slew $net]]
+  }
+  set step [delay_cell_delay $delay_cell]
+  set taken {}
+
+  set index 0
+  set moved 0
+  set new_leaves {}
+  dict for {name pins} $groups {
+    set net [dict get $group_nets $name]
+    set branch [branch_of $net]
+    set leaf [[$net getFirstOutput] getInst]
+    set leaf_input [get_property [sta::find_pin [$leaf getName]/A] arrival_max_rise]
+    set sum_x 0
+    set sum_y 0
+    set sum 0.0
+    foreach pin $pins {
+      lassign [$pin getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      set sum [expr {$sum + [get_property [sta::find_pin [[$pin getInst] getName]/CLK] arrival_max_rise]}]
+    }
+    set x [expr {$sum_x / [llength $pins]}]
+    set y [expr {$sum_y / [llength $pins]}]
+    set now [expr {$sum / [llength $pins]}]
+    set leaf_delay [expr {$now - $leaf_input}]
+    if {$now <= $target + $tolerance} continue
+    set best ""
+    foreach tap $taps {
+      lassign $tap candidate arrival tap_x tap_y tap_branch slew
+      if {$tap_branch ne $branch || $candidate eq $net || $slew > $slew_limit} continue
+      if {[dict exists $taken [$candidate getName]] && [dict get $taken [$candidate getName]] >= $tap_loads} continue
+      set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+      if {$distance > $reach} continue
+      for {set delays 0} {$delays <= 3} {incr delays} {
+        set expected [expr {$arrival + $delays * $step + $leaf_delay}]
+        set miss [expr {abs($expected - $target)}]
+        if {$best eq "" || $miss < [lindex $best 0] - 0.5 || ($miss < [lindex $best 0] + 0.5 && $distance < [lindex $best 3])} {
+          set best [list $miss $candidate $delays $distance $expected $tap_x $tap_y]
+        }
+      }
+    }
+    if {$best eq "" || [lindex $best 0] > $tolerance} {
+      puts [format "early leaves: %s, %d registers at %.1f ps, no tap within %d um lands within %d ps of the target" \
+        $name [llength $pins] $now $reach $tolerance]
+      continue
+    }
+    lassign $best miss tap delays distance expected tap_x tap_y
+    dict incr taken [$tap getName]
+    set input $tap
+    for {set k 0} {$k < $delays} {incr k} {
+      set input [add_clock_buffer $block $delay_cell clkdly_early_${index}_$k $input $tap_x $tap_y]
+    }
+    set output [add_clock_buffer $block $leaf_cell clkbuf_early_$index $input $tap_x $tap_y]
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $output
+      incr moved
+    }
+    lappend new_leaves clkbuf_early_$index
+    puts [format "early leaves: %d registers of %s from %.1f ps to %s through %d delay cells, %.1f um away, expected %.1f ps" \
+      [llength $pins] $name $now [$tap getName] $delays $distance $expected]
+    remove_unloaded $net
+    incr index
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  # one delay cell more or less where a new leaf came out off the target
+  for {set round 0} {$round < 2} {incr round} {
+    set changed 0
+    foreach leaf $new_leaves {
+      set inst [$block findInst $leaf]
+      set arrival [leaf_register_arrival $inst]
+      set input [$inst findITerm A]
+      set driver [[$input getNet] getFirstOutput]
+      if {$arrival > $target + $tolerance && $driver ne "NULL" && [string match clkdly_early* [[$driver getInst] getName]]} {
+        set delay [$driver getInst]
+        set net [$input getNet]
+        set upstream [[$delay findITerm A] getNet]
+        $input disconnect
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $net
+        $input connect $upstream
+        incr changed
+      } elseif {$arrival < $target - $tolerance} {
+        lassign [$inst getLocation] x y
+        insert_buffer -net [[$input getNet] getName] -load_pins [get_pins $leaf/A] -buffer_cell $delay_cell \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkdly_early_fix${round}_$leaf
+        incr changed
+      }
+    }
+    if {!$changed} break
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  foreach leaf $new_leaves {
+    set inst [$block findInst $leaf]
+    puts [format "early leaves: %s, %d registers at %.1f ps, target %.1f" $leaf \
+      [expr {[llength [[[$inst findITerm Y] getNet] getITerms]] - 1}] [leaf_register_arrival $inst] $target]
+  }
+  lassign [register_arrivals clk] earliest mean latest
+  puts [format "early leaves: %d registers moved to %d early leaves; registers %.1f to %.1f ps, mean %.1f" \
+    $moved [llength $new_leaves] $earliest $latest $mean]
+}
+
+# a clock buffer at a place, driven from a net, driving a new clock net, which is returned
+proc add_clock_buffer {block master name input x y} {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# mean slow-corner arrival at the registers of a leaf buffer
+proc leaf_register_arrival {inst} {
+  set times {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend times [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# earliest, mean and latest slow-corner arrival at the registers of one clock, SRAMs left out
+proc register_arrivals {clock} {
+  set times {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x64"} continue
+    lappend times [get_property $pin arrival_max_rise]
+  }
+  if {![llength $times]} { error "no register is clocked by $clock" }
+  return [list [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+    [tcl::mathfunc::max {*}$times]]
+}
+
+# delay of one delay cell driving another, slow corner, rising edge
+proc delay_cell_delay {cell} {
+  set delays {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkdly* [$inst getName]] || [[$inst getMaster] getName] ne $cell} continue
+    set input [get_property [sta::find_pin [$inst getName]/A] arrival_max_rise]
+    set output [get_property [sta::find_pin [$inst getName]/Y] arrival_max_rise]
+    if {$input ne "" && $output ne ""} { lappend delays [expr {$output - $input}] }
+    if {[llength $delays] >= 50} break
+  }
+  if {![llength $delays]} { return 25.0 }
+  return [lindex [lsort -real $delays] [expr {[llength $delays] / 2}]]
+}
+
+# Leaves moved by one delay cell where the skew between them costs setup. A leaf ahead of the
+# register mean whose registers capture a path under zero and launch only paths with more than two
+# steps and the guard to spare gets one more delay cell in front; a leaf behind the mean whose
+# registers launch a path under zero, capture with that much to spare and sit behind a balancing
+# delay cell of their own loses it. A move stays within the registers' present spread of arrivals,
+# so the tree's skew does not grow, and leaves that hold port registers keep their place, since the
+# port budgets count from the mean.
+proc schedule_setup_skew {delay_cell guard} {
+  set block [ord::get_db_block]
+  set step [delay_cell_delay $delay_cell]
+  set port_registers {}
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_name $port] ni {scan_en test_mode}} { lappend inputs $port }
+  }
+  foreach cell [get_fanout -from $inputs -endpoints_only -only_cells -trace_arcs enabled] {
+    dict set port_registers [get_full_name $cell] 1
+  }
+  foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells -trace_arcs enabled] {
+    dict set port_registers [get_full_name $cell] 1
+  }
+  set leaves [clock_leaves $block]
+  lassign [register_arrivals clk] low mean high
+
+  # each leaf's worst capture and launch slack, with the endpoint or startpoint that sets it
+  set moves {}
+  foreach leaf $leaves {
+    set name [lindex $leaf 0]
+    set inst [$block findInst $name]
+    set capture ""
+    set launch ""
+    set ports 0
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set register [$load getInst]
+      set master [$register getMaster]
+      if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+      set full [get_full_name [get_cells -of_objects [sta::find_pin [$register getName]/[[$load getMTerm] getName]]]]
+      if {[dict exists $port_registers $full]} { set ports 1 }
+      foreach iterm [$register getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        if {$pin_name ni {D Q QN}} continue
+        set slack [get_property [sta::find_pin [$register getName]/$pin_name] slack_max]
+        if {$slack eq "" || $slack > 1e6} continue
+        if {$pin_name eq "D"} {
+          if {$capture eq "" || $slack < [lindex $capture 0]} { set capture [list $slack $full/D] }
+        } elseif {$launch eq "" || $slack < [lindex $launch 0]} {
+          set launch [list $slack $full/$pin_name]
+        }
+      }
+    }
+    if {$ports || $capture eq "" || $launch eq ""} continue
+    lassign $capture in in_pin
+    lassign $launch out out_pin
+    set input [$inst findITerm A]
+    set arrival [lindex $leaf 1]
+    if {$in < 0 && $out - $in > 2 * $step + $guard && $arrival < $mean && $arrival + $step <= $high} {
+      lappend moves [list later $name $in $in_pin $out $out_pin]
+    } elseif {$out < 0 && $in - $out > 2 * $step + $guard && $arrival > $mean && $arrival - $step >= $low} {
+      set driver [[$input getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match clkdly* [[$driver getInst] getName]]} continue
+      if {[llength [[$input getNet] getITerms]] != 2} continue
+      lappend moves [list earlier $name $in $in_pin $out $out_pin]
+    }
+  }
+
+  set index 0
+  foreach move $moves {
+    lassign $move direction name in in_pin out out_pin
+    set inst [$block findInst $name]
+    set input [$inst findITerm A]
+    if {$direction eq "later"} {
+      lassign [$input getAvgXY] found x y
+      insert_buffer -net [[$input getNet] getName] -load_pins [get_pins $name/A] -buffer_cell $delay_cell \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkdly_skew_$index
+    } else {
+      set net [$input getNet]
+      set delay [[$net getFirstOutput] getInst]
+      set upstream [[$delay findITerm A] getNet]
+      $input disconnect
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $net
+      $input connect $upstream
+    }
+    puts [format "setup skew: %s %s by %.1f ps, capture %.1f ps at %s, launch %.1f ps from %s" \
+      $name $direction $step $in $in_pin $out $out_pin]
+    incr index
+  }
+  puts "setup skew: [llength $moves] leaves moved, arrivals kept within $low to $high ps"
+  detailed_placement
+  estimate_parasitics -placement
+}

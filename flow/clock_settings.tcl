@@ -16,6 +16,28 @@ set balance_percentile 0.9
 set balance_tolerance 15
 set balance_cell BUFx2_ASAP7_75t_L
 set balance_rounds 6
+# registers more than 25 ps behind the balancing target after the first move look for a balanced
+# leaf within 60 um; on the 937 ps placement 24 registers on three leaves of the arm and one wire
+# buffer were that late at the tree stage and set its skew
+set outlier_late 25
+set outlier_reach 60
+# registers that take fetch and training inputs straight from their ports (hold under the repair
+# margin, setup at least 100 ps at the tree) get leaves that see the clock 34 ps ahead of the register
+# mean at the slow corner, within 10 ps, but no more than 42 ps ahead of the latest register, which
+# keeps the tree's skew under the specification's 50 ps; the port registers may lie 5% of the period
+# from the mean (46.9 ps at 937 ps). A tap is a clock net of the same branch within 20 um whose slew is
+# under 40 ps, and takes at most four new leaves; leaves on taps farther off came out up to 40 ps late
+set early_ports {fetch_* train_*}
+set early_setup_floor 100
+set early_offset 34
+set early_skew_budget 42
+set early_tolerance 10
+set early_reach 20
+set early_tap_loads 4
+set early_slew 40
+# after setup repair at the tree, a leaf moves by one balancing delay cell where its registers
+# capture a failing path and launch none within two cells and 10 ps of it, or the other way round
+set skew_guard 10
 # the fabric clock's root delay, matched to the core clock's tree for shift mode
 set root_delay_cell BUFx4f_ASAP7_75t_L
 set root_delay_limit 24
@@ -41,14 +63,65 @@ set guard_hold_margin 10
 # so a hold path needs a third to half as many cells. LVT and RVT only, since SLVT is kept to setup
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
   HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-proc repair_hold {margin} {
+proc repair_hold {margin setup_aim} {
   global hold_cells
   unset_dont_use [get_lib_cells $hold_cells]
-  # hold is repaired even where it costs setup, since a netlist far from its clock would otherwise
-  # refuse every hold buffer on a path that shares a driver with a failing setup path
-  repair_timing -hold -hold_margin $margin -allow_setup_violations -verbose
+  # a hold buffer goes in only where the path keeps its setup at the stage's aim, so that no stage
+  # trades setup for hold; allowed to, repair put two on a fetch_history port net at global route on
+  # the 937 ps placement, 223 ps on a fetch stage that has 389
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_aim -verbose
   set_dont_use [get_lib_cells $hold_cells]
+  report_hold_left $margin $setup_aim
 }
+
+# hold endpoints left under the margin after a repair, by kind, with the setup slack that kept their
+# buffer out; and any hold buffer on a path whose setup is under the aim
+proc report_hold_left {margin setup_aim} {
+  # the path ends first, since a property query may update the timing under them
+  set ends {}
+  foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    lappend ends [list [sta::time_sta_ui [$end slack]] [[$end vertex] pin] [[$end path] pins]]
+  }
+  set counts {}
+  set lines {}
+  foreach entry $ends {
+    lassign $entry slack endpoint pins
+    # the launching clock pin or input port, walking back from the endpoint
+    foreach start [lrange $pins 1 end] {
+      if {[get_property $start is_port] || [get_property $start is_register_clock]} break
+    }
+    set setup [get_property $endpoint slack_max]
+    if {[get_property $start is_port]} {
+      set kind "port input"
+    } elseif {[get_property $endpoint lib_pin_name] eq "SI"} {
+      set kind scan
+    } elseif {[get_property $endpoint is_port]} {
+      set kind "port output"
+    } else {
+      set kind register
+    }
+    dict incr counts $kind
+    lappend lines [list $slack $kind [get_full_name $start] [get_full_name $endpoint] $setup]
+  }
+  set summary [lmap {kind count} $counts { format "%s %d" $kind $count }]
+  puts "hold left under $margin ps: [llength $lines] endpoints[expr {[llength $lines] ? ", [join $summary {, }]" : ""}]"
+  foreach line [lrange [lsort -real -index 0 $lines] 0 29] {
+    lassign $line slack kind start endpoint setup
+    puts [format "hold left: %s %.1f ps, setup %.1f ps, %s -> %s" $kind $slack $setup $start $endpoint]
+  }
+  set short 0
+  foreach inst [get_cells -quiet hold*] {
+    set output [get_pins -of_objects $inst -filter "direction == output"]
+    set setup [get_property $output slack_max]
+    if {$setup ne "" && $setup < $setup_aim} {
+      incr short
+      if {$short <= 10} { puts [format "hold buffer under the setup aim: %s, setup %.1f ps" [get_full_name $inst] $setup] }
+    }
+  }
+  puts "hold buffers on paths under the setup aim of $setup_aim ps: $short"
+}
+# setup repair after the tree aims at zero; the hold repair keeps to it
+set tree_setup_margin 0
 # setup repair at global route aims 20 ps past zero: with the fitted wire RC (run
 # parasitics_calibration) the estimate still reads a path up to 20 ps better than the extraction
 set grt_setup_margin 20

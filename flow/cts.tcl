@@ -107,6 +107,16 @@ puts "clock tree: $resized wire buffers take $tree_buffers"
 detailed_placement
 balance_clock_leaves $balance_percentile $balance_tolerance $balance_cell $balance_rounds
 rehang_late_registers $balance_tolerance $balance_tolerance $cluster_diameter $cluster_size
+# registers still far behind go to a balanced leaf farther off, since each sets the tree's skew alone
+rehang_late_registers $outlier_late $balance_tolerance $outlier_reach $cluster_size
+
+# registers that capture fetch and training inputs straight from the port get early leaves; their
+# hold is timed against the port budgets, which count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+early_port_registers $early_ports $hold_margin $early_setup_floor $early_offset $early_skew_budget $early_tolerance \
+  $early_reach $early_tap_loads $tree_buffers $balance_cell $early_slew
 
 # the nearest leaf whose input net has room for another load
 proc nearest_leaf {leaves x y} {
@@ -216,8 +226,15 @@ if {[info exists ::env(PRE_REPAIR)]} { write_db $::env(PRE_REPAIR) }
 
 # timing repair with the tree in place; the hold margin covers the step to routed parasitics
 repair_design
-repair_timing -setup -repair_tns $repair_tns -verbose
-repair_hold $hold_margin
+repair_timing -setup -setup_margin $tree_setup_margin -repair_tns $repair_tns -verbose
+report_corners "tree, after setup repair"
+
+# leaves whose skew costs setup move by a delay cell, and the budgets count from the new mean
+schedule_setup_skew $balance_cell $skew_guard
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_corners "tree, after the skew moves"
+repair_hold $hold_margin $tree_setup_margin
 # no optimize_mirroring here either, since it does not repeat (see flow/place.tcl)
 detailed_placement
 check_placement -verbose

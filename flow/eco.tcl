@@ -49,7 +49,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -verbose
-repair_hold $eco_hold_margin
+repair_hold $eco_hold_margin $setup_margin
 # after the repair, so that it sees the same database as before; the latch's two nets are routed again
 puts "eco: [rehang_late_latches $balance_tolerance $cluster_diameter $latch_net_slew] latches moved"
 report_corners "eco, after repair"

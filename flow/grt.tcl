@@ -29,7 +29,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/grt_conges
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $repair_tns -verbose
-repair_hold $hold_margin
+repair_hold $hold_margin $grt_setup_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/grt_congestion_timing.rpt

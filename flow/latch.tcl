@@ -22,16 +22,6 @@ proc latch_edge {pin} {
   return [list [get_name $clock] [expr {$late - [get_property $clock period] / 2.0}]]
 }
 
-# the worst slew at the pins of a net, in ps
-proc net_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    set slew [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
-    if {$slew ne "" && $slew > $worst} { set worst $slew }
-  }
-  return $worst
-}
-
 # the lockup latches whose edge is later than their clock's registers' mean (register_mean_arrival,
 # flow/clock_balance.tcl) by more than the tolerance
 proc late_latches {tolerance} {

@@ -61,3 +61,31 @@ $(FLOW)/scan_links_%.tsv: $(FLOW)/%.odb scripts/scan_links.tcl
 	grep '^scan links' $(FLOW)/scan_links_$*.log
 scan-links: $(foreach stage,$(SCAN_LINK_STAGES),$(FLOW)/scan_links_$(stage).tsv)
 .PHONY: scan-links
+
+# hold buffers on port inputs at the tree stage and at global route, each with the setup slack at SS of
+# the paths through it in func; one on a fetch or training input under 20 ps of setup fails
+PORT_HOLD_STAGES := cts grt
+$(FLOW)/port_hold_%.tsv: $(FLOW)/%.odb scripts/port_hold_buffers.tcl $(SDC_FILES)
+	estimate=$$(case $* in cts) echo placement;; *) echo global_routing;; esac); \
+	  IN=$< SDC=$(CURDIR)/constraints/alaotra_btb_func.sdc ESTIMATE=$$estimate OUT=$@ FLOW_HOME=$(FLOW_HOME) \
+	  FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) REPAIR_TNS=$(REPAIR_TNS) \
+	  openroad -no_init -exit scripts/port_hold_buffers.tcl > $(FLOW)/port_hold_$*.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|port)' $(FLOW)/port_hold_$*.log; exit $$status
+port-hold-buffers:
+	rm -f $(foreach stage,$(PORT_HOLD_STAGES),$(FLOW)/port_hold_$(stage).tsv)
+	$(MAKE) -k $(foreach stage,$(PORT_HOLD_STAGES),$(FLOW)/port_hold_$(stage).tsv)
+
+# the report, seen to fail: a hold buffer put on the port net of fetch_addr[7], in front of the fetch
+# stage's logic, and a database that does not exist. The added net has no route guide, so the case is
+# timed on the placement estimate
+PORT_HOLD_CASES := tests/cases/port_hold_buffers
+test-port-hold-buffers:
+	openroad -no_init -exit -python $(PORT_HOLD_CASES)/fetch_port_net.py $(FLOW)/grt.odb $(FLOW)/port_case.odb
+	IN=$(FLOW)/port_case.odb SDC=$(CURDIR)/constraints/alaotra_btb_func.sdc ESTIMATE=placement \
+	  OUT=$(FLOW)/port_case.tsv FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) REPAIR_TNS=$(REPAIR_TNS) \
+	  openroad -no_init -exit scripts/port_hold_buffers.tcl > $(FLOW)/port_case.log 2>&1; test $$? -eq 1
+	grep -E '^FAIL hold buffer hold_case_fetch_addr ' $(FLOW)/port_case.log
+	IN=$(FLOW)/missing.odb SDC=$(CURDIR)/constraints/alaotra_btb_func.sdc OUT=$(FLOW)/missing.tsv \
+	  FLOW_DIR=$(CURDIR)/flow openroad -no_init -exit scripts/port_hold_buffers.tcl; test $$? -eq 2
+
+.PHONY: port-hold-buffers test-port-hold-buffers
