@@ -547,3 +547,59 @@ proc schedule_setup_skew {delay_cell guard} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# clock nets with more loads than the tree's fanout and an edge slower than the limit are split: their
+# loads are halved across the longer side of their box until each group is within the fanout, and each
+# group gets a tree buffer at its centre. The tree builder left one net under each training skid
+# buffer's clock gate with 32 loads along the bottom edge and a 108 ps edge at SS on the 937 ps placement
+proc split_slow_clock_nets {fanout slew_limit buffer_cell} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set slow {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] <= $fanout || [net_slew $net] <= $slew_limit} continue
+    lappend slow [list $net $loads]
+  }
+  set index 0
+  foreach entry $slow {
+    lassign $entry net loads
+    set groups [halve_groups $loads $fanout]
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      set x [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]]
+      set y [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]
+      set pins [lmap load $group {
+        set iterm [lindex $load 0]
+        sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }]
+      insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $buffer_cell -location [list $x $y] \
+        -buffer_name clkbuf_split_$index
+      incr index
+    }
+    puts [format "clock nets: %s, %d loads, split into %d groups" [$net getName] [llength $loads] [llength $groups]]
+  }
+  puts "clock nets: [llength $slow] nets split, $index buffers"
+}
+
+# groups of at most size places ({item x y}), halved across the longer side of their box
+proc halve_groups {places size} {
+  if {[llength $places] <= $size} { return [list $places] }
+  set xs [lmap place $places { lindex $place 1 }]
+  set ys [lmap place $places { lindex $place 2 }]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $places]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [halve_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [halve_groups [lrange $sorted $half end] $size]]
+}

@@ -16,11 +16,13 @@ set balance_percentile 0.9
 set balance_tolerance 15
 set balance_cell BUFx2_ASAP7_75t_L
 set balance_rounds 6
-# registers more than 25 ps behind the balancing target after the first move look for a balanced
-# leaf within 60 um; on the 937 ps placement 24 registers on three leaves of the arm and one wire
-# buffer were that late at the tree stage and set its skew
+# registers more than 25 ps behind the balancing target once the SRAMs hang on the tree look for a
+# balanced leaf within 60 um, since each sets the tree's skew alone
 set outlier_late 25
 set outlier_reach 60
+# a tree net with more loads than the fanout and an edge over 50 ps at SS on the placement estimate is
+# split (flow/clock_balance.tcl), which leaves room under the 60 ps limit for global route's estimate
+set split_slew 50
 # registers that take fetch and training inputs straight from their ports (hold under the repair
 # margin, setup at least 100 ps at the tree) get leaves that see the clock 34 ps ahead of the register
 # mean at the slow corner, within 10 ps, but no more than 42 ps ahead of the latest register, which

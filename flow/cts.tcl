@@ -102,21 +102,12 @@ foreach inst [$block getInsts] {
   incr resized
 }
 puts "clock tree: $resized wire buffers take $tree_buffers"
+split_slow_clock_nets $tree_fanout $split_slew $tree_buffers
 # the new buffers go on their wires' routes, which can leave one just outside the core where a wire
 # runs along its edge, and each delay buffer of the balancing below takes its leaf's place
 detailed_placement
 balance_clock_leaves $balance_percentile $balance_tolerance $balance_cell $balance_rounds
 rehang_late_registers $balance_tolerance $balance_tolerance $cluster_diameter $cluster_size
-# registers still far behind go to a balanced leaf farther off, since each sets the tree's skew alone
-rehang_late_registers $outlier_late $balance_tolerance $outlier_reach $cluster_size
-
-# registers that capture fetch and training inputs straight from the port get early leaves; their
-# hold is timed against the port budgets, which count from the tree's mean arrival
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-estimate_parasitics -placement
-early_port_registers $early_ports $hold_margin $early_setup_floor $early_offset $early_skew_budget $early_tolerance \
-  $early_reach $early_tap_loads $tree_buffers $balance_cell $early_slew
 
 # the nearest leaf whose input net has room for another load
 proc nearest_leaf {leaves x y} {
@@ -184,6 +175,18 @@ foreach macro $macros {
   puts "[$macro getName]: clk from $name, beside [$best getName] at [format %.1f [ord::dbu_to_microns $nearest]] um"
   incr count
 }
+
+# registers still far behind go to a balanced leaf farther off, since each sets the tree's skew alone
+estimate_parasitics -placement
+rehang_late_registers $outlier_late $balance_tolerance $outlier_reach $cluster_size
+
+# registers that capture fetch and training inputs straight from the port get early leaves; their
+# hold is timed against the port budgets, which count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+early_port_registers $early_ports $hold_margin $early_setup_floor $early_offset $early_skew_budget $early_tolerance \
+  $early_reach $early_tap_loads $tree_buffers $balance_cell $early_slew
 
 # a strong buffer at each clock pin takes the wire to the tree's root, which would otherwise
 # leave the port's driver with a 120 ps edge at the slow corner; the parasitics are estimated
