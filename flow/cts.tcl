@@ -102,6 +102,7 @@ foreach inst [$block getInsts] {
   incr resized
 }
 puts "clock tree: $resized wire buffers take $tree_buffers"
+split_slow_clock_nets $tree_fanout $split_slew $tree_buffers
 # the new buffers go on their wires' routes, which can leave one just outside the core where a wire
 # runs along its edge, and each delay buffer of the balancing below takes its leaf's place
 detailed_placement
@@ -175,6 +176,18 @@ foreach macro $macros {
   incr count
 }
 
+# registers still far behind go to a balanced leaf farther off, since each sets the tree's skew alone
+estimate_parasitics -placement
+rehang_late_registers $outlier_late $balance_tolerance $outlier_reach $cluster_size
+
+# registers that capture fetch and training inputs straight from the port get early leaves; their
+# hold is timed against the port budgets, which count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+early_port_registers $early_ports $hold_margin $early_setup_floor $early_offset $early_skew_budget $early_tolerance \
+  $early_reach $early_tap_loads $tree_buffers $balance_cell $early_slew
+
 # a strong buffer at each clock pin takes the wire to the tree's root, which would otherwise
 # leave the port's driver with a 120 ps edge at the slow corner; the parasitics are estimated
 # again first, since the SRAM hook-up above edited the database directly (EST-0104)
@@ -216,8 +229,15 @@ if {[info exists ::env(PRE_REPAIR)]} { write_db $::env(PRE_REPAIR) }
 
 # timing repair with the tree in place; the hold margin covers the step to routed parasitics
 repair_design
-repair_timing -setup -repair_tns $repair_tns -verbose
-repair_hold $hold_margin
+repair_timing -setup -setup_margin $tree_setup_margin -repair_tns $repair_tns -verbose
+report_corners "tree, after setup repair"
+
+# leaves whose skew costs setup move by a delay cell, and the budgets count from the new mean
+schedule_setup_skew $balance_cell $skew_guard
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_corners "tree, after the skew moves"
+repair_hold $hold_margin $tree_setup_margin
 # no optimize_mirroring here either, since it does not repeat (see flow/place.tcl)
 detailed_placement
 check_placement -verbose
