@@ -142,8 +142,10 @@ run whose result settles the row.
        every path's setup at or above its stage's aim. No hold buffer may sit on a fetch or training input path
        whose setup at 937 ps is under +20 ps.
      - the failing-endpoint table by stage; ``make hold-buffers`` by class with each port path's setup
-     - open. On release 1.1's layout at 937 ps no failing class has a hold buffer on its worst path
-       (``runs/performance_bin_measure.rst``)
+     - open until a routed build. Hold repair keeps setup at each stage's aim since ``4a3b111``; in run
+       ``perf_attempt1`` (global route at 937 ps) no port-input hold buffer sits on a path under +20 ps, the worst
+       through one reading +23.0 ps, against 141 such buffers with release 1.1's flow (run ``perf_base``,
+       ``runs/performance_bin_attempts.rst``)
    * - 14
      - The worst path at 937 ps runs from the trainer's decision to the update buffer's entry word, about
        -120 ps. Deciding a cycle earlier or later looks like a fix, but the entries' select, location and age are
@@ -153,7 +155,10 @@ run whose result settles the row.
      - The decision logic itself is made shorter; the push cycle and the forwarding rules stay as they are.
      - bench runs collide and loop and the workload's training rate; the Murphi model of the update path; the
        plan's review of any moved stage boundary
-     - open
+     - the push logic is shorter since ``4a3b111`` with the push cycle unchanged; the bench, the update-path
+       bench and the Murphi models pass, and ports, pushes and buffer state equal release 1.1's cycle by cycle
+       over 52 runs. No stage boundary moved. The class reads +10.7 ps at global route in run
+       ``perf_attempt1``, still short of the +20 ps that routing needs
    * - 15
      - The specification's period and crossing bound are longest values (1.072 ns), so a run meant for 937 ps
        whose period falls back to 1.072 ns, or whose crossings keep a fixed 1.072 ns bound, still passes. Two

@@ -187,7 +187,10 @@ Trainer
 
 Trainings arrive over ``train_valid`` and ``train_ready`` into a two-entry skid buffer. A training that is not
 taken cannot change any entry and is accepted and dropped. ``train_ready`` is driven from flops: it is high
-when the skid buffer has a free entry, the core is not in reset and no flush or BIST runs.
+when the skid buffer has a free entry, the core is not in reset and no flush or BIST runs. A free skid entry
+loads the training ports in every cycle and its valid bit decides whether the training is kept, so no input
+port reaches a clock gate's enable; the flush walker's idle flag that ``train_ready`` uses has its own register,
+fed from the ``rst_n`` port.
 
 The trainer has two slots for trainings in flight. A training moves from the skid buffer into a
 free slot and there issues its reads, called probes. A probe takes a lookup's place in L1 and L2 and is
@@ -296,6 +299,10 @@ Push
    same cycle. A push never merges into an entry that drains in the same cycle: it takes a new entry, and the
    drained word reaches the macro first. At most one entry per location is therefore pending at the start of
    a cycle.
+
+   The two free entries that a BTB and an OTA push would take load their push's word in every push cycle, whether
+   or not the push allocates them, since a free entry's word is never read. Only the rewrite of a pending entry
+   waits for the training decision, so the late decision gates enables and valid bits, not the word's select.
 
 Credit
    A training issues only with two free entries beyond those reserved for the training ahead (see Trainer). The

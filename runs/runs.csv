@@ -30,3 +30,6 @@ latch_tree,2026-12-25,1177b43 (make grt from an empty folder at eight threads),g
 full_pass_7,2026-12-25,b5b3d72 (make signoff SIGNOFF_ARGS=--record from an empty folder; signoff run --release on the same build),"GDS, views, whole signoff run and own checks",15.2,0,2.8,0,0 after the ECO's route,7429,"release 1.1: SIGNOFF PASS (27 passed); every project check passed; 3 h 0 min; placement equals full_pass_5's, every later database equals tree_flow's; clk register skew SS 33.7 ps (sign-off clock_skew 51.7 ps with the lockup latch); 590 hold buffers (317 scan, 273 port input); 54,510 cells; 104.6 mW at TT (estimate); IR VDD 1.39%, VSS 1.55%; hand-off timing 0.00 ps from the final reports in nine mode and corner pairs; see runs/release_1_1.rst"
 eco_latch,2026-12-25,7df7f73 (the ECO latch move) on full_pass_7's fill.odb (make final in a build folder with copies of full_pass_7's databases through fill),final,15.2,0,2.8,0,0 after the ECO's route,,"lockup latch moved to clknet_4_6__leaf_clk_arm in the ECO: it opens at 322.4 ps at SS, 10.0 ps after the register mean (348.4 ps before); register clocks unchanged; sign-off clock_skew_ns 33.7 ps (51.7 before); signoff --only slack,clocks,electrical,power passed; then make signoff at 7df7f73 on that build: SIGNOFF PASS (28 passed, record among them), every project check passed; 107 nets rerouted, route clean in one session"
 full_pass_8,2026-12-26,f4a4b8e (make signoff SIGNOFF_ARGS=--record from an empty folder with an empty home; signoff run --release on the same build),"GDS, views, whole signoff run and own checks",15.2,0,2.8,0,0 after the ECO's route,7429,"release 1.1.1: SIGNOFF PASS (27 passed), release run SIGNOFF PASS (28 passed, 16 min); every project check passed; 3 h 21 min beside trials; every database equals full_pass_7's through fill and eco_latch's for the ECO and final (scripts/db_content.py); sign-off clock_skew_ns 33.7 ps with the lockup latch (51.7 in 1.1); hand-off timing 0.00 ps in nine pairs; see runs/release_1_1_1.rst"
+perf_measure,2026-12-26,dbf8e2f (eco_latch's final database timed at CORE_PERIOD_PS=937; signoff --only slack clocks),final,-119.8,-163848,2.8,0,,7429,"release 1.1's routed layout at 937 ps: 2,495 failing endpoints in func at SS, 2,330 in bist; worst u_trainer.l3_ota_q to u_ub.g_entry[9].word_q[26]; sign-off period_ns 0.937 and clocks pass; see runs/performance_bin_measure.rst"
+perf_base,2026-12-26,780fd81 (make grt from an empty folder at four threads),grt,-97.9,-1225,5.0,0,,,"release 1.1's RTL and flow at 937 ps: placement -23.6 ps, tree after repair -136.8 ps (hold repair spent setup); at global route port inputs with hold buffers limit (fetch_history -97.9, train_* -53.1); 561 hold buffers, 141 port-input ones under +20 ps setup; register skew 71.9 ps; see runs/performance_bin_attempts.rst"
+perf_attempt1,2026-12-26,55452e3 (make grt from an empty folder at four threads),grt,10.7,0,5.1,0,,,"shorter RTL in trainer, update buffer, compare, index and arbiter; hold repair keeps setup at each stage's aim; port-capture registers on early leaves; leaves moved for skew: placement -27.2 ps, tree -33.2 ps, global route +10.7 ps TNS 0; 697 hold buffers (401 scan, 281 port input), none on a port path under +20 ps; register skew 47.9 ps, clock slew 65.6 ps at clkbuf_macro_10/A; not routed (under +20 ps); see runs/performance_bin_attempts.rst"

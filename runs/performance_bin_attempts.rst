@@ -1,0 +1,105 @@
+Performance bin: closing 937 ps
+================================
+
+The performance bin needs the one layout to meet 937 ps at SS as well as 1,072 ps. Release 1.1's layout
+misses by 119.8 ps at 937 ps (``runs/performance_bin_measure.rst``). This record follows each attempt to
+global route, where the flow's estimate decides whether a build is worth routing: it must read at least +20 ps
+at SS with no overflow before detailed routing. Every figure below is ``func`` at SS on the flow's own
+estimate (placement or global route) at 937 ps, and rests on the SRAM's typical-only model, so it is an
+estimate. All runs used four threads unless named.
+
+Baseline: release 1.1's RTL and flow at 937 ps
+-----------------------------------------------
+
+Run ``perf_base`` built release 1.1's RTL with the flow of commit ``780fd81``, which only reads the core period
+from ``CORE_PERIOD_PS`` (synthesis's delay target and every repair at 937 ps).
+
+- Placement: WNS -23.6 ps, TNS -6.4 ns on 816 endpoints, 2.7% SLVT. Repair at 937 ps recovers most of the
+  120 ps, so what is left is the deepest logic: the trainer's push into the update buffer (723 endpoints), the
+  forward match (44), the L2 compare (45) and the fetch-address stage (2).
+- Tree: setup -111.7 ps before repair and -136.8 ps after, with hold at SS -48.2 ps before repair. Hold repair
+  was allowed to spend setup (``-allow_setup_violations``), and did.
+- Global route: WNS -97.9 ps, TNS -1.2 ns after repair. The worst paths are port inputs carrying hold
+  buffers: ``fetch_history`` into the OTA index with two buffers (-97.9 ps) and ``train_*`` into the skid
+  buffer with three (-53.1 ps). 141 port-input hold buffers sit on paths under +20 ps of setup, of 561 hold
+  buffers in all (216 on scan links, 345 on port inputs).
+
+Attempt 1: shorter logic, hold repair that keeps setup, leaves moved for skew
+------------------------------------------------------------------------------
+
+Run ``perf_attempt1`` built commit ``55452e3``, whose RTL and flow are those of main at ``4a3b111``.
+
+RTL, each change named by the class it serves (the ports, the four-cycle latency and every forwarding rule
+are unchanged):
+
+- Trainer to update buffer. The two free entries that a push can take load its word in every push cycle, so
+  only the rewrite of a pending entry waits for the training decision. The kept OTA probe result is stored
+  already resolved (aging flag, allocation way, aged word), the target compare is done per way before the way
+  select, the static parities are registered at the end of L2, and the select registers have copies of their
+  own. Synthesis gives 51,747 cells against 52,245.
+- Flush into the trainer. The L2 job register loads every cycle and only an issue carries it into L3; the issue
+  choice and the probe sets come from the next state; ``train_ready`` takes the walker's idle flag from a
+  register fed by the ``rst_n`` port.
+- Training input. A free skid entry loads the ports every cycle and its clock gate opens from registered
+  state, so no input reaches a gate's enable.
+- L2 compare. The macro word is compared with the lookup tag and the probe tag in parallel and the registered
+  probe flag picks last; the OTA words are muxed by bank before the way select; parity has its own trees.
+- Index. The tag carry of lookup 1 is built from groups of 4 and blocks of 16 bits, and the even set is
+  formed as set and set+1 with ``A[5]`` picking last.
+- Arbiter. Every registered term is settled first, so the probe grant is one gate after the trainer's request.
+
+Each change was held to the old behaviour: the compare and index by a Yosys miter with induction against the
+release-1.1 modules, the trainer, update buffer and arbiter by comparing ports, pushes and buffer state cycle by
+cycle against release 1.1 over the bench's runs and 40 more seeds. The locked bench, the four-state check and
+the Murphi models pass.
+
+Flow (``flow/clock_settings.tcl``, ``flow/cts.tcl``, ``flow/grt.tcl``, ``flow/eco.tcl``,
+``flow/clock_balance.tcl``):
+
+- Hold repair keeps every path's setup at its stage's aim (0 ps after the tree, 20 ps at global route, 15 ps in
+  the ECO) instead of spending it, and reports the hold it leaves.
+- Registers that capture ``fetch_*`` and ``train_*`` straight from a port move to leaves that arrive early,
+  bounded so that the register skew cannot grow.
+- After setup repair at the tree, a leaf moves by one balancing delay where its registers capture failing
+  paths and their launches have room, within the existing arrival spread.
+- Clock nets with more loads than the fanout and an edge over 50 ps are split.
+
+============================================ ======================= =======================
+Figure (``func``, SS, estimate)              ``perf_base``           ``perf_attempt1``
+============================================ ======================= =======================
+Placement WNS, TNS                           -23.6 ps, -6.4 ns       -27.2 ps, -3.4 ns
+Tree, after repair: WNS, TNS                 -136.8 ps, -39.4 ns     -33.2 ps, -10.7 ns
+Global route, after repair: WNS, TNS         -97.9 ps, -1.2 ns       **+10.7 ps, 0**
+Global route: hold at FF                     +5.0 ps                 +5.1 ps
+Overflow                                     0                       0
+Hold buffers at global route                 561 (216 scan, 345      697 (401 scan, 281
+                                             port input)             port input, 15 register)
+Port-input hold buffers under +20 ps setup   141                     0 (worst +23.0 ps)
+``clk`` register skew at global route        71.9 ps                 47.9 ps
+Registers and lockup latch                   not read                60.9 ps
+Mean insertion at global route               not read                358.8 ps
+Worst clock-path slew at global route        125.6 ps                65.6 ps (``clkbuf_macro_10/A``)
+============================================ ======================= =======================
+
+The placement figures of single RTL changes moved by 15 to 20 ps between placements of netlists that differ
+only in one unit, so each change was judged at global route together with the others, not alone.
+
+What attempt 1 leaves
+~~~~~~~~~~~~~~~~~~~~~
+
+Global route reads +10.7 ps, short of the +20 ps needed to start detailed routing, so the build was not
+routed. 306 endpoints lie under +25 ps; 276 of them are one family, from the region table's one-cycle
+correction (``u_region.written_q``, for a region that the previous push allocated) through the per-way target
+compare and the training policy into the pushed word, 26 cells, all SLVT, of which eight are buffers for
+fanout. Its launching register is clocked at 376.9 ps and the capturing entry at 327.5 ps, so the path also
+pays 41.5 ps of skew.
+
+The tree misses two limits on the global-route estimate: the clock-path slew at the SRAM feed buffers
+``clkbuf_macro_10`` and ``clkbuf_macro_11`` (65.6 and 64.0 ps, limit 60 ps), and the register skew (47.9 ps
+against 50 ps) is close to the limit, with the lockup latch 44.0 ps after the mean before the ECO moves it. The
+mean insertion rose from release 1.1's 312.3 ps to 358.8 ps.
+
+Sign-off's mutants check on this RTL catches 25 of 30 mutants with the locked bench alone; the update-path
+bench (``tb/alaotra_btb_update_tb.sv``), written for the survivors, brings it to 29 of 30 and 20 of 20. An extra
+bench does not count at a release, so a release of this RTL would miss the mutants bar unless the locked bench
+alone reaches 26 of 30.
