@@ -71,6 +71,16 @@ released or signed off yet.
   clock skew paid on three classes (`runs/performance_bin_measure.rst`).
 - The core reset must be held low for 13 `clk` cycles in the performance bin (12 in the efficiency bin); the
   Design Specification derives it and `doc/design_review.rst` rows 12 to 16 carry the review of the bin.
+- Attempt 1 (run `perf_attempt1`, `runs/performance_bin_attempts.rst`): shorter logic in the trainer's push, the
+  update buffer, the L2 compare, the index and the arbiter, with the ports, the latency and the forwarding rules
+  unchanged; hold repair that keeps each stage's setup aim; port-capture registers on early leaves. Global route
+  at 937 ps reads +10.7 ps with no overflow (release 1.1's RTL and flow: -97.9 ps), and no port-input hold
+  buffer sits on a path under +20 ps. That is short of the +20 ps that detailed routing needs, so nothing has
+  been routed at 937 ps. The limiting path runs from the region table's one-cycle correction into the pushed
+  word, and the tree misses the clock-path slew limit at two SRAM feed buffers (65.6 ps).
+- The locked bench alone catches 25 of 30 mutants on the new RTL. `tb/alaotra_btb_update_tb.sv` (`make
+  sim-update`), written for the survivors, brings the count to 29 of 30 and 20 of 20, but an extra bench does not
+  count at a release, so a release of this RTL would miss the mutants bar as things stand.
 
 ## Targets and results
 
@@ -117,6 +127,7 @@ Debian's packages.
 | `make ci` | the test command: `make test-core-period`, `signoff run --only lock,design,bench,mutants,coverage`, synthesis and the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, the repeat test from the floorplan through global placement, and the tests of the comparison scripts |
 | `make sim` | every bench run under Verilator |
 | `make sim-icarus` | the four-state reset check under Icarus |
+| `make sim-update` | the update-path bench (every prediction and `train_ready` checked each cycle against its own reference), also run by sign-off as an extra bench |
 | `make sim-performance-reset` | the bench's reset and AHB runs at 937 ps with the core reset held 13 cycles, from a copy of the bench (`PERFORMANCE_RESET_CYCLES` sets the length) |
 | `make model` | the two Murphi models of the update path (outside CI) |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stage by stage, each rerun only when its inputs change |
@@ -129,6 +140,7 @@ Debian's packages.
 | `make tree-clocks` | the same clock figures at SS on the tree stage's and global route's databases, with the flow's wire estimate, to judge a tree before routing |
 | `make compare-parasitics` | the flow's wire estimate against the extraction of a routed build, layer by layer |
 | `make repeat-test` | each stage from synthesis through global route run twice from a build's saved input and compared by content (`REPEAT_FROM`, `REPEAT_STAGES`) |
+| `make port-hold-buffers`, `make test-port-hold-buffers` | each hold buffer on a port input at the tree and at global route with the setup of the paths through it, failing under +20 ps on a fetch or training input; its bad case |
 | `make check-hold-coverage`, `make hold-buffers` | every hold endpoint that sign-off times, in each mode at SS and FF, against the flow's own table; the hold buffers of the final layout by the kind of path that needed them |
 | `make check-handoff-timing` | the delivered netlist, SPEF and SDCs timed at each corner against the final database, port group by port group |
 | `make hold-estimate`, `make scan-links` | hold at FF on global route's estimate against the extraction, endpoint by endpoint, and what each repair margin would leave to the ECO; the hold at every scan link on the tree before and after repair |
