@@ -165,8 +165,11 @@ module alaotra_btb
   logic [63:0]                   ota_age_word;
 
   logic [11:0]                   region_match_upper;
-  logic                          region_hit;
-  logic [4:0]                    region_match;
+  logic                          region_held_hit;
+  logic [4:0]                    region_held;
+  logic                          region_written_same;
+  logic                          region_written_lost;
+  logic [4:0]                    region_written;
   logic [4:0]                    region_free;
   logic                          region_allocate;
   logic [11:0]                   region_allocate_upper;
@@ -401,8 +404,11 @@ module alaotra_btb
     .read_region (read_region),
     .read_upper  (read_upper),
     .match_upper    (region_match_upper),
-    .match_hit      (region_hit),
-    .match_region   (region_match),
+    .held_hit       (region_held_hit),
+    .held_region    (region_held),
+    .written_same   (region_written_same),
+    .written_lost   (region_written_lost),
+    .written_region (region_written),
     .allocate_region(region_free),
     .allocate       (region_allocate),
     .allocate_upper (region_allocate_upper)
@@ -489,8 +495,11 @@ module alaotra_btb
     .ota_probe_match  (ota_probe_match),
     .ota_age_word     (ota_age_word),
     .region_match_upper   (region_match_upper),
-    .region_hit           (region_hit),
-    .region_match         (region_match),
+    .region_held_hit      (region_held_hit),
+    .region_held          (region_held),
+    .region_written_same  (region_written_same),
+    .region_written_lost  (region_written_lost),
+    .region_written       (region_written),
     .region_free          (region_free),
     .region_allocate      (region_allocate),
     .region_allocate_upper(region_allocate_upper),

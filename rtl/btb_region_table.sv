@@ -7,8 +7,11 @@ module btb_region_table (
   output logic [2:0][11:0] read_upper,
   // trainer match of target[47:36] in L2, with the result and allocation in L3
   input  logic [11:0]      match_upper,
-  output logic             match_hit,
-  output logic [4:0]       match_region,
+  output logic             held_hit,
+  output logic [4:0]       held_region,
+  output logic             written_same,
+  output logic             written_lost,
+  output logic [4:0]       written_region,
   output logic [4:0]       allocate_region,
   // allocation, written with the push
   input  logic             allocate,
@@ -46,18 +49,20 @@ module btb_region_table (
   end
 
   always_ff @(posedge clk) begin
-    hit_q          <= |hit;
-    hit_region_q   <= hit_region;
-    written_same_q <= allocate_upper == match_upper;
+    hit_q        <= |hit;
+    hit_region_q <= hit_region;
   end
 
   // an allocation at the end of the match cycle is applied in L3. A value is never held twice, so
-  // an allocation of the matched value is the only way to gain a hit.
+  // an allocation of the matched value is the only way to gain a hit, and one into the matched
+  // region the only way to lose it.
   always_ff @(posedge clk) begin
     if (rst | clear) begin
-      written_q <= 1'b0;
+      written_q      <= 1'b0;
+      written_same_q <= 1'b0;
     end else begin
-      written_q <= allocate;
+      written_q      <= allocate;
+      written_same_q <= allocate & (allocate_upper == match_upper);
     end
   end
 
@@ -65,8 +70,12 @@ module btb_region_table (
     written_region_q <= allocate_region;
   end
 
-  assign match_hit = written_q ? (written_same_q | (hit_q & (hit_region_q != written_region_q))) : hit_q;
-  assign match_region = (written_q & written_same_q) ? written_region_q : hit_region_q;
+  // the trainer compares against both results and applies the correction after the compares
+  assign held_hit       = hit_q;
+  assign held_region    = hit_region_q;
+  assign written_same   = written_same_q;
+  assign written_lost   = written_q & (hit_region_q == written_region_q);
+  assign written_region = written_region_q;
 
   // lowest invalid entry, else the round-robin victim
   always_comb begin

@@ -49,8 +49,11 @@ module btb_trainer
   input  logic [63:0]            ota_age_word,
   // region table
   output logic [11:0]            region_match_upper,
-  input  logic                   region_hit,
-  input  logic [4:0]             region_match,
+  input  logic                   region_held_hit,
+  input  logic [4:0]             region_held,
+  input  logic                   region_written_same,
+  input  logic                   region_written_lost,
+  input  logic [4:0]             region_written,
   input  logic [4:0]             region_free,
   output logic                   region_allocate,
   output logic [11:0]            region_allocate_upper,
@@ -101,6 +104,17 @@ module btb_trainer
     logic [1:0]  hysteresis;
     logic        polymorphic;
   } btb_found_t;
+
+  // policy outcome for one value of the target compare
+  typedef struct packed {
+    logic [2:0]  branch_type;
+    logic [1:0]  hysteresis;
+    logic        polymorphic;
+    logic        parity;
+    logic        btb_write;
+    logic        btb_allocate;
+    logic        ota_allocate;
+  } decision_t;
 
   // skid buffer
   logic [1:0]        skid_valid_q;
@@ -202,10 +216,16 @@ module btb_trainer
   logic [3:0]        way_usable;
   btb_found_t        fresh_btb;
   btb_found_t        found;
-  logic [3:0]        way_equal;
-  logic              fresh_equal;
-  logic              kept_equal;
-  logic              found_equal;
+  logic [3:0]        way_equal_held;
+  logic [3:0]        way_equal_written;
+  logic              fresh_equal_held;
+  logic              fresh_equal_written;
+  logic              kept_equal_held;
+  logic              kept_equal_written;
+  logic              held_hit;
+  logic              region_hit;
+  logic              equal_held;
+  logic              equal_written;
   logic [3:0]        fresh_free;
   logic              fresh_age;
   logic [3:0]        fresh_choice;
@@ -214,12 +234,11 @@ module btb_trainer
   logic [1:0]        ota_age_way;
   logic [4:0]        region;
   logic              target_equal;
-  logic              indirect;
-  logic              poly_rule;
+  decision_t [1:0]   option;
+  decision_t         decision;
   logic              finish_btb;
   logic              finish_rewrite;
   logic              btb_write;
-  logic              btb_new_target;
   logic              btb_allocate;
   logic              ota_allocate;
   logic [1:0]        hysteresis;
@@ -549,7 +568,8 @@ module btb_trainer
     for (int w = 0; w < 4; w++) begin
       way_match[w]  = ways[w].match;
       way_usable[w] = ways[w].usable;
-      way_equal[w]  = ways[w].same_target & (ways[w].region == region_match);
+      way_equal_held[w]    = ways[w].same_target & (ways[w].region == region_held);
+      way_equal_written[w] = ways[w].same_target & (ways[w].region == region_written);
     end
   end
 
@@ -570,7 +590,8 @@ module btb_trainer
         fresh_btb.polymorphic = ways[w].polymorphic;
       end
     end
-    fresh_equal = |(select & way_equal);
+    fresh_equal_held    = |(select & way_equal_held);
+    fresh_equal_written = |(select & way_equal_written);
   end
 
   // OTA probe result of this cycle: allocation way, or the aged word at the bank's pointer
@@ -598,66 +619,80 @@ module btb_trainer
     end
   end
 
-  assign kept_equal = kept_btb_q.same_target & (kept_btb_q.region == region_match);
+  assign kept_equal_held    = kept_btb_q.same_target & (kept_btb_q.region == region_held);
+  assign kept_equal_written = kept_btb_q.same_target & (kept_btb_q.region == region_written);
   assign found = l3_kept_btb_q ? kept_btb_q : fresh_btb;
-  assign found_equal = l3_kept_btb_q ? kept_equal : fresh_equal;
   assign ota_age = l3_kept_ota_q ? kept_ota_age_q : fresh_age;
   assign ota_age_way = l3_kept_ota_q ? kept_age_way_q : l3_age_way_q;
   assign aged_word = l3_kept_ota_q ? kept_aged_word_q : fresh_aged_word;
 
+  // region match: the written form wins when the allocation ahead wrote the matched value
+  assign held_hit   = region_held_hit & ~region_written_lost;
+  assign region_hit = region_written_same | held_hit;
+  assign region     = region_written_same ? region_written : (held_hit ? region_held : region_free);
+  assign region_parity = region_written_same ? (^region_written) : (held_hit ? (^region_held) : (^region_free));
+
+  // the target compare against each form of the region match. The correction picks between them,
+  // and the compare picks between the two outcomes of the policy, so both meet only the last muxes.
+  assign equal_held    = (l3_kept_btb_q ? kept_equal_held : fresh_equal_held) & held_hit;
+  assign equal_written = l3_kept_btb_q ? kept_equal_written : fresh_equal_written;
+  assign target_equal  = region_written_same ? equal_written : equal_held;
+
   // training policy
   assign finish_btb = l3_last_q & l3_probed_btb_q;
   assign finish_rewrite = l3_last_q & ~l3_probed_btb_q;
-  assign region = region_hit ? region_match : region_free;
-  assign target_equal = found_equal & region_hit;
-  assign indirect = job.branch_type[2];
-  assign poly_rule = found.polymorphic & indirect;
 
-  always_comb begin
-    branch_type    = found.branch_type;
-    hysteresis     = found.hysteresis;
-    polymorphic    = found.polymorphic;
-    btb_write      = 1'b1;
-    btb_new_target = 1'b0;
-    btb_allocate   = 1'b0;
-    ota_allocate   = 1'b0;
-    if (~found.match) begin
-      branch_type    = job.branch_type;
-      hysteresis     = 2'd1;
-      polymorphic    = 1'b0;
-      btb_new_target = 1'b1;
-      btb_allocate   = 1'b1;
-    end else if (poly_rule) begin
-      if (target_equal) begin
-        if (found.hysteresis == 2'd3) begin
-          polymorphic = 1'b0;
+  function automatic decision_t policy(input btb_found_t entry, input logic [2:0] kind, input logic equal);
+    logic indirect;
+    indirect = kind[2];
+    policy.branch_type  = entry.branch_type;
+    policy.hysteresis   = entry.hysteresis;
+    policy.polymorphic  = entry.polymorphic;
+    policy.btb_write    = 1'b1;
+    policy.btb_allocate = 1'b0;
+    policy.ota_allocate = 1'b0;
+    if (~entry.match) begin
+      policy.branch_type  = kind;
+      policy.hysteresis   = 2'd1;
+      policy.polymorphic  = 1'b0;
+      policy.btb_allocate = 1'b1;
+    end else if (entry.polymorphic & indirect) begin
+      if (equal) begin
+        if (entry.hysteresis == 2'd3) begin
+          policy.polymorphic = 1'b0;
         end else begin
-          hysteresis = found.hysteresis + 2'd1;
+          policy.hysteresis = entry.hysteresis + 2'd1;
         end
       end else begin
-        hysteresis     = 2'd0;
-        btb_new_target = 1'b1;
-        ota_allocate   = 1'b1;
+        policy.hysteresis   = 2'd0;
+        policy.ota_allocate = 1'b1;
       end
-    end else if (target_equal) begin
-      hysteresis = found.hysteresis + {1'b0, found.hysteresis != 2'd3};
-      btb_write  = found.hysteresis != 2'd3;
+    end else if (equal) begin
+      policy.hysteresis = entry.hysteresis + {1'b0, entry.hysteresis != 2'd3};
+      policy.btb_write  = entry.hysteresis != 2'd3;
     end else if (~indirect) begin
-      hysteresis     = 2'd1;
-      btb_new_target = 1'b1;
-    end else if (found.hysteresis != 2'd0) begin
-      hysteresis     = found.hysteresis - 2'd1;
-      btb_new_target = 1'b1;
+      policy.hysteresis = 2'd1;
+    end else if (entry.hysteresis != 2'd0) begin
+      policy.hysteresis = entry.hysteresis - 2'd1;
     end else begin
-      polymorphic    = 1'b1;
-      btb_new_target = 1'b1;
-      ota_allocate   = 1'b1;
+      policy.polymorphic  = 1'b1;
+      policy.ota_allocate = 1'b1;
     end
-  end
+    policy.parity = ^{policy.branch_type, policy.hysteresis, policy.polymorphic};
+  endfunction
+
+  assign option[0] = policy(found, job.branch_type, 1'b0);
+  assign option[1] = policy(found, job.branch_type, 1'b1);
+
+  assign decision       = option[target_equal];
+  assign branch_type    = decision.branch_type;
+  assign hysteresis     = decision.hysteresis;
+  assign polymorphic    = decision.polymorphic;
+  assign btb_write      = decision.btb_write;
+  assign btb_allocate   = decision.btb_allocate;
+  assign ota_allocate   = decision.ota_allocate;
 
   // a kept target is the training's own, so tag, offset, region and target never come from the probe
-  assign region_parity = region_hit ? (^region_match) : (^region_free);
-
   always_comb begin
     btb_word.valid       = 1'b1;
     btb_word.tag         = job.btb_tag;
@@ -667,7 +702,7 @@ module btb_trainer
     btb_word.polymorphic = polymorphic;
     btb_word.region      = region;
     btb_word.target      = job.target[35:1];
-    btb_word.parity      = l3_btb_parity_q ^ region_parity ^ (^{branch_type, hysteresis, polymorphic});
+    btb_word.parity      = l3_btb_parity_q ^ region_parity ^ decision.parity;
   end
 
   // OTA allocation: the tag's own way, else the lowest invalid or not useful way, else age one way
@@ -692,7 +727,9 @@ module btb_trainer
   end
 
   assign region_allocate_upper = job.target[47:36];
-  assign region_allocate = ((finish_btb & btb_new_target) | finish_rewrite) & ~region_hit;
+
+  // without a region hit the target compare fails, and every rule then writes a new target
+  assign region_allocate = l3_last_q & ~region_hit;
 
   assign push_cycle     = l3_last_q;
   assign push_btb_valid = finish_btb & btb_write;
