@@ -157,22 +157,29 @@ set leaves [lmap entry $leaves {
 puts [format "%d leaves can feed the SRAMs, input arrival %.1f ps" [llength $leaves] $median]
 set feeds {}
 
-# each SRAM hangs on the register tree beside it: a leaf buffer of its own, driven from the net
-# that feeds the nearest ungated leaf, so it sees the same clock edge as its collar
+# each SRAM hangs on the register tree beside it: a leaf buffer of its own at its clock pin, as
+# late as the nearest ungated leaf, so it sees the same clock edge as its collar. The wire to it, up
+# to 55 um, gets a tree buffer of its own in place of the leaf's driver, fed from that driver's
+# input. Tapping the leaf's own net put the wire on a net with seven other loads or behind a
+# balancing BUFx2, 64 to 66 ps of slew at the feed's input on global route's estimate; the feed
+# buffer beside the leaf instead drove the wire with the SRAM's 25 fF clock pin at its end, which
+# put the top row's SRAMs 20 ps later still
 set count 0
 foreach macro $macros {
   lassign [[$macro findITerm clk] getAvgXY] found x y
   lassign [nearest_leaf $leaves $x $y] best nearest
-  set name clkbuf_macro_$count
-  set buffer [odb::dbInst_create $block [$best getMaster] $name]
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  set net [odb::dbNet_create $block ${name}_clk]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
+  set input [[$best findITerm A] getNet]
+  set driver [$input getFirstOutput]
+  set tap [expr {$driver eq "NULL" ? "its port" : [[$driver getInst] getName]}]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set driver [$driver getInst]
+    lassign [$driver getLocation] driver_x driver_y
+    set input [add_clock_buffer $block $tree_buffers clkbuf_feed_$count [[$driver findITerm A] getNet] \
+      $driver_x $driver_y]
+  }
+  set net [add_clock_buffer $block [[$best getMaster] getName] clkbuf_macro_$count $input [expr {int($x)}] [expr {int($y)}]]
   [$macro findITerm clk] connect $net
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  puts "[$macro getName]: clk from $name, beside [$best getName] at [format %.1f [ord::dbu_to_microns $nearest]] um"
+  puts "[$macro getName]: clk from clkbuf_macro_$count, beside [$best getName] at [format %.1f [ord::dbu_to_microns $nearest]] um, wire driven beside $tap"
   incr count
 }
 
