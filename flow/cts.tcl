@@ -159,11 +159,11 @@ set feeds {}
 
 # each SRAM hangs on the register tree beside it: a leaf buffer of its own at its clock pin, as
 # late as the nearest ungated leaf, so it sees the same clock edge as its collar. The wire to it, up
-# to 55 um, gets a tree buffer of its own in place of the leaf's driver, fed from that driver's
+# to 66 um, gets a tree buffer of its own in place of the leaf's driver, fed from that driver's
 # input. Tapping the leaf's own net put the wire on a net with seven other loads or behind a
 # balancing BUFx2, 64 to 66 ps of slew at the feed's input on global route's estimate; the feed
 # buffer beside the leaf instead drove the wire with the SRAM's 25 fF clock pin at its end, which
-# put the top row's SRAMs 20 ps later still
+# put the top row's SRAMs up to 19 ps later still
 set count 0
 foreach macro $macros {
   lassign [[$macro findITerm clk] getAvgXY] found x y

@@ -16,8 +16,8 @@ Feed buffer beside the leaf
 ---------------------------
 
 The feed buffer was moved beside the leaf whose net it taps, so that it drives the wire itself. At the
-tree stage its input slew fell to 24 to 47 ps, but the wire now ends at the SRAM's 25 fF clock pin:
-the four SRAMs of the top row read 68 to 102 ps of slew at their clock pins and came 14 to 19 ps later
+tree stage its input slew fell to 23 to 47 ps, but the wire now ends at the SRAM's 25 fF clock pin:
+the four SRAMs of the top row read 68 to 102 ps of slew at their clock pins and came 6 to 19 ps later
 than before (410 to 416 ps, late edge at SS). The run was stopped after the tree stage.
 
 A buffer of its own for the wire
@@ -25,7 +25,7 @@ A buffer of its own for the wire
 
 The feed buffer stays at the SRAM, and the wire to it gets a tree buffer (``clkbuf_feed_N``,
 ``BUFx12f``) placed at the driver of the leaf's input net and fed from that driver's input. The wire,
-5 to 66 µm, then carries only the feed buffer's input, and the leaf's net keeps its own loads. The
+3 to 66 µm, then carries only the feed buffer's input, and the leaf's net keeps its own loads. The
 added buffer stands in for the driver it sits beside, so the SRAM sees about the edge of its collar's
 leaf; where that driver is a balancing ``BUFx2`` the SRAM comes a few ps earlier.
 
@@ -71,6 +71,6 @@ Open
 
 The register skew and mean insertion are nearly unchanged. At the tree stage the earliest registers are
 those under the skid buffers' clock gates (``u_trainer.g_skid[]``, 326.3 ps), and the latest those behind
-the wire repair under ``u_ub.g_entry[15]``'s gate and leaves pushed late by the scheduled offsets; the
+the wire repair under ``u_ub.g_entry[15]``'s gate (376.1 ps, before the scheduled offsets); the
 balancing target itself is 20 ps later than release 1.1's, as in the 937 ps baseline, on this
 placement's tree. Nothing here was routed, and the SRAM figures rest on the typical-only model.
