@@ -103,3 +103,46 @@ Sign-off's mutants check on this RTL catches 25 of 30 mutants with the locked be
 bench (``tb/alaotra_btb_update_tb.sv``), written for the survivors, brings it to 29 of 30 and 20 of 20. An extra
 bench does not count at a release, so a release of this RTL would miss the mutants bar unless the locked bench
 alone reaches 26 of 30.
+
+Attempt 2: the region correction selects last, and the SRAM feeds get their own buffer
+---------------------------------------------------------------------------------------
+
+Two changes aimed at what attempt 1 left, each built alone to global route at four threads.
+
+- RTL (run ``perf_region``, commit ``6b8c833``). The region table no longer applies its one-cycle correction
+  itself: it hands the trainer the table as it stood in L2, the region just written, a registered select for the
+  correction and a term for a hit lost to the round-robin victim. The trainer compares each way's region with
+  both forms and lets the select pick among precomputed policy outcomes, so ``written_q`` drives one gate. A
+  Yosys equivalence proof with two-step induction shows the trainer and region table equal to those of
+  ``4a3b111`` at 1,978 outputs and registers; the benches, the four-state check and the Murphi models pass.
+- Tree (run ``perf_tree2``, commit ``c9792de``, ``runs/sram_feeds.rst``). Each SRAM's feed buffer stays at its
+  clock pin, and the wire to it gets a tree buffer of its own beside the driver of the tapped leaf's net, so the
+  long wire no longer hangs on a leaf's net behind a weak balancing cell.
+
+============================================ ======================= ======================= =======================
+Figure (``func``, SS, global-route estimate) ``perf_attempt1``       ``perf_region``         ``perf_tree2``
+============================================ ======================= ======================= =======================
+Placement WNS                                -27.2 ps                -0.4 ps                 (attempt 1's)
+Tree, after repair                           -33.2 ps                -0.6 ps                 -37.0 ps
+Global route, after repair: WNS              +10.7 ps                **+16.6 ps**            +3.7 ps
+Endpoints under +25 ps                       306                     200                     367
+Hold at FF                                   +5.1 ps                 +4.3 ps                 +5.2 ps
+Worst clock-path slew                        65.6 ps                 not read                49.4 ps, none over 60
+Register skew, with the latch                47.9, 60.9 ps           not read                47.1, 53.3 ps
+============================================ ======================= ======================= =======================
+
+The region change removes the family that limited attempt 1; 143 push-class endpoints remain under +25 ps,
+139 of them starting at ``u_trainer.l3_even_q``, which spends about 100 ps in fanout buffers before the way
+select and launches 68 ps after its capture on the worst path. The tree change meets the slew limit but moves
+neither the skew nor the mean insertion (358.5 ps, against release 1.1's 312.3 ps, since the balancing target
+follows the gated branches of the skid buffer and of ``u_ub.g_entry[15]``); its setup after repair read 7 ps
+worse than attempt 1 on the same netlist, and that loss was not traced. Both are in main since ``ded772e``.
+
+One new mutant survives on the region change: ``written_q`` stuck at 0 in ``btb_region_table``, which now only
+drives the correction for a hit lost when the table is full. Neither bench fills the region table. A test that
+trains targets in 32 regions, then one in a 33rd, then at once a training in another set whose target lies in
+the victim's old region, would catch it; it is not written yet. Mutants stand at 28 of 30 and 20 of 20 with
+both benches.
+
+A run of the two together (commit ``15f4ba3``, tree and global route at eight threads from ``perf_region``'s
+placement) was started; its result is not recorded here.

@@ -33,3 +33,5 @@ full_pass_8,2026-12-26,f4a4b8e (make signoff SIGNOFF_ARGS=--record from an empty
 perf_measure,2026-12-26,dbf8e2f (eco_latch's final database timed at CORE_PERIOD_PS=937; signoff --only slack clocks),final,-119.8,-163848,2.8,0,,7429,"release 1.1's routed layout at 937 ps: 2,495 failing endpoints in func at SS, 2,330 in bist; worst u_trainer.l3_ota_q to u_ub.g_entry[9].word_q[26]; sign-off period_ns 0.937 and clocks pass; see runs/performance_bin_measure.rst"
 perf_base,2026-12-26,780fd81 (make grt from an empty folder at four threads),grt,-97.9,-1225,5.0,0,,,"release 1.1's RTL and flow at 937 ps: placement -23.6 ps, tree after repair -136.8 ps (hold repair spent setup); at global route port inputs with hold buffers limit (fetch_history -97.9, train_* -53.1); 561 hold buffers, 141 port-input ones under +20 ps setup; register skew 71.9 ps; see runs/performance_bin_attempts.rst"
 perf_attempt1,2026-12-26,55452e3 (make grt from an empty folder at four threads),grt,10.7,0,5.1,0,,,"shorter RTL in trainer, update buffer, compare, index and arbiter; hold repair keeps setup at each stage's aim; port-capture registers on early leaves; leaves moved for skew: placement -27.2 ps, tree -33.2 ps, global route +10.7 ps TNS 0; 697 hold buffers (401 scan, 281 port input), none on a port path under +20 ps; register skew 47.9 ps, clock slew 65.6 ps at clkbuf_macro_10/A; not routed (under +20 ps); see runs/performance_bin_attempts.rst"
+perf_region,2026-12-26,6b8c833 (make grt from an empty folder at four threads),grt,16.6,0,4.3,0,,,"region correction selects last in the trainer (equivalence proof against 4a3b111): placement -0.4 ps, tree -0.6 ps, global route +16.6 ps; 200 endpoints under +25 ps, 139 from u_trainer.l3_even_q; new survivor written_q stuck at 0 (mutants 28 of 30, 20 of 20 with both benches); see runs/performance_bin_attempts.rst"
+perf_tree2,2026-12-26,d520562 (make grt at four threads from perf_attempt1's placement),grt,3.7,0,5.2,0,,,"SRAM feeds get a tree buffer of their own at the tapped leaf's driver: worst clock-path slew 49.4 ps (65.6 before), register skew 47.1 ps, with the latch 53.3 ps, mean insertion 358.5 ps; 77 leaves delayed one BUFx2 for setup; setup 7 ps worse than perf_attempt1 after repair, not traced; see runs/sram_feeds.rst"
