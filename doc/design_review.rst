@@ -158,7 +158,8 @@ run whose result settles the row.
      - the push logic is shorter since ``4a3b111`` with the push cycle unchanged; the bench, the update-path
        bench and the Murphi models pass, and ports, pushes and buffer state equal release 1.1's cycle by cycle
        over 52 runs. No stage boundary moved. The class reads +10.7 ps at global route in run
-       ``perf_attempt1``, still short of the +20 ps that routing needs
+       ``perf_attempt1``, and +16.6 ps in run ``perf_region`` once the region correction selects last, still
+       short of the +20 ps that routing needs
    * - 15
      - The specification's period and crossing bound are longest values (1.072 ns), so a run meant for 937 ps
        whose period falls back to 1.072 ns, or whose crossings keep a fixed 1.072 ns bound, still passes. Two

@@ -78,9 +78,15 @@ released or signed off yet.
   buffer sits on a path under +20 ps. That is short of the +20 ps that detailed routing needs, so nothing has
   been routed at 937 ps. The limiting path runs from the region table's one-cycle correction into the pushed
   word, and the tree misses the clock-path slew limit at two SRAM feed buffers (65.6 ps).
+- Attempt 2 (runs `perf_region` and `perf_tree2`): the region table's correction now selects last in the
+  trainer, which takes global route to +16.6 ps (200 endpoints under +25 ps, most from one select register's
+  fanout), and each SRAM feed gets a tree buffer of its own, which meets the clock slew limit (49.4 ps). Both are
+  in main; a build of the two together has not been read yet, and nothing is routed.
 - The locked bench alone catches 25 of 30 mutants on the new RTL. `tb/alaotra_btb_update_tb.sv` (`make
-  sim-update`), written for the survivors, brings the count to 29 of 30 and 20 of 20, but an extra bench does not
-  count at a release, so a release of this RTL would miss the mutants bar as things stand.
+  sim-update`), written for the survivors, brought the count to 29 of 30 and 20 of 20; after the region change it
+  is 28 of 30, with `written_q` stuck at 0 in the region table surviving, since no bench fills the region
+  table. An extra bench does not count at a release, so a release of this RTL would miss the mutants bar as
+  things stand.
 
 ## Targets and results
 
