@@ -89,7 +89,7 @@ sim-performance-reset: $(PERFORMANCE_DIR)/obj/Valaotra_btb_tb
 # the update-path bench: every prediction and train_ready checked each cycle against its own reference,
 # on the runs that sign-off's extra bench makes
 UPDATE_DIR := $(SIM_DIR)/update
-UPDATE_RUNS := +test=order +test=coalesce +test=ota +test=mix +test=fill +test=fill,+seed=2 +test=fill,+seed=3
+UPDATE_RUNS := +test=order +test=coalesce +test=ota +test=mix +test=fill +test=fill,+seed=2 +test=fill,+seed=3 +test=region
 $(UPDATE_DIR)/obj/Valaotra_btb_update_tb: $(SIM_DIR)/fakeram_256x64.v tb/icg_cell_model.sv $(SIM_RTL) tb/alaotra_btb_update_tb.sv
 	mkdir -p $(UPDATE_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \

@@ -91,4 +91,4 @@ reason = "lockup latch of scan chain 7, added by the flow between the core clock
 top = "alaotra_btb_update_tb"
 files = ["tb/alaotra_btb_update_tb.sv"]
 plusargs = ["+test=order", "+test=coalesce", "+test=ota", "+test=mix", "+test=fill", "+test=fill +seed=2",
-  "+test=fill +seed=3"]
+  "+test=fill +seed=3", "+test=region"]

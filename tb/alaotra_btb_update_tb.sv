@@ -27,14 +27,16 @@ module alaotra_btb_update_tb;
     bit [3:0]  offset;
     bit [1:0]  hysteresis;
     bit        poly;
-    bit [47:0] target;
+    bit [4:0]  region;
+    bit [35:0] target;
   } btb_word_t;
 
   typedef struct packed {
     bit        valid;
     bit [11:0] tag;
     bit        useful;
-    bit [47:0] target;
+    bit [4:0]  region;
+    bit [35:0] target;
   } ota_word_t;
 
   typedef struct {
@@ -259,6 +261,11 @@ module alaotra_btb_update_tb;
   ota_word_t ota_mem [2][256][4];
   bit [1:0]  victim_pointer [2];
   bit [1:0]  age_pointer [2];
+  bit        region_valid [32];
+  bit [11:0] region_upper [32];
+  bit [4:0]  region_victim;
+  longint    region_replaced_at;
+  bit [11:0] region_replaced_upper;
 
   job_t      skid [$];
   job_t      flight [$];
@@ -279,6 +286,8 @@ module alaotra_btb_update_tb;
   int        cover_younger_first;
   int        cover_displaced [2];
   int        cover_ota_displaced;
+  int        cover_region_lost;
+  int        cover_region_replaced;
   int        max_buffer;
   int        checked;
   int        checked_hits;
@@ -344,11 +353,41 @@ module alaotra_btb_update_tb;
     foreach (ota_mem[b, s, w]) ota_mem[b][s][w] = '0;
     victim_pointer = '{0, 0};
     age_pointer = '{0, 0};
+    region_valid = '{default: 0};
+    region_upper = '{default: 0};
+    region_victim = 0;
+    region_replaced_at = -10;
     skid.delete();
     flight.delete();
     buffer.delete();
     drain_wait = '{0, 0, 0, 0};
     in_l1 = '{default: 0};
+  endfunction
+
+  function automatic bit [47:0] full_target(bit [4:0] region, bit [35:0] low);
+    return {region_upper[region], low[35:1], 1'b0};
+  endfunction
+
+  // region of a new target: the matching entry, else the lowest invalid one, else the round-robin victim
+  function automatic bit [4:0] region_for(bit [11:0] upper, longint c);
+    int free;
+    bit [4:0] r;
+    for (int i = 0; i < 32; i++) if (region_valid[i] && region_upper[i] == upper) return 5'(i);
+    if (upper == region_replaced_upper && c == region_replaced_at + 1) cover_region_lost++;
+    free = -1;
+    for (int i = 31; i >= 0; i--) if (!region_valid[i]) free = i;
+    if (free >= 0) begin
+      r = 5'(free);
+    end else begin
+      r = region_victim;
+      region_victim = region_victim + 5'd1;
+      region_replaced_at = c;
+      region_replaced_upper = region_upper[r];
+      cover_region_replaced++;
+    end
+    region_valid[r] = 1;
+    region_upper[r] = upper;
+    return r;
   endfunction
 
   // prediction rules, on the arrays as a read in its L1 cycle sees them
@@ -385,7 +424,7 @@ module alaotra_btb_update_tb;
         p.hit[k] = 1;
         p.offset[k] = e.offset;
         p.kind[k] = e.kind;
-        p.target[k] = e.target;
+        p.target[k] = full_target(e.region, e.target);
         p.way[k] = best[1:0];
       end
     end
@@ -399,7 +438,7 @@ module alaotra_btb_update_tb;
         if (o.valid && o.tag == otag) begin
           ota_found = 1;
           ota_found_way = w[1:0];
-          ota_target = o.target;
+          ota_target = full_target(o.region, o.target);
         end
       end
     end
@@ -431,6 +470,7 @@ module alaotra_btb_update_tb;
     ota_word_t oword;
     bit ota_allocate;
     bit indirect;
+    bit [4:0] region;
     btb_push = 0;
     ota_push = 0;
     ota_allocate = 0;
@@ -438,7 +478,8 @@ module alaotra_btb_update_tb;
     if (indirect && j.ota_hit) begin
       ota_push = 1;
       ota_way = j.ota_way;
-      oword = '{valid: 1, tag: j.ota_tag, useful: 1, target: j.target};
+      region = region_for(j.target[47:36], c);
+      oword = '{valid: 1, tag: j.ota_tag, useful: 1, region: region, target: j.target[35:0]};
     end else begin
       int match;
       match = -1;
@@ -451,20 +492,26 @@ module alaotra_btb_update_tb;
         for (int w = 3; w >= 0; w--) if (!j.btb_read[w].valid) free_way = w;
         btb_way = (free_way >= 0) ? free_way[1:0] : victim_pointer[j.btb_bank];
         victim_pointer[j.btb_bank] = victim_pointer[j.btb_bank] + 2'd1;
-        word = '{valid: 1, tag: j.btb_tag, kind: j.kind, offset: j.offset, hysteresis: 2'd1, poly: 0, target: j.target};
+        region = region_for(j.target[47:36], c);
+        word = '{valid: 1, tag: j.btb_tag, kind: j.kind, offset: j.offset, hysteresis: 2'd1, poly: 0, region: region,
+                 target: j.target[35:0]};
         btb_push = 1;
       end else begin
         bit equal;
         btb_way = match[1:0];
         word = j.btb_read[match];
-        equal = (word.target[47:1] == j.target[47:1]);
+        equal = (full_target(word.region, word.target) == j.target);
         btb_push = 1;
+        if (!equal) begin
+          region = region_for(j.target[47:36], c);
+          word.region = region;
+        end
         if (word.poly && indirect) begin
           if (equal) begin
             if (word.hysteresis == 2'd3) word.poly = 0;
             else word.hysteresis = word.hysteresis + 2'd1;
           end else begin
-            word.target = j.target;
+            word.target = j.target[35:0];
             word.hysteresis = 2'd0;
             ota_allocate = 1;
           end
@@ -472,14 +519,14 @@ module alaotra_btb_update_tb;
           if (word.hysteresis == 2'd3) btb_push = 0;
           else word.hysteresis = word.hysteresis + 2'd1;
         end else if (!indirect) begin
-          word.target = j.target;
+          word.target = j.target[35:0];
           word.hysteresis = 2'd1;
         end else if (word.hysteresis != 2'd0) begin
-          word.target = j.target;
+          word.target = j.target[35:0];
           word.hysteresis = word.hysteresis - 2'd1;
         end else begin
           word.poly = 1;
-          word.target = j.target;
+          word.target = j.target[35:0];
           word.hysteresis = 2'd0;
           ota_allocate = 1;
         end
@@ -496,7 +543,7 @@ module alaotra_btb_update_tb;
         ota_push = 1;
         if (same >= 0 || open >= 0) begin
           ota_way = (same >= 0) ? same[1:0] : open[1:0];
-          oword = '{valid: 1, tag: j.ota_tag, useful: 0, target: j.target};
+          oword = '{valid: 1, tag: j.ota_tag, useful: 0, region: region, target: j.target[35:0]};
         end else begin
           ota_way = age_pointer[j.ota_bank];
           oword = j.ota_read[ota_way];
@@ -1153,6 +1200,55 @@ module alaotra_btb_update_tb;
     sweep(blocks, histories);
   endtask
 
+  // a full region table: 32 regions, then pairs in which a training's new region takes the round-robin
+  // victim and the next training, accepted right behind it, targets the region just replaced. Pushed in
+  // the cycle after the first, it must find that region gone and take the next victim
+  task automatic test_region();
+    bit [47:0] pcs [$];
+    bit [47:0] blocks [$];
+    bit [63:0] histories [$];
+    bit [11:0] fresh;
+    bit [63:0] low;
+    background = 0;
+    for (int i = 0; i < 32; i++) begin
+      pcs.push_back(pc_at(35'h0_4400 + i, 8'(8'h10 + 3 * i), 1'(i % 2), 4'(i % 16)));
+      low = rand64();
+      train(pcs[i], {12'(12'h100 + 37 * i), low[35:0]}, K_JUMP);
+    end
+    drain_all("region, table filled");
+    fresh = 12'h100 + 37 * 32;
+    histories.push_back(64'h0);
+
+    for (int k = 0; k < 24; k++) begin
+      bit [47:0] first;
+      bit [47:0] second;
+      bit [11:0] lost;
+      int gap;
+      gap = k % 4;
+      lost = region_upper[region_victim];
+      first = pc_at(35'h0_5500 + k, 8'(8'h80 + 3 * k), 1'(k % 2), 4'(k % 7));
+      // a new branch, or a target change of an earlier one, in the other bank or the same one
+      if (k % 8 < 4) second = pc_at(35'h0_6600 + k, 8'(8'h81 + 3 * k), 1'((k / 2) % 2), 4'(k % 5));
+      else second = pcs[(3 * k) % 32];
+      pcs.push_back(first);
+      pcs.push_back(second);
+      low = rand64();
+      train(first, {fresh, low[35:0]}, (k % 3) ? K_JUMP : K_CALL);
+      low = rand64();
+      train(second, {lost, low[35:0]}, K_COND, 64'h0, 0, 0, 0, gap);
+      fresh = fresh + 12'd37;
+      drain_all($sformatf("region, pair %0d", k));
+      blocks.delete();
+      blocks.push_back({first[47:5], 5'b0});
+      blocks.push_back({second[47:5], 5'b0});
+      sweep(blocks, histories);
+    end
+
+    blocks.delete();
+    foreach (pcs[i]) blocks.push_back({pcs[i][47:5], 5'b0});
+    sweep(blocks, histories);
+  endtask
+
   initial begin
     real period;
     if (!$value$plusargs("test=%s", test_name)) test_name = "order";
@@ -1216,6 +1312,7 @@ module alaotra_btb_update_tb;
       "ota": test_ota();
       "mix": test_mix();
       "fill": test_fill(8);
+      "region": test_region();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain_all("end");
@@ -1227,6 +1324,8 @@ module alaotra_btb_update_tb;
     $display("collisions: BTB pushes onto pending ways 0-3 %0d %0d %0d %0d, onto a location draining %0d, OTA push beside a pending way %0d",
              cover_coalesce[0], cover_coalesce[1], cover_coalesce[2], cover_coalesce[3], cover_drain_race,
              cover_ota_coalesce_other_way);
+    $display("regions: %0d replaced, %0d wanted again by the push right after their replacement", cover_region_replaced,
+             cover_region_lost);
     $display("issue: younger training first %0d cycles, aging from a kept OTA read %0d, from a fresh one %0d; displaced lookups %0d %0d, OTA %0d",
              cover_younger_first, cover_aged_kept, cover_aged_fresh, cover_displaced[0], cover_displaced[1],
              cover_ota_displaced);
