@@ -138,11 +138,13 @@ neither the skew nor the mean insertion (358.5 ps, against release 1.1's 312.3 p
 follows the gated branches of the skid buffer and of ``u_ub.g_entry[15]``); its setup after repair read 7 ps
 worse than attempt 1 on the same netlist, and that loss was not traced. Both are in main since ``ded772e``.
 
-One new mutant survives on the region change: ``written_q`` stuck at 0 in ``btb_region_table``, which now only
-drives the correction for a hit lost when the table is full. Neither bench fills the region table. A test that
-trains targets in 32 regions, then one in a 33rd, then at once a training in another set whose target lies in
-the victim's old region, would catch it; it is not written yet. Mutants stand at 28 of 30 and 20 of 20 with
-both benches.
+One new mutant survived the region change: ``written_q`` stuck at 0 in ``btb_region_table``, which now only
+drives the correction for a hit lost when the table is full, and neither bench filled the region table. The
+update-path bench's ``region`` run (commit ``b32e594``) trains targets in 32 regions, then pairs of trainings
+in which the second, right behind the first, targets the region that the first just replaced, and checks every
+prediction; it fails on that mutant made by hand and passes on this RTL and on release 1.1's. With both benches
+sign-off's mutants check catches 29 of 30 and 20 of 20 again (the locked bench alone: 80% and 90%). The
+survivor is entry 15's set compare in the update buffer, as in release 1.1.
 
 A run of the two together (commit ``15f4ba3``, tree and global route at eight threads from ``perf_region``'s
 placement) was started; its result is not recorded here.

@@ -83,9 +83,9 @@ released or signed off yet.
   fanout), and each SRAM feed gets a tree buffer of its own, which meets the clock slew limit (49.4 ps). Both are
   in main; a build of the two together has not been read yet, and nothing is routed.
 - The locked bench alone catches 25 of 30 mutants on the new RTL. `tb/alaotra_btb_update_tb.sv` (`make
-  sim-update`), written for the survivors, brought the count to 29 of 30 and 20 of 20; after the region change it
-  is 28 of 30, with `written_q` stuck at 0 in the region table surviving, since no bench fills the region
-  table. An extra bench does not count at a release, so a release of this RTL would miss the mutants bar as
+  sim-update`), written for the survivors, brought the count to 29 of 30 and 20 of 20; after the region change a
+  mutant of the region table survived until the bench's `region` run, which fills the table, was added; with
+  both benches the count is 29 of 30 and 20 of 20 again. An extra bench does not count at a release, so a release of this RTL would miss the mutants bar as
   things stand.
 
 ## Targets and results
