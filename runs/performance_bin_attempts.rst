@@ -146,5 +146,25 @@ prediction; it fails on that mutant made by hand and passes on this RTL and on r
 sign-off's mutants check catches 29 of 30 and 20 of 20 again (the locked bench alone: 80% and 90%). The
 survivor is entry 15's set compare in the update buffer, as in release 1.1.
 
-A run of the two together (commit ``15f4ba3``, tree and global route at eight threads from ``perf_region``'s
-placement) was started; its result is not recorded here.
+Run ``perf_attempt2`` built the two together (commit ``15f4ba3``, whose RTL and flow are main's at ``ded772e``;
+tree and global route at eight threads from ``perf_region``'s placement, which was made at four):
+
+============================================ =======================================
+Figure (``func``, SS, estimate)              ``perf_attempt2``
+============================================ =======================================
+Tree, after repair                           +0.3 ps, TNS 0
+Global route, after repair                   **+19.0 ps**, TNS 0; no overflow
+Hold after repair, SS and FF                 +12.7, +1.1 ps
+Hold buffers at global route                 586 (309 scan, 277 port input)
+``clk`` register skew (tree, global route)   54.5, 63.7 ps
+Mean insertion at global route               364.0 ps
+Lockup latch from the mean                   +40.8 ps (the ECO moves it)
+Port registers from the mean                 47.9 ps (allowed 46.9 ps): ``make tree-clocks`` fails
+Worst clock-path slew                        54.6 ps at ``clkbuf_4_3__f_clk_arm/A``
+============================================ =======================================
+
+Setup comes within 1 ps of the +20 ps that routing needs, but the tree is now what blocks: the register skew is
+over the 50 ps aimed at and the port registers leave the 5% window, and hold at FF after repair is +1.1 ps, under
+the 5 ps margin, where the hold left unrepaired to keep setup sits. The build was not routed. The next step is
+the tree: the spread between the skid buffer's gated branches and the latest leaves under ``u_ub.g_entry[15]``,
+the leaves that the setup schedule delays, and the port registers' early leaves, read together.

@@ -35,3 +35,4 @@ perf_base,2026-12-26,780fd81 (make grt from an empty folder at four threads),grt
 perf_attempt1,2026-12-26,55452e3 (make grt from an empty folder at four threads),grt,10.7,0,5.1,0,,,"shorter RTL in trainer, update buffer, compare, index and arbiter; hold repair keeps setup at each stage's aim; port-capture registers on early leaves; leaves moved for skew: placement -27.2 ps, tree -33.2 ps, global route +10.7 ps TNS 0; 697 hold buffers (401 scan, 281 port input), none on a port path under +20 ps; register skew 47.9 ps, clock slew 65.6 ps at clkbuf_macro_10/A; not routed (under +20 ps); see runs/performance_bin_attempts.rst"
 perf_region,2026-12-26,6b8c833 (make grt from an empty folder at four threads),grt,16.6,0,4.3,0,,,"region correction selects last in the trainer (equivalence proof against 4a3b111): placement -0.4 ps, tree -0.6 ps, global route +16.6 ps; 200 endpoints under +25 ps, 139 from u_trainer.l3_even_q; new survivor written_q stuck at 0 (mutants 28 of 30, 20 of 20 with both benches); see runs/performance_bin_attempts.rst"
 perf_tree2,2026-12-26,d520562 (make grt at four threads from perf_attempt1's placement),grt,3.7,0,5.2,0,,,"SRAM feeds get a tree buffer of their own at the tapped leaf's driver: worst clock-path slew 49.4 ps (65.6 before), register skew 47.1 ps, with the latch 53.3 ps, mean insertion 358.5 ps; 77 leaves delayed one BUFx2 for setup; setup 7 ps worse than perf_attempt1 after repair, not traced; see runs/sram_feeds.rst"
+perf_attempt2,2026-12-26,15f4ba3 (tree and global route at eight threads from perf_region's placement),grt,19.0,0,1.1,0,,,"region correction selecting last and the SRAM feeds' own buffers together: tree +0.3 ps, global route +19.0 ps TNS 0; 586 hold buffers (309 scan, 277 port input); register skew 63.7 ps at global route, port registers 47.9 ps from the mean (allowed 46.9), tree-clocks fails; clock slew 54.6 ps; not routed; see runs/performance_bin_attempts.rst"

@@ -80,8 +80,10 @@ released or signed off yet.
   word, and the tree misses the clock-path slew limit at two SRAM feed buffers (65.6 ps).
 - Attempt 2 (runs `perf_region` and `perf_tree2`): the region table's correction now selects last in the
   trainer, which takes global route to +16.6 ps (200 endpoints under +25 ps, most from one select register's
-  fanout), and each SRAM feed gets a tree buffer of its own, which meets the clock slew limit (49.4 ps). Both are
-  in main; a build of the two together has not been read yet, and nothing is routed.
+  fanout), and each SRAM feed gets a tree buffer of its own, which meets the clock slew limit (49.4 ps). Built
+  together (run `perf_attempt2`) they read +19.0 ps at global route, 1 ps short of what routing needs, but the
+  tree then misses its limits: register skew 63.7 ps and port registers 47.9 ps from the mean (46.9 allowed).
+  Nothing is routed at 937 ps.
 - The locked bench alone catches 25 of 30 mutants on the new RTL. `tb/alaotra_btb_update_tb.sv` (`make
   sim-update`), written for the survivors, brought the count to 29 of 30 and 20 of 20; after the region change a
   mutant of the region table survived until the bench's `region` run, which fills the table, was added; with
