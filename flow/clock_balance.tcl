@@ -159,7 +159,9 @@ proc remove_unloaded {net} {
 
 # registers of a leaf that is still late after the balancing move to the nearest balanced leaf of
 # their own branch (the same clock gate or none) with room for them, since no delay can make a late
-# leaf earlier; the late leaf's buffers that are then left without a load are removed
+# leaf earlier; the late leaf's buffers that are then left without a load are removed. A leaf has
+# room while it drives fewer registers than the capacity, which lies above the cluster size, since
+# the tree builder fills its clusters to that size
 proc rehang_late_registers {late tolerance reach capacity} {
   global balance_targets
   set block [ord::get_db_block]
@@ -178,9 +180,13 @@ proc rehang_late_registers {late tolerance reach capacity} {
     }
   }
   set moved 0
+  set left 0
   foreach net $late_leaves {
     set branch [branch_of $net]
-    if {![dict exists $balanced $branch]} continue
+    if {![dict exists $balanced $branch]} {
+      foreach load [$net getITerms] { if {[$load isInputSignal]} { incr left } }
+      continue
+    }
     foreach load [$net getITerms] {
       if {![$load isInputSignal]} continue
       set master [[$load getInst] getMaster]
@@ -189,7 +195,8 @@ proc rehang_late_registers {late tolerance reach capacity} {
       set best ""
       set nearest $reach
       foreach candidate [dict get $balanced $branch] {
-        if {[llength [$candidate getITerms]] > $capacity} continue
+        # the driver's pin and the loads: room while the loads are fewer than the capacity
+        if {[llength [$candidate getITerms]] - 1 >= $capacity} continue
         lassign [[$candidate getFirstOutput] getAvgXY] found candidate_x candidate_y
         set distance [ord::dbu_to_microns [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]]
         if {$distance < $nearest} {
@@ -197,14 +204,17 @@ proc rehang_late_registers {late tolerance reach capacity} {
           set best $candidate
         }
       }
-      if {$best eq ""} continue
+      if {$best eq ""} {
+        incr left
+        continue
+      }
       $load disconnect
       $load connect $best
       incr moved
     }
     remove_unloaded $net
   }
-  puts "clock balance: $moved registers of late leaves moved to balanced leaves of their branch"
+  puts "clock balance: $moved registers of [llength $late_leaves] late leaves moved to balanced leaves of their branch, $left left with no balanced leaf in reach"
   estimate_parasitics -placement
 }
 
@@ -290,6 +300,20 @@ proc early_port_registers {ports hold_margin setup_floor offset skew_budget tole
   puts [format "early leaves: %d registers on %d leaves, registers %.1f to %.1f ps, mean %.1f, target %.1f ps" \
     $count [dict size $groups] $earliest $latest $mean $target]
 
+  set result [leaves_from_taps $groups $group_nets $target $tolerance $reach $tap_loads $leaf_cell $delay_cell \
+    $slew_limit early]
+  lassign $result moved new_leaves
+  lassign [register_arrivals clk] earliest mean latest
+  puts [format "early leaves: %d registers moved to %d early leaves; registers %.1f to %.1f ps, mean %.1f" \
+    $moved [llength $new_leaves] $earliest $latest $mean]
+}
+
+# registers in groups (by the clock net that drives them now) move to new leaves, each on the
+# buffered or gated clock net of their branch within reach whose arrival, with up to three delay
+# cells and the leaf buffer, lands nearest the target; the cells sit at the tap and the leaf drives
+# the wire to its registers. Returns the count of registers moved and the new leaves
+proc leaves_from_taps {groups group_nets target tolerance reach tap_loads leaf_cell delay_cell slew_limit prefix} {
+  set block [ord::get_db_block]
   # taps: clock nets driven by a buffer or a clock gate, with the driver's arrival and place
   set taps {}
   foreach net [$block getNets] {
@@ -344,7 +368,7 @@ proc early_port_registers {ports hold_margin setup_floor offset skew_budget tole
       }
     }
     if {$best eq "" || [lindex $best 0] > $tolerance} {
-      puts [format "early leaves: %s, %d registers at %.1f ps, no tap within %d um lands within %d ps of the target" \
+      puts [format "$prefix leaves: %s, %d registers at %.1f ps, no tap within %d um lands within %d ps of the target" \
         $name [llength $pins] $now $reach $tolerance]
       continue
     }
@@ -352,16 +376,16 @@ proc early_port_registers {ports hold_margin setup_floor offset skew_budget tole
     dict incr taken [$tap getName]
     set input $tap
     for {set k 0} {$k < $delays} {incr k} {
-      set input [add_clock_buffer $block $delay_cell clkdly_early_${index}_$k $input $tap_x $tap_y]
+      set input [add_clock_buffer $block $delay_cell clkdly_${prefix}_${index}_$k $input $tap_x $tap_y]
     }
-    set output [add_clock_buffer $block $leaf_cell clkbuf_early_$index $input $tap_x $tap_y]
+    set output [add_clock_buffer $block $leaf_cell clkbuf_${prefix}_$index $input $tap_x $tap_y]
     foreach pin $pins {
       $pin disconnect
       $pin connect $output
       incr moved
     }
-    lappend new_leaves clkbuf_early_$index
-    puts [format "early leaves: %d registers of %s from %.1f ps to %s through %d delay cells, %.1f um away, expected %.1f ps" \
+    lappend new_leaves clkbuf_${prefix}_$index
+    puts [format "$prefix leaves: %d registers of %s from %.1f ps to %s through %d delay cells, %.1f um away, expected %.1f ps" \
       [llength $pins] $name $now [$tap getName] $delays $distance $expected]
     remove_unloaded $net
     incr index
@@ -377,7 +401,7 @@ proc early_port_registers {ports hold_margin setup_floor offset skew_budget tole
       set arrival [leaf_register_arrival $inst]
       set input [$inst findITerm A]
       set driver [[$input getNet] getFirstOutput]
-      if {$arrival > $target + $tolerance && $driver ne "NULL" && [string match clkdly_early* [[$driver getInst] getName]]} {
+      if {$arrival > $target + $tolerance && $driver ne "NULL" && [string match clkdly_${prefix}* [[$driver getInst] getName]]} {
         set delay [$driver getInst]
         set net [$input getNet]
         set upstream [[$delay findITerm A] getNet]
@@ -389,7 +413,7 @@ proc early_port_registers {ports hold_margin setup_floor offset skew_budget tole
       } elseif {$arrival < $target - $tolerance} {
         lassign [$inst getLocation] x y
         insert_buffer -net [[$input getNet] getName] -load_pins [get_pins $leaf/A] -buffer_cell $delay_cell \
-          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkdly_early_fix${round}_$leaf
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkdly_${prefix}_fix${round}_$leaf
         incr changed
       }
     }
@@ -399,12 +423,10 @@ proc early_port_registers {ports hold_margin setup_floor offset skew_budget tole
   }
   foreach leaf $new_leaves {
     set inst [$block findInst $leaf]
-    puts [format "early leaves: %s, %d registers at %.1f ps, target %.1f" $leaf \
+    puts [format "$prefix leaves: %s, %d registers at %.1f ps, target %.1f" $leaf \
       [expr {[llength [[[$inst findITerm Y] getNet] getITerms]] - 1}] [leaf_register_arrival $inst] $target]
   }
-  lassign [register_arrivals clk] earliest mean latest
-  puts [format "early leaves: %d registers moved to %d early leaves; registers %.1f to %.1f ps, mean %.1f" \
-    $moved [llength $new_leaves] $earliest $latest $mean]
+  return [list $moved $new_leaves]
 }
 
 # a clock buffer at a place, driven from a net, driving a new clock net, which is returned
@@ -602,4 +624,38 @@ proc halve_groups {places size} {
   set sorted [lsort -integer -index $index $places]
   set half [expr {[llength $sorted] / 2}]
   return [concat [halve_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [halve_groups [lrange $sorted $half end] $size]]
+}
+
+# registers of leaves still late after the rehanging, where no balanced leaf of their branch lies
+# within reach, get new leaves on earlier taps of their branch, aimed at the balancing target. In run
+# perf_attempt3b, rehanging them on leaves up to 80 um off broke the clock-path slew limit (78 ps)
+proc retap_late_leaves {late tolerance reach tap_loads leaf_cell delay_cell slew_limit} {
+  global balance_targets
+  set block [ord::get_db_block]
+  set groups {}
+  set group_nets {}
+  set count 0
+  foreach leaf [clock_leaves $block] {
+    lassign $leaf name mean
+    set net [[[$block findInst $name] findITerm Y] getNet]
+    if {[clock_root_of $net] ne "clk" || ![dict exists $balance_targets clk]} continue
+    if {$mean - [dict get $balance_targets clk] <= $late} continue
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set master [[$load getInst] getMaster]
+      if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+      dict lappend groups [$net getName] $load
+      dict set group_nets [$net getName] $net
+      incr count
+    }
+  }
+  set target [dict get $balance_targets clk]
+  puts [format "late leaves: %d registers on %d leaves more than %.1f ps after the target %.1f ps" \
+    $count [dict size $groups] $late $target]
+  if {![dict size $groups]} return
+  lassign [leaves_from_taps $groups $group_nets $target $tolerance $reach $tap_loads $leaf_cell $delay_cell \
+    $slew_limit late] moved new_leaves
+  lassign [register_arrivals clk] earliest mean latest
+  puts [format "late leaves: %d registers moved to %d new leaves; registers %.1f to %.1f ps, mean %.1f" \
+    $moved [llength $new_leaves] $earliest $latest $mean]
 }

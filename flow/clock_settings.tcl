@@ -20,6 +20,15 @@ set balance_rounds 6
 # balanced leaf within 60 um, since each sets the tree's skew alone
 set outlier_late 25
 set outlier_reach 60
+# a balanced leaf takes late registers while it drives fewer than 14, four more than a cluster
+set rehang_capacity 14
+# registers still more than 15 ps behind the target get a new leaf on a tap of their branch within
+# 45 um, aimed within 15 ps of the target. On the placement of run perf_attempt2, 39 registers of the
+# update buffer's and the trainer's gated branches stayed behind wire buffers with no balanced leaf
+# in reach, up to 49 ps after the register mean at SS on global route's estimate
+set late_retap 15
+set late_tolerance 15
+set late_reach 45
 # a tree net with more loads than the fanout and an edge over 50 ps at SS on the placement estimate is
 # split (flow/clock_balance.tcl), which leaves room under the 60 ps limit for global route's estimate
 set split_slew 50

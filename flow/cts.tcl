@@ -107,7 +107,7 @@ split_slow_clock_nets $tree_fanout $split_slew $tree_buffers
 # runs along its edge, and each delay buffer of the balancing below takes its leaf's place
 detailed_placement
 balance_clock_leaves $balance_percentile $balance_tolerance $balance_cell $balance_rounds
-rehang_late_registers $balance_tolerance $balance_tolerance $cluster_diameter $cluster_size
+rehang_late_registers $balance_tolerance $balance_tolerance $cluster_diameter $rehang_capacity
 
 # the nearest leaf whose input net has room for another load
 proc nearest_leaf {leaves x y} {
@@ -185,7 +185,8 @@ foreach macro $macros {
 
 # registers still far behind go to a balanced leaf farther off, since each sets the tree's skew alone
 estimate_parasitics -placement
-rehang_late_registers $outlier_late $balance_tolerance $outlier_reach $cluster_size
+rehang_late_registers $outlier_late $balance_tolerance $outlier_reach $rehang_capacity
+retap_late_leaves $late_retap $late_tolerance $late_reach $early_tap_loads $tree_buffers $balance_cell $early_slew
 
 # registers that capture fetch and training inputs straight from the port get early leaves; their
 # hold is timed against the port budgets, which count from the tree's mean arrival
