@@ -168,3 +168,51 @@ over the 50 ps aimed at and the port registers leave the 5% window, and hold at 
 the 5 ps margin, where the hold left unrepaired to keep setup sits. The build was not routed. The next step is
 the tree: the spread between the skid buffer's gated branches and the latest leaves under ``u_ub.g_entry[15]``,
 the leaves that the setup schedule delays, and the port registers' early leaves, read together.
+
+Attempt 3: late registers of the gated branches get leaves of their own
+-----------------------------------------------------------------------
+
+The clock arrival of every register at SS on ``perf_attempt2``'s global-route database (a dump of each
+register with its leaf and clock gate, not a committed script) showed where the skew came from. The 134
+registers that hang on leaves driven by the clock-net repair's wire buffers, which it puts on leaf wires over
+40 um, make up the late tail; without them the registers spread over 35 ps. They sit in the gated branches of
+update-buffer entries 0, 2, 4 and 12 and of the trainer's two work registers, whose registers lie up to 55 um
+apart. Such a leaf is late by its wire and its buffer, which no delay cell can undo, and the tree stage found no
+balanced leaf of the same clock gate within reach for 39 of them. The latest of them came out 49 ps after the
+register mean at global route, and one of them, ``u_ub.g_entry[0].word_q[62]``, captures a training input,
+which put it outside the port registers' window.
+
+Two fixes, each built from ``perf_attempt2``'s placement through global route:
+
+- Run ``perf_attempt3b`` (four threads): late registers look for a balanced leaf from 15 ps late and within
+  80 um. All 44 of them moved, and at global route the register skew read 50.3 ps with port registers within
+  24.3 ps of the mean, but the long wires broke the clock-path slew limit at the tree stage (78.4 ps at
+  entry 0's registers), and setup after the last incremental route read -0.2 ps on one endpoint (+20.1 ps
+  after repair). Rejected.
+- Run ``perf_attempt3c`` (eight threads, the flow of commit ``5e49b51``): registers still more than 15 ps late
+  after the usual rehang get a leaf of their own on a tap of their branch within 45 um, aimed within 15 ps of
+  the balancing target, by the tap search that the port registers' early leaves already used (now shared as
+  ``leaves_from_taps``). Six registers moved to two new leaves. The latest register at the tree stage moved
+  from 403.9 to 392.2 ps, so the port registers' early leaves could aim 12 ps further ahead of the mean: 44
+  registers on 10 early leaves, against 3 on one.
+
+============================================ ======================= =======================
+Figure (``func``, SS, estimate)              ``perf_attempt3b``      ``perf_attempt3c``
+============================================ ======================= =======================
+Tree, after repair                           +0.1 ps, TNS 0          +0.2 ps, TNS 0
+Global route, after repair                   -0.2 ps, TNS -0.2 ps    **+18.6 ps**, TNS 0
+Hold after repair, SS and FF                 +12.3, +5.0 ps          +12.8, +5.1 ps
+Hold buffers, tree and global route          546 and 30              556 and 32
+``clk`` register skew (tree, global route)   49.6, 50.3 ps           43.4, 45.6 ps
+Port registers from the mean (global route)  24.3 ps                 17.9 ps
+Lockup latch from the mean (global route)    +41.3 ps                +40.3 ps (the ECO moves it)
+Worst clock-path slew (tree, global route)   78.4, 59.4 ps           48.8, 56.0 ps
+Mean insertion at global route               363.4 ps                363.9 ps
+``make tree-clocks``                         fails (slew, tree)      passes
+============================================ ======================= =======================
+
+Attempt 3 meets every limit of the tree at both stages, and its global route reads +18.6 ps, 1.4 ps under the
++20 ps that routing asks for. The release build was started from it at commit ``5e49b51`` all the same: the
+bar judges an estimate that scatters by about 13 ps on single paths against the extraction
+(``runs/parasitics_calibration.rst``), and the ECO repairs setup on the extracted parasitics. That build's own
+global route, on a placement made at eight threads, is given in the release record.

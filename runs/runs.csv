@@ -36,3 +36,5 @@ perf_attempt1,2026-12-26,55452e3 (make grt from an empty folder at four threads)
 perf_region,2026-12-26,6b8c833 (make grt from an empty folder at four threads),grt,16.6,0,4.3,0,,,"region correction selects last in the trainer (equivalence proof against 4a3b111): placement -0.4 ps, tree -0.6 ps, global route +16.6 ps; 200 endpoints under +25 ps, 139 from u_trainer.l3_even_q; new survivor written_q stuck at 0 (mutants 28 of 30, 20 of 20 with both benches); see runs/performance_bin_attempts.rst"
 perf_tree2,2026-12-26,d520562 (make grt at four threads from perf_attempt1's placement),grt,3.7,0,5.2,0,,,"SRAM feeds get a tree buffer of their own at the tapped leaf's driver: worst clock-path slew 49.4 ps (65.6 before), register skew 47.1 ps, with the latch 53.3 ps, mean insertion 358.5 ps; 77 leaves delayed one BUFx2 for setup; setup 7 ps worse than perf_attempt1 after repair, not traced; see runs/sram_feeds.rst"
 perf_attempt2,2026-12-26,15f4ba3 (tree and global route at eight threads from perf_region's placement),grt,19.0,0,1.1,0,,,"region correction selecting last and the SRAM feeds' own buffers together: tree +0.3 ps, global route +19.0 ps TNS 0; 586 hold buffers (309 scan, 277 port input); register skew 63.7 ps at global route, port registers 47.9 ps from the mean (allowed 46.9), tree-clocks fails; clock slew 54.6 ps; not routed; see runs/performance_bin_attempts.rst"
+perf_attempt3b,2026-12-26,2864b77 with outlier rehang at 15 ps and 80 um and a rehang capacity of 14 (tree and global route at four threads from perf_region's placement),grt,-0.2,-0.2,5.0,0,,,"late registers of gated branches rehung on balanced leaves up to 80 um off: register skew 49.6 ps at the tree and 50.3 ps at global route, port registers 24.3 ps from the mean, but clock-path slew 78.4 ps at the tree stage; setup +20.1 ps after repair and -0.2 ps on one endpoint after the last incremental route; rejected; see runs/performance_bin_attempts.rst"
+perf_attempt3c,2026-12-26,5e49b51 (tree and global route at eight threads from perf_region's placement),grt,18.6,0,5.1,0,,,"late registers with no balanced leaf in reach get leaves of their own on earlier taps: register skew 43.4 ps at the tree and 45.6 ps at global route, port registers 17.9 ps from the mean, clock-path slew 56.0 ps, make tree-clocks passes; 588 hold buffers; setup 1.4 ps under the +20 ps routing bar; see runs/performance_bin_attempts.rst"
