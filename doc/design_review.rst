@@ -6,7 +6,8 @@ The plan was reviewed before any design work by working concrete cases through i
 floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row below is a fault shown by a failing case, with the fix now in the Design Specification and the
 run that covers it. Rows 10 and 11 were found by a second reading of the fixed plan, and rows 12 to 16 by a
-reading for the performance bin (937 ps) before any work on it. The status column names the
+reading for the performance bin (937 ps) before any work on it, and row 17 by a scan of the testbench's
+random seeds. The status column names the
 run whose result settles the row.
 
 .. list-table::
@@ -181,3 +182,18 @@ run whose result settles the row.
      - the constraints and each bin's hand-off constraints
      - the constraints give 590 ps at both periods (commit dbf8e2f); the hand-off constraints of each bin come
        with the next full build
+   * - 17
+     - The workload run at seeds 130, 161 and 164 (of 1 to 260) accepts 0.2492, 0.2472 and 0.2492 trainings a
+       cycle against 0.25. Its program settles into a one- or two-block loop while the path history still
+       settles; trainings sent then probe the lookup's OTA bank off its set and wait 32 cycles, and in a
+       two-block loop with both OTA sets in one bank the trainer then takes exactly one training every four
+       cycles, so the stall's backlog never drains.
+     - low
+     - None in the design: the stall is the 32-cycle rule that row 1 chose, and the stimulus breaks the
+       condition under which the plan promises every OTA lookup. The plan's throughput section now says that
+       the rate holds only for workloads that meet that condition. Whether the requirement's one indirect
+       prediction every cycle allows the rule rests on reading its exception for a bank taken by an update as
+       covering indirect predictions, as row 1 did.
+     - the workload run at those seeds, with the bench's dropped offers held instead (seeds 161 and 164 then
+       reach 0.25, seed 130 0.2486)
+     - open: the reading of the requirement is not settled; the seeds are not in the bench's run list

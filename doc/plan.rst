@@ -419,6 +419,13 @@ the same sets.
   OTA probe would wait 32 cycles (about 0.03 trainings a cycle).
 * Indirect branch with an OTA hit: no probe, and the OTA push drains into the lookup's bank after 32 cycles at
   most. Pushes to one location coalesce, and the buffer holds at most four OTA entries for that set.
+* A loop entered while its path history still settles: trainings sent in that window probe OTA sets on the
+  lookup's bank but not on its set, so each waits for the 32-cycle rule, and later trainings of the same sets
+  wait behind it, which holds ``train_ready`` low for up to about 25 cycles. In a two-block loop whose two OTA
+  sets lie in one bank, trainings of one branch then probe at ``P+4``, exactly one every four cycles, and the
+  backlog of such a stall is not worked off while trainings keep coming at that rate. The 0.25 trainings a cycle
+  above hold for workloads that meet the 32-cycle condition of the indirect lookups, not across such a stall;
+  the testbench's workload run shows it at seeds 130, 161 and 164 (0.2472 to 0.2492 over its window).
 
 Flush
 =====
