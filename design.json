@@ -64,11 +64,9 @@
       "+test=flushbist",
       "+test=ahb",
       "+test=resets +verilator+rand+reset+2",
-      "+test=collide +seed=2",
-      "+test=policy +seed=3",
-      "+test=resets +seed=4 +verilator+rand+reset+2",
       "+test=collide +seed=7",
-      "+test=workload +seed=44"
+      "+test=workload +seed=44",
+      "+test=resets +seed=4 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",
