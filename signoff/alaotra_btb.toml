@@ -24,3 +24,8 @@ vars = { CORE_PERIOD_PS = "937" }
 [[goal]]
 figure = "period_ns"
 max = 0.937
+
+# power and static drop at this bin's clock: the workload run of the bench at 937 ps (the bench's
+# clock period comes from +period_ns, and the first match is the one it takes)
+[power]
+workload = "test=workload +period_ns=0.937"
