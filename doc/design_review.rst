@@ -143,10 +143,13 @@ run whose result settles the row.
        every path's setup at or above its stage's aim. No hold buffer may sit on a fetch or training input path
        whose setup at 937 ps is under +20 ps.
      - the failing-endpoint table by stage; ``make hold-buffers`` by class with each port path's setup
-     - open until a routed build. Hold repair keeps setup at each stage's aim since ``4a3b111``; in run
-       ``perf_attempt1`` (global route at 937 ps) no port-input hold buffer sits on a path under +20 ps, the worst
-       through one reading +23.0 ps, against 141 such buffers with release 1.1's flow (run ``perf_base``,
-       ``runs/performance_bin_attempts.rst``)
+     - met in run full_pass_9 (release 1.2): on the final database with its extraction at SS at 937 ps, 277 of
+       the 589 hold buffers sit on port inputs and none on a fetch or training path under +20 ps, the worst
+       through one reading +35.4 ps (``scripts/port_hold_buffers.tcl``); the fetch-address input stage reads
+       +20.8 ps. Hold repair keeps setup at each stage's aim since ``4a3b111``; with release 1.1's flow 141 such
+       buffers sat on paths under +20 ps at global route (run ``perf_base``,
+       ``runs/performance_bin_attempts.rst``). The port-input buffers themselves remain (277, against 273 in
+       release 1.1)
    * - 14
      - The worst path at 937 ps runs from the trainer's decision to the update buffer's entry word, about
        -120 ps. Deciding a cycle earlier or later looks like a fix, but the entries' select, location and age are
@@ -159,8 +162,9 @@ run whose result settles the row.
      - the push logic is shorter since ``4a3b111`` with the push cycle unchanged; the bench, the update-path
        bench and the Murphi models pass, and ports, pushes and buffer state equal release 1.1's cycle by cycle
        over 52 runs. No stage boundary moved. The class reads +10.7 ps at global route in run
-       ``perf_attempt1``, and +16.6 ps in run ``perf_region`` once the region correction selects last, still
-       short of the +20 ps that routing needs
+       ``perf_attempt1``, and +16.6 ps in run ``perf_region`` once the region correction selects last. In the
+       final layout of run full_pass_9 (release 1.2) it reads +14.7 ps at SS at 937 ps on the extraction, with
+       no failing endpoint in the block; the locked bench passes in both bins' sign-off
    * - 15
      - The specification's period and crossing bound are longest values (1.072 ns), so a run meant for 937 ps
        whose period falls back to 1.072 ns, or whose crossings keep a fixed 1.072 ns bound, still passes. Two
@@ -172,7 +176,12 @@ run whose result settles the row.
      - ``make test-core-period``; the hand-off constraint check of each bin's clock period; each bin's
        sign-off record naming its period
      - ``make test-core-period`` passes (commit 780fd81): without the variable, or with a value that is not a
-       number, the constraints stop. The bins' records come with the next full build
+       number, the constraints stop. In run full_pass_9 (release 1.2) the record of ``alaotra_btb`` names
+       ``period_ns`` and ``max_delays_ns`` 0.937 and that of ``alaotra_btb_efficiency`` 1.072 and 1.072, each
+       bin's goal on ``period_ns`` passes, and ``make check-handoff-timing`` times the hand-off SDCs of both
+       bins. That build also showed that the bin's period must reach the workload run that gives power: the
+       performance bin's sign-off failed ``power`` and ``ir`` until its configuration passed
+       ``+period_ns=0.937`` to that run (commit 46bb990)
    * - 16
      - "Any other port at 55% of its clock's period" would give 515 ps at 937 ps, 75 ps less for the chip than
        the 590 ps that the Interface Specification gives ``rst_n``, the test pins, the BIST pins and
@@ -180,8 +189,9 @@ run whose result settles the row.
      - low
      - Those ports keep 590 ps in both bins; every port budget is written in picoseconds.
      - the constraints and each bin's hand-off constraints
-     - the constraints give 590 ps at both periods (commit dbf8e2f); the hand-off constraints of each bin come
-       with the next full build
+     - the constraints give 590 ps at both periods (commit dbf8e2f); run full_pass_9 delivers an SDC for each
+       bin, mode and corner, and ``make check-handoff-timing`` compares every port group of each with the final
+       database
    * - 17
      - The workload run at seeds 130, 161 and 164 (of 1 to 260) accepts 0.2492, 0.2472 and 0.2492 trainings a
        cycle against 0.25. Its program settles into a one- or two-block loop while the path history still
