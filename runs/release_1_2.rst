@@ -21,8 +21,8 @@ eight threads, with an empty home folder and only ``PATH`` and ``TERM`` in the e
 steps:
 
 1. At commit ``beb5e9f`` the flow ran from synthesis to the GDS and the views in 3 h 0 min (10:05 to 13:05),
-   with only short timing runs of the project beside it from the ECO on. The performance bin's sign-off then failed ``power`` and
-   ``ir`` only: the bench's workload run, which gives the activity, ran ``clk`` at its default 1.072 ns while
+   with only short timing runs of the project beside it from the ECO on. The performance bin's sign-off then
+   failed ``power`` and ``ir`` only: the bench's workload run, which gives the activity, ran ``clk`` at its default 1.072 ns while
    the bin signs off at 0.937 ns, so power and drop were not judged at the bin's clock. That run was stopped
    during the efficiency bin's sign-off.
 2. Commit ``46bb990`` passes ``+period_ns=0.937`` to the workload run in the performance bin's configuration
