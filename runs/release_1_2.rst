@@ -22,9 +22,9 @@ steps:
 
 1. At commit ``beb5e9f`` the flow ran from synthesis to the GDS and the views in 3 h 0 min (10:05 to 13:05),
    with only short timing runs of the project beside it from the ECO on. The performance bin's sign-off then
-   failed ``power`` and ``ir`` only: the bench's workload run, which gives the activity, ran ``clk`` at its default 1.072 ns while
-   the bin signs off at 0.937 ns, so power and drop were not judged at the bin's clock. That run was stopped
-   during the efficiency bin's sign-off.
+   failed ``power`` and ``ir`` only: the bench's workload run, which gives the activity, ran ``clk`` at its
+   default 1.072 ns while the bin signs off at 0.937 ns, so power and drop were not judged at the bin's clock.
+   That run was stopped during the efficiency bin's sign-off.
 2. Commit ``46bb990`` passes ``+period_ns=0.937`` to the workload run in the performance bin's configuration
    (``signoff/alaotra_btb.toml``), and changes nothing else. ``make signoff SIGNOFF_ARGS=--record`` at
    ``46bb990`` in the same build folder rebuilt no stage, since no stage's inputs differ by content, and ran
