@@ -28,10 +28,14 @@ set m9_offset [expr {fmod($first_column - 3.0 - $core_x, 12.5)}]
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch 12.5 -offset $m9_offset
 
 # the macro arms draw about 2.2 W/mm2 from the SRAMs alone, so M8 is doubled over the even arm
-# (upper half); M9 carries two pairs of straps every 25 um over the whole die
+# (upper half), from its lower edge to the core's upper edge: a pair between each two stock pairs,
+# as many as fit with the last pair's VSS strap inside the core; M9 carries two pairs of straps
+# every 25 um over the whole die
 set half [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]] / 2}]
-set arm_straps [expr {int($half / 21.6)}]
+set core_height [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] dy]]
 set arm_offset [expr {4.0 + 10.8 * ceil(($half - 4.0) / 10.8) - 5.4}]
+set arm_straps [expr {int(($core_height - $arm_offset - 10.8 - 0.8) / 21.6) + 1}]
+puts "M8 over the upper arm: $arm_straps extra pairs from [format %.2f $arm_offset] um above the core's lower edge"
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset $arm_offset \
   -number_of_straps $arm_straps
 

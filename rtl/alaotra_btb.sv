@@ -193,6 +193,7 @@ module alaotra_btb
   logic [MACROS-1:0]             collar_fail;
   logic                          bist_busy;
   logic                          bist_run_end;
+  logic                          bist_pin_start;
   logic [MACROS-1:0]             bist_fail_bits;
 
   // core reset, registered once at the port
@@ -539,6 +540,8 @@ module alaotra_btb
     .inject_enable    (core_inject_enable),
     .inject_macro     (core_inject_macro),
     .core_busy        (blank),
+    .command_pending  (core_flush_start | core_bist_start),
+    .pin_start        (bist_pin_start),
     .bist_select      (bist_select),
     .bist_ce          (bist_ce),
     .bist_we          (bist_we),
@@ -578,6 +581,7 @@ module alaotra_btb
     .core_inject_enable(core_inject_enable),
     .core_inject_macro (core_inject_macro),
     .core_busy         (blank),
+    .core_pin_start    (bist_pin_start),
     .core_init_busy    (init_busy),
     .core_flush_busy   (flush_busy),
     .core_bist_busy    (bist_busy),

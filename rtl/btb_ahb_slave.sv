@@ -23,6 +23,7 @@ module btb_ahb_slave (
   output logic        core_inject_enable,
   output logic [3:0]  core_inject_macro,
   input  logic        core_busy,
+  input  logic        core_pin_start,
   input  logic        core_init_busy,
   input  logic        core_flush_busy,
   input  logic        core_bist_busy,
@@ -257,8 +258,9 @@ module btb_ahb_slave (
     .dst_accept    (core_accept)
   );
 
-  // core side of the command
-  assign core_accept = ~core_busy;
+  // core side of the command: refused while the core is busy and in the cycle that takes a
+  // bist_start rise, so that a command and a rise are never both started
+  assign core_accept = ~core_busy & ~core_pin_start;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin

@@ -6,6 +6,8 @@ module mbist_controller (
   input  logic        inject_enable,
   input  logic [3:0]  inject_macro,
   input  logic        core_busy,
+  input  logic        command_pending,
+  output logic        pin_start,
   output logic        bist_select,
   output logic        bist_ce,
   output logic        bist_we,
@@ -86,8 +88,11 @@ module mbist_controller (
     end
   end
 
-  assign start = (state_q == STATE_IDLE)
-               & (start_command | (start_pin_sync & ~start_pin_last_q & ~core_busy));
+  // a rise is taken only when no start is under way: not while the core is busy, and not in the
+  // cycle after a command's acceptance, before the command has acted (command_pending). A command
+  // is refused in the cycle that takes a rise (btb_ahb_slave), so exactly one of the two starts.
+  assign pin_start = start_pin_sync & ~start_pin_last_q & ~core_busy & ~command_pending;
+  assign start     = (state_q == STATE_IDLE) & (start_command | pin_start);
 
   // current operation
   assign descending   = (element_q == 3'd3) | (element_q == 3'd4);

@@ -187,6 +187,34 @@ for layer in ("M1", "M2", "M5", "M6", "M7", "M8", "M9"):
     if layer not in grid:
         fail(f"the power grid has no straps on {layer}")
 
+# M8 doubled over the upper arm: over every macro of the arm each rail has two straps per stock pitch,
+# so that no two of its neighbouring straps, nor a strap and the macro's edge, lie farther apart than
+# the doubled grid's widest gap (three quarters of the stock pitch, where the extra pair sits midway
+# between a stock VSS and VDD strap); the stock grid alone leaves gaps of a whole pitch
+M8_PITCH = 21.6
+widest = int((0.75 * M8_PITCH + 0.1) * micron)
+m8 = {"VDD": [], "VSS": []}
+for net in block.getNets():
+    if net.getName() in m8:
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                layer = box.getTechLayer()
+                if layer is not None and layer.getName() == "M8" and box.getDX() > box.getDY():
+                    m8[net.getName()].append(box)
+for key, macro in sorted(placed.items()):
+    if key[1] != 0:
+        continue
+    for rail, straps in m8.items():
+        over = sorted((box.yMin() + box.yMax()) // 2 for box in straps
+                      if box.xMin() <= macro.xMin() and box.xMax() >= macro.xMax()
+                      and macro.yMin() < (box.yMin() + box.yMax()) // 2 < macro.yMax())
+        points = [macro.yMin()] + over + [macro.yMax()]
+        gap = max(b - a for a, b in zip(points, points[1:]))
+        if gap > widest:
+            fail(f"M8 {rail} over the upper-arm macro of array, bank and way {key} leaves a gap of "
+                 f"{gap / micron:.1f} um, over {widest / micron:.1f} um: the arm's grid is not doubled there")
+    print(f"M8 over upper-arm macro {key}: doubled grid checked")
+
 
 # scan chains: trace each from scan_in through SI and QN, buffers and a lockup latch, to scan_out
 def successor(net, end):
