@@ -65,7 +65,8 @@ Running March C- from the AHB slave
 #. Read ``STATUS`` until bits [3:0] are zero.
 #. Write ``BIST`` with ``0x0000_0001``, or ``0x0000_0101 | (m << 4)`` to invert the expected data of macro ``m``.
    OKAY means that the run has started, and a read of ``BIST`` from then on shows BUSY. ERROR means that the core
-   was busy or in reset and nothing started, and the sequence is repeated from step 1.
+   was busy or in reset, or that a ``bist_start`` rise started a run without inject at the edge that would have
+   accepted the command. The sequence is then repeated from step 1.
 #. Read ``BIST`` until DONE (bit 1) is set. March C- takes 5,129 core cycles (5.5 us) from its start.
 #. Read ``BIST_FAIL``. Zero is a pass, and bit ``i`` set means that macro ``i`` failed (see Fail bits). With
    inject, exactly bit ``m`` is set when every macro is good.
@@ -81,14 +82,17 @@ Running March C- from ``bist_start``
 ``bist_start`` is asynchronous and is taken in by a two-stage synchronizer on ``clk``, followed by a rising-edge
 detect. Each level must therefore be held for at least two ``clk`` periods.
 
-#. Wait until the initialisation flush has ended, at most 260 ``clk`` cycles after ``rst_n`` is sampled high. A
-   rising edge during a core reset, a flush or a run is ignored and not remembered.
-#. Raise ``bist_start``. Counting the first ``clk`` edge that samples it high as edge 1, the run starts at edge 3
-   and ``bist_done`` falls there, which confirms the start.
+#. Wait until the initialisation flush has ended, at most 260 ``clk`` cycles after ``rst_n`` is sampled high.
+#. Raise ``bist_start``. Counting the first ``clk`` edge that samples it high as edge 1, the rise is judged at
+   edge 3. It is ignored, and not remembered, when edge 3 falls in reset or before the first edge that samples
+   ``train_ready`` high after a flush or run, or one edge after the core accepts an AHB flush or BIST command.
+   Otherwise the run starts at edge 3 and ``bist_done`` falls there, which confirms the start. An AHB command
+   that the core would accept at that edge gets ERROR.
 #. ``bist_done`` rises at edge 5,132, and ``bist_fail`` is valid from the same edge. Both hold until the next
    start or core reset. The per-macro result is readable in ``BIST_FAIL``.
-#. The flush follows and the block takes trainings again from edge 5,390. A new rising edge before then is
-   ignored. ``bist_start`` may stay high, since only a rising edge starts a run.
+#. The flush follows and the block takes trainings again from edge 5,390. A new rising edge starts a run only
+   when its edge 3 falls at or after the first edge that samples ``train_ready`` high, and is ignored otherwise.
+   ``bist_start`` may stay high, since only a rising edge starts a run.
 
 Run length
 ==========

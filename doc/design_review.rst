@@ -193,17 +193,19 @@ run whose result settles the row.
        bin, mode and corner, and ``make check-handoff-timing`` compares every port group of each with the final
        database
    * - 17
-     - The workload run at seeds 130, 161 and 164 (of 1 to 260) accepts 0.2492, 0.2472 and 0.2492 trainings a
-       cycle against 0.25. Its program settles into a one- or two-block loop while the path history still
-       settles; trainings sent then probe the lookup's OTA bank off its set and wait 32 cycles, and in a
-       two-block loop with both OTA sets in one bank the trainer then takes exactly one training every four
-       cycles, so the stall's backlog never drains.
-     - low
-     - None in the design: the stall is the 32-cycle rule that row 1 chose, and the stimulus breaks the
-       condition under which the plan promises every OTA lookup. The plan's throughput section now says that
-       the rate holds only for workloads that meet that condition. Whether the requirement's one indirect
-       prediction every cycle allows the rule rests on reading its exception for a bank taken by an update as
-       covering indirect predictions, as row 1 did.
-     - the workload run at those seeds, with the bench's dropped offers held instead (seeds 161 and 164 then
-       reach 0.25, seed 130 0.2486)
-     - open: the reading of the requirement is not settled; the seeds are not in the bench's run list
+     - Ten two-block loops entered one after another, each alternating between two blocks whose OTA indices lie
+       in one bank, with the path history still changing for the first 64 iterations and one indirect training
+       offered every four cycles. Trainings sent while the history settles probe the lookup's OTA bank off its
+       set and wait 32 cycles, and every later training of the same set waits behind them, so the trainer falls
+       behind and does not catch up. The workload run at seeds 130, 161 and 164 (of 1 to 260) shows the same
+       stall on a smaller scale (0.2492, 0.2472 and 0.2492 trainings a cycle).
+     - high
+     - None in this release: the required 0.25 trainings a cycle is missed in such loops, and the Design
+       Specification's Throughput section lists the miss. The OTA lookups displaced (0.922 to 0.962 performed
+       a cycle) lie within the requirement's exception for an update that takes a bank, one bank-cycle in
+       four, which covers the OTA lookup because an OTA write to the bank that the lookup holds must take one
+       of its cycles.
+     - ``make sim-rate``, with a branch unit that holds offers and one that drops them, at ``UB_DEPTH`` 8, 16
+       and 24 and both periods
+     - missed: 0.062 to 0.081 trainings a cycle with held offers (backlog about 2,000), 0.214 with dropped
+       offers (14.5% dropped); the runs fail (commit a472e3c)

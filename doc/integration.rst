@@ -203,10 +203,10 @@ Reset        Clock   Minimum length   Effect
 
 Both resets are active low and synchronous to their own clock, and both clocks must run during reset. They are
 independent: either can be applied alone, and together they can start and end in any order. The minimum lengths
-let the other domain's reset flag and the command handshake clear (Design Specification, Resets). After
-``rst_n`` is sampled high the block takes fetches at once, and they miss until the initialisation flush ends,
-within 260 ``clk`` cycles. Until then ``train_ready`` is low, AHB commands get ERROR and a rising edge on
-``bist_start`` is ignored. After ``hresetn`` is sampled high the next address phase is taken. The branch unit
+let the other domain's reset flag and the command handshake clear (Design Specification, Resets). A fetch
+sampled at the edge that first samples ``rst_n`` high, or later, is accepted, performed and reported as a miss
+until the initialisation flush ends, within 260 ``clk`` cycles. Until then ``train_ready`` is low, AHB commands
+get ERROR and a rising edge on ``bist_start`` is ignored. After ``hresetn`` is sampled high the next address phase is taken. The branch unit
 shares ``rst_n``, and a training accepted at the edge that first samples ``rst_n`` low is discarded.
 
 Power

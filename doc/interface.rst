@@ -170,7 +170,8 @@ the region table as seen by that lookup (see Training visibility). With ``CTRL.B
 reports ``pred_hit[k]`` low and no target is replaced. With ``CTRL.OTA_EN`` low ``pred_ota_hit`` is low and no
 target is replaced. Lookups are reported in ``pred_lookup`` and ``pred_ota_lookup`` whatever the enables. A change
 of ``CTRL`` applies to each prediction registered more than 8 ``clk`` cycles after the end of the write's data
-phase, and a prediction registered earlier may follow either value.
+phase, and a prediction registered earlier may follow either value. After an AHB reset the 8 cycles count from
+the first ``hclk`` edge that samples ``hresetn`` low.
 
 Training
 ========
@@ -268,16 +269,21 @@ Lookups during a flush or BIST
 
 Trainings during a flush or BIST
    ``train_ready`` is low from the cycle after the flush or run starts until the flush ends. Trainings accepted
-   before the start and not yet pushed are discarded, and so are pending buffer entries.
+   before the start and not yet pushed are discarded, and so is one accepted at the edge at which the flush or
+   run starts, and so are pending buffer entries.
 
 BIST start by pin while busy
-   A rising edge of ``bist_start`` while the initialisation flush, a flush or a BIST run is in progress, or while
-   the core is in reset, is ignored and not remembered. A level held high starts nothing until it falls and rises
-   again.
+   Counting the first ``clk`` edge that samples ``bist_start`` high as edge 1, a rising edge is judged at edge 3.
+   It is ignored, and not remembered, when edge 3 falls in reset or before the first edge that samples
+   ``train_ready`` high after the initialisation flush, a flush or a run, or one edge after the core accepts a
+   flush or BIST command. Otherwise it starts a run at edge 3. A level held high starts nothing until it falls
+   and rises again.
 
 Commands while busy or in reset
    A flush or BIST command written while the core is in reset, initialising, flushing or running BIST gets an
-   ERROR response and has no effect.
+   ERROR response and has no effect. So does a command that the core would accept at the edge at which a
+   ``bist_start`` rise starts a run (its edge 3), and the pin's run then goes ahead without inject. A command and
+   a rise therefore never both start, and the response tells which one did.
 
 Core reset during a command handshake
    The command is ended by the reset. The response is ERROR, or OKAY if the core had accepted the command before
@@ -378,11 +384,11 @@ Core reset
    Let ``rst_n`` be first sampled low at edge ``e``. A training may still be accepted at edge ``e`` and is
    discarded with the rest of the core state (the branch unit shares ``rst_n``). ``train_ready`` is low in the
    cycle after edge ``e``, and ``pred_valid``, ``bist_done`` and ``bist_fail`` are low from edge ``e+1``. Fetches
-   sampled at edge ``e-3`` or earlier get their predictions, and later ones get none. During the reset all fetches
-   are ignored.
+   sampled at edge ``e-3`` or earlier get their predictions, and later ones get none. Fetches sampled after edge
+   ``e`` and before edge ``r`` below are ignored.
 
-   Let ``rst_n`` be first sampled high at edge ``r``. A fetch sampled at edge ``r+1`` is accepted, performed and
-   reported as a miss (the initialisation flush runs). ``train_ready`` rises when the flush ends, within 260
+   Let ``rst_n`` be first sampled high at edge ``r``. A fetch sampled at edge ``r`` or later is accepted,
+   performed and reported as a miss until the initialisation flush ends. ``train_ready`` rises when the flush ends, within 260
    cycles of edge ``r``. The AHB registers keep their values throughout.
 
 AHB reset
@@ -406,7 +412,7 @@ flush that follows it.
 #. Read ``STATUS`` until bits [3:0] are zero (not in reset, not initialising, flushing or running BIST).
 #. Optionally write ``BIST`` with only [8:4] set, to choose a macro to inject.
 #. Write ``BIST`` with [0] = 1 (and the same [8:4]). OKAY means that the run has started. ERROR means that the
-   core was busy or in reset, and nothing has started.
+   core was busy or in reset, or that a ``bist_start`` rise started a run without inject at the same edge.
 #. Read ``BIST`` until DONE ([1]) is set. FAIL ([2]) and ``BIST_FAIL`` then give the result.
 #. Read ``STATUS`` until FLUSH_BUSY ([2]) is clear before the block is used again.
 

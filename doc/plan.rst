@@ -194,7 +194,8 @@ fed from the ``rst_n`` port.
 
 The trainer has two slots for trainings in flight. A training moves from the skid buffer into a
 free slot and there issues its reads, called probes. A probe takes a lookup's place in L1 and L2 and is
-forwarded from the update buffer like a lookup.
+forwarded from the update buffer like a lookup. A training accepted at edge ``a`` is in a slot from cycle
+``a+2``, and a slot whose training pushes in cycle ``x`` takes its next training for cycle ``x+2``.
 
 ================================================= ===================== =====================
 Taken training                                    BTB probe             OTA probe
@@ -241,8 +242,9 @@ Rule Case                                                      BTB              
 1    not taken                                                 none (dropped at the port)                   none
 2    indirect, ``train_ota_hit`` = 1                           none                                         rewrite
 3    no match                                                  allocate                                     none
-4a   match, entry polymorphic, training indirect, target       hysteresis + 1; at 3, polymorphic cleared    none
-     equal                                                     (demotion) and hysteresis kept at 3
+4a   match, entry polymorphic, training indirect, target       hysteresis + 1 below 3; a training that      none
+     equal                                                     finds it at 3 clears polymorphic (demotion)
+                                                               and keeps 3
 4b   match, entry polymorphic, training indirect, target       target replaced, hysteresis 0                allocate
      differs
 5a   match, other, target equal                                hysteresis + 1, saturating at 3; not         none
@@ -256,6 +258,10 @@ Rule Case                                                      BTB              
 
 An updated entry keeps its type, offset and polymorphic flag except where the rule changes them. A replaced
 target also takes the region pointer of ``train_target[47:36]``.
+
+Branches are demoted through the OTA's aging useful bit and rule 4a together. A promoted branch whose OTA
+entries lose their useful bit to aging and are replaced predicts from its BTB entry again, and rule 4a clears its
+polymorphic flag once its trainings confirm that target.
 
 BTB allocation writes the lowest invalid way of the set, else the way at the bank's round-robin pointer. Each
 BTB bank has one 2-bit pointer, which advances by one on each allocation in that bank. The new entry has valid
@@ -380,19 +386,25 @@ Block lookups
    trainings carry no write, as in a loop whose branch is settled, 1.75 a cycle are performed.
 
 Indirect lookups
-   The OTA lookup is displaced only by flush and BIST (which report it as performed) and by the 32-cycle rule. In
-   a workload whose OTA bank changes at least once every 32 cycles, all OTA lookups are performed: 1.0 a cycle.
+   The OTA lookup is displaced only by flush and BIST (which report it as performed) and by the 32-cycle rule. The
+   requirement's exception for an update that takes a bank covers the OTA lookup, because the macros are
+   single-port and an OTA write to the bank that the lookup holds must take one of its cycles, and it bounds such
+   updates at one bank-cycle in four. The 32-cycle rule displaces far fewer. In a workload whose OTA bank changes
+   at least once every 32 cycles, all OTA lookups are performed: 1.0 a cycle. In ten two-block loops that hold one
+   OTA bank (``make sim-rate``, commit ``a472e3c``), 0.922 to 0.962 OTA lookups a cycle were performed.
 
 Trainings
    A BTB probe waits at most two cycles for its bank. An OTA probe issues at once on the bank that the OTA lookup
    leaves free or on the lookup's set, and otherwise within 32 cycles. With buffer room, a training therefore
-   holds its slot for at most five cycles (two of waiting, then probe, L2 and push) outside the 32-cycle case, and
-   the two slots retire at least two trainings every five cycles, 0.4 a cycle. Buffer credit can hold a probe
+   holds its slot for at most five cycles (two of waiting, then probe, L2 and push) outside the 32-cycle case. A
+   slot freed by a push in cycle ``x`` takes its next training for cycle ``x+2``, so a slot turns over in at most
+   six cycles, and the two slots retire at least one training every three cycles, 0.33 a cycle. Buffer credit can hold a probe
    longer: in the pipeline model at a buffer of two, a probe waited up to eight cycles in its slot, and the
    two-cycle figure holds only while the buffer has room for the training's pushes. Trainings of one set are serialized, but a training held
    behind an older one has counted its wait meanwhile and probes three cycles after the older one's probe
    (``P+3``), one every three cycles. Either way the trainer keeps up with one training every four cycles, and
-   0.25 trainings a cycle are accepted.
+   0.25 trainings a cycle are accepted, except in loops that hold one OTA bank while the path history settles
+   (below), where the requirement is missed.
 
 The testbench measures these rates in its workload run, over whole periods of the offered training rate after the
 initialisation flush, and prints them as figures:
@@ -420,12 +432,27 @@ the same sets.
 * Indirect branch with an OTA hit: no probe, and the OTA push drains into the lookup's bank after 32 cycles at
   most. Pushes to one location coalesce, and the buffer holds at most four OTA entries for that set.
 * A loop entered while its path history still settles: trainings sent in that window probe OTA sets on the
-  lookup's bank but not on its set, so each waits for the 32-cycle rule, and later trainings of the same sets
-  wait behind it, which holds ``train_ready`` low for up to about 25 cycles. In a two-block loop whose two OTA
-  sets lie in one bank, trainings of one branch then probe at ``P+4``, exactly one every four cycles, and the
-  backlog of such a stall is not worked off while trainings keep coming at that rate. The 0.25 trainings a cycle
-  above hold for workloads that meet the 32-cycle condition of the indirect lookups, not across such a stall;
-  the testbench's workload run shows it at seeds 130, 161 and 164 (0.2472 to 0.2492 over its window).
+  lookup's bank but not on its set, so each waits for the 32-cycle rule, and every later training of the same
+  BTB or OTA set waits behind it. Between such waits the trainer takes the queued trainings one every three or
+  four cycles, which works off little of the backlog while new ones arrive every four cycles.
+
+The last case misses the required 0.25 trainings a cycle. The rate bench (``make sim-rate``, commit
+``a472e3c``) runs ten two-block loops of 1,200 cycles, entered one after another. Each alternates every cycle
+between two blocks whose OTA indices lie in two sets of one bank, the same bank for all ten loops, and for the
+first 64 iterations of each loop the history still changes, so the index stays on that bank but falls on other
+sets of it. One indirect training (slot 0, alternating target, ``train_ota_hit`` from the prediction) is offered
+every four cycles. Over cycles 600 to 12,000, in both speed bins and at ``UB_DEPTH`` 8, 16 and 24:
+
+=============================================== ==================== ========== ============== ===================
+Branch unit                                     Trainings per cycle  Dropped    Backlog at end OTA lookups per cycle
+=============================================== ==================== ========== ============== ===================
+holds each offer until it is accepted           0.062 to 0.081       none       2,038 to 2,261 0.922 to 0.923
+drops a new offer while its queue of 2 is full  0.214                14.5%      none           0.962
+=============================================== ==================== ========== ============== ===================
+
+With the two OTA indices of each loop in different banks the same bench accepts 0.250 trainings a cycle. The
+32-cycle rule is far below the one bank-cycle in four that the requirement lets an update take from the lookups,
+and a rule that used that share would be the fix.
 
 Flush
 =====
@@ -433,7 +460,9 @@ Flush
 The flush walker writes zero to one set of all sixteen macros in each cycle, set 0 to set 255, in 256 cycles. It
 clears the update buffer, the trainer, the region table and the replacement pointers when it starts. It runs
 after each core reset (the initialisation flush), after each BIST run and on an AHB flush command. While it
-runs, ``train_ready`` is low and each lookup is reported as performed and missing.
+runs, ``train_ready`` is low and each lookup is reported as performed and missing. ``init_busy`` and
+``flush_busy`` each come from a register of their own, since the AHB slave reads them through a synchronizer
+where a glitch from a gate joining two registers could be caught.
 
 BIST
 ====
@@ -666,7 +695,9 @@ The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 straps 
 macro grids from the macros' M4 pins to M5. Each macro is taken at 3 mW, all sixteen active, and the static drop
 must stay within 2% on VDD and on VSS. A macro draws 3 mW over 702 um\ :sup:`2`, and each arm carries about 24 mW
 over 11,000 um\ :sup:`2`, about 2.2 W/mm\ :sup:`2` from the macros alone. That leaves no margin at stock strap
-widths: M8 is doubled over the upper arm, and M9 carries two VSS and VDD pairs every 25 um over the whole die.
+widths: M8 is doubled over the upper arm, from its lower edge to the core's upper edge (an extra VDD and VSS
+pair midway between each two stock pairs, five in all), and M9 carries two VSS and VDD pairs every 25 um over the
+whole die.
 
 The core grid is taken as fed from flip-chip bumps 50 um apart for each rail, with 16 um pads, and the feed
 points lie on the M9 straps under each pad across its width. The bumps of both rails form a checkerboard of 25 um
@@ -682,18 +713,6 @@ The RTL is frozen at commit ``8a5bea1``, whose placed setup slack at SS is +0.8 
 estimate on the typical-only SRAM model). The outline above is fixed with it. From the freeze on, coverage runs
 in CI beside the bench and the mutant check, and every later change to ``rtl/`` names its reason, a report, a
 review finding or a failing test, in its commit.
-
-Changes after the freeze:
-
-- ``btb_flush`` holds ``init_busy`` and ``flush_busy`` in registers of their own. The sign-off crossings check
-  on the netlist of run ``full_pass_1`` found each of them formed by a gate joining two registers ahead of the
-  status synchronizer of the AHB slave, where a glitch could be caught. The behaviour is unchanged cycle for
-  cycle; the bench's twelve runs pass unchanged.
-- The update buffer's clock gates open from registered state (see Update buffer), and the push's write decision
-  moved from the gates' enables to a data select at the entry flops. Each gate's clock pin sits 150 to 190 ps
-  earlier in the tree than the registers that launched its enable, and run ``full_pass_2`` missed the gates'
-  setup checks by up to 10.0 ps, closed only by threshold swaps. At the clock tree of the same flow the worst
-  gate enable moved from +3.8 ps (run ``full_pass_3``) to +81.3 ps. The bench's runs pass unchanged.
 
 Units
 =====

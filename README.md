@@ -66,8 +66,13 @@ Open in release 1.2 (`runs/release_1_2.rst` lists each with its cause):
   TT.
 - The global-route estimate scatters by about 13 ps either way on single paths against the extraction, and the
   build is one run at eight threads.
-- The workload at 1-in-4 trainings accepts 0.247 to 0.249 trainings a cycle at three of 260 seeds
-  (`doc/design_review.rst` row 17); none of them is in the bench's run list.
+- The training rate misses 0.25 a cycle in loops whose OTA lookups hold one bank while the path history
+  settles. `make sim-rate` runs ten two-block loops of 1,200 cycles whose two OTA indices lie in one bank, with
+  the history changing for the first 64 iterations of each and one indirect training offered every four cycles:
+  0.062 to 0.081 trainings a cycle are accepted with held offers (a backlog of 2,038 to 2,261 at the end) and
+  0.214 with dropped offers (14.5% dropped), at `UB_DEPTH` 8, 16 and 24 in both bins. Trainings sent while the
+  history settles probe the lookup's OTA bank off its set and wait out the 32-cycle rule, and later trainings
+  of the same sets wait behind them (Design Specification, Throughput; `doc/design_review.rst` row 17).
 
 `lock` is not applicable in a clone that has no locked limits beside it. Run in the working checkout, where they
 are present, it passes on `signoff/alaotra_btb.limits.toml`.
@@ -110,8 +115,8 @@ the performance bin (937 ps) and the efficiency bin (1,072 ps). Earlier releases
 | Starting utilization | 53% | 52.9% of the L at the floorplan (`full_pass_1`) | `full_pass_1` |
 | SLVT share | at most 35% of cells | 2.8% of the final layout (1,551 cells); leakage 2.16 mW at TT (estimate) | `full_pass_9`, 46bb990 |
 | Block lookups per cycle (one training in four cycles) | at least 1.5 | 1.75 | sign-off bench, `full_pass_9` |
-| Indirect predictions per cycle | at least 1.0 | 1.0 | sign-off bench, `full_pass_9` |
-| Trainings accepted per cycle | at least 0.25 | 0.25 | sign-off bench, `full_pass_9` |
+| Indirect predictions per cycle | at least 1.0, less only where an update takes the bank (at most one bank-cycle in four) | 1.0 in the bench's workload run; 0.922 to 0.962 in ten two-block loops that hold one OTA bank | sign-off bench, `full_pass_9`; `make sim-rate`, a472e3c |
+| Trainings accepted per cycle, one offered every four cycles | at least 0.25 | **missed** in ten two-block loops that hold one OTA bank while the history settles: 0.062 to 0.081 with held offers (backlog about 2,000), 0.214 with dropped offers (14.5% dropped); 0.25 in the bench's workload run, whose loops do not hold one OTA bank | `make sim-rate`, a472e3c; sign-off bench, `full_pass_9` |
 | Fetch to prediction | at most 5 cycles | 4 | sign-off bench, `full_pass_9` |
 | BIST, March C-, two backgrounds, 16 macros | under 6,000 cycles | 5,389 | sign-off bench, `full_pass_9` |
 | BIST on all 16 macros in netlist simulation, and a fault in each macro raising exactly its fail bit | passes | passes on the synthesis and final netlists (sign-off gatesim, 24 of 24) | `full_pass_9`, 46bb990 |
@@ -133,8 +138,10 @@ Debian's packages.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `make test-core-period`, `signoff run --only lock,design,bench,mutants,coverage`, synthesis and the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, the repeat test from the floorplan through global placement, and the tests of the comparison scripts |
-| `make sim` | every bench run under Verilator |
+| `make ci` | the test command: `make test-core-period`, `signoff run --only lock,design,bench,mutants,coverage`, `make sim-start`, synthesis and the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, the repeat test from the floorplan through global placement, and the tests of the comparison scripts |
+| `make sim` | every bench run under Verilator, and `make sim-start` |
+| `make sim-start` | a `bist_start` rise swept core cycle by core cycle across the acceptance of a FLUSH command and of a BIST command with inject, at both periods; each point must start exactly one of them and answer OKAY for the command's run or ERROR for the pin's (also in `make ci`) |
+| `make sim-rate` | the training rate on ten two-block loops that hold one OTA bank, at `UB_DEPTH` 8, 16 and 24, both periods and two branch units; a listed miss, so it fails and stays out of `make sim` and `make ci`, and its split variant passes |
 | `make sim-icarus` | the four-state reset check under Icarus |
 | `make sim-update` | the update-path bench (every prediction and `train_ready` checked each cycle against its own reference), also run by sign-off as an extra bench |
 | `make sim-performance-reset` | the bench's reset and AHB runs at 937 ps with the core reset held 13 cycles, from a copy of the bench (`PERFORMANCE_RESET_CYCLES` sets the length) |
@@ -201,10 +208,10 @@ a design fault, and none of these seeds is in the bench's run list:
   `trainings_per_cycle` reads 0.2492, 0.2472 and 0.2492 and `indirect_per_cycle` just under 1. With held
   offers in place of dropped ones, seeds 161 and 164 reach 0.25 and seed 130 reaches 0.2486: once its loop's two
   OTA sets sit in one bank, trainings of one branch are taken exactly one every four cycles, and the backlog of
-  the stall never drains. The plan's statement that the trainer keeps up at 0.25 trainings a cycle does not
-  hold during such a stall. Whether the 32-cycle rule meets the requirement of one indirect prediction every
-  cycle rests on reading its exception for a bank taken by an update as covering indirect predictions, as the
-  plan review accepted; this stays open.
+  the stall never drains. This is a small case of the training-rate miss
+  that `make sim-rate` measures (see the open items). The OTA lookups that the 32-cycle rule displaces lie
+  within the requirement's exception for an update that takes a bank, which covers the OTA lookup because an
+  OTA write to the bank that the lookup holds must take one of its cycles.
 
 Two runs of the locked bench, `collide` seed 7 and `workload` seed 44, take the places of `collide` seed 2 and
 `policy` seed 3, since the bench may have twelve runs; they were found by running its six randomized tests at
