@@ -7,9 +7,9 @@ CI_CHECKS := lock,design,bench,mutants,coverage
 .PHONY: ci ci-function ci-early ci-repeat test-core-period
 
 # the function checks on the sources, the start-race bench, the flow through global placement, the early
-# constraint check on the placed database, the floorplan and scan targets, the repeat test of the
-# stages through global placement and the tests of the project's comparison scripts
-ci: test-core-period ci-function sim-start ci-early check-floorplan ci-repeat test-db-content test-compare-hold test-hold-estimate
+# constraint check on the placed database, the floorplan and scan targets and the grid check's bad case,
+# the repeat test of the stages through global placement and the tests of the project's comparison scripts
+ci: test-core-period ci-function sim-start ci-early check-floorplan test-grid-check ci-repeat test-db-content test-compare-hold test-hold-estimate
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci -j $(THREADS)

@@ -110,6 +110,20 @@ check-floorplan: $(CHECK_ODB)
 check-slvt: $(FLOW)/place.odb
 	openroad -no_init -exit -python scripts/check_slvt.py $(FLOW)/place.odb
 
+# the grid check seen to fail: the upper arm's extra M8 pairs cut back to int(half / 21.6), four, which
+# leave the top macro row's upper part on the stock pitch
+GRID_TEST := $(FLOW)/grid_test
+test-grid-check: $(FLOW)/scan.odb
+	@mkdir -p $(GRID_TEST)
+	sed 's|^set arm_straps .*|set arm_straps [expr {int($$half / 21.6)}]|' flow/grid.tcl > $(GRID_TEST)/grid.tcl
+	grep -q 'int($$half / 21.6)' $(GRID_TEST)/grid.tcl
+	IN=$(FLOW)/scan.odb OUT=$(GRID_TEST)/grid.odb $(OPENROAD) $(GRID_TEST)/grid.tcl > $(GRID_TEST)/grid.log 2>&1 \
+	  || (tail -20 $(GRID_TEST)/grid.log; false)
+	! openroad -no_init -exit -python scripts/check_floorplan.py $(GRID_TEST)/grid.odb > $(GRID_TEST)/check.log 2>&1
+	grep "the arm's grid is not doubled there" $(GRID_TEST)/check.log
+	@echo "the grid check fails on the upper arm with four extra M8 pairs"
+.PHONY: test-grid-check
+
 clean::
 	rm -rf $(FLOW)
 

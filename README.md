@@ -138,7 +138,7 @@ Debian's packages.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `make test-core-period`, `signoff run --only lock,design,bench,mutants,coverage`, `make sim-start`, synthesis and the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, the repeat test from the floorplan through global placement, and the tests of the comparison scripts |
+| `make ci` | the test command: `make test-core-period`, `signoff run --only lock,design,bench,mutants,coverage`, `make sim-start`, synthesis and the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check and its bad grid, the repeat test from the floorplan through global placement, and the tests of the comparison scripts |
 | `make sim` | every bench run under Verilator, and `make sim-start` |
 | `make sim-start` | a `bist_start` rise swept core cycle by core cycle across the acceptance of a FLUSH command and of a BIST command with inject, at both periods; each point must start exactly one of them and answer OKAY for the command's run or ERROR for the pin's (also in `make ci`) |
 | `make sim-rate` | the training rate on ten two-block loops that hold one OTA bank, at `UB_DEPTH` 8, 16 and 24, both periods and two branch units; a listed miss, so it fails and stays out of `make sim` and `make ci`, and its split variant passes |
@@ -160,7 +160,7 @@ Debian's packages.
 | `make check-hold-coverage`, `make hold-buffers` | every hold endpoint that sign-off times, in each mode at SS and FF, against the flow's own table; the hold buffers of the final layout by the kind of path that needed them |
 | `make check-handoff-timing` | the delivered netlist, SPEF and SDCs timed at each corner against the final database, port group by port group |
 | `make hold-estimate`, `make scan-links` | hold at FF on global route's estimate against the extraction, endpoint by endpoint, and what each repair margin would leave to the ECO; the hold at every scan link on the tree before and after repair |
-| `make test-db-content`, `make test-compare-hold`, `make test-hold-buffers`, `make test-eco-access`, `make test-handoff-timing`, `make test-hold-estimate` | each of the project's comparison scripts seen to fail on a bad input |
+| `make test-db-content`, `make test-compare-hold`, `make test-hold-buffers`, `make test-eco-access`, `make test-handoff-timing`, `make test-hold-estimate`, `make test-grid-check` | each of the project's comparison scripts seen to fail on a bad input; the floorplan check on a grid whose upper arm has only four extra M8 pairs |
 | `make signoff` | everything from a clean checkout to GDS and views, then `signoff run` in full for each speed bin and every check above (hours, outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 Build products go to `build/`, which is never committed. Every target takes `FLOW=build/NAME` to work in another
