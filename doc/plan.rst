@@ -451,8 +451,8 @@ drops a new offer while its queue of 2 is full  0.214                14.5%      
 =============================================== ==================== ========== ============== ===================
 
 With the two OTA indices of each loop in different banks the same bench accepts 0.250 trainings a cycle. The
-32-cycle rule is far below the one bank-cycle in four that the requirement lets an update take from the lookups,
-and a rule that used that share would be the fix.
+32-cycle rule takes far less than the one bank-cycle in four that the requirement lets an update take from the
+lookups. A rule that uses that share has not been designed or tried.
 
 Flush
 =====
