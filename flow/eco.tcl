@@ -50,6 +50,41 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -verbose
 repair_hold $eco_hold_margin $setup_margin
+
+# repair_timing -hold can leave a port-input endpoint under the margin with over 100 ps of setup to
+# spare (RSZ-0064): in run full_pass_10 it tried and undid buffers on train_target[43], whose falling
+# edge missed hold by 9.4 ps at FF while its rising edge met it, for reasons not traced. Each such
+# load pin gets hold buffers of its own, up to four, while its setup keeps 50 ps past the aim.
+proc buffer_hold_left {margin setup_aim} {
+  global hold_cells
+  # the path ends first, since a property query may update the timing under them
+  set found {}
+  foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    lappend found [list [get_full_name [[$end vertex] pin]] [sta::time_sta_ui [$end slack]]]
+  }
+  unset_dont_use [get_lib_cells $hold_cells]
+  set inserted 0
+  foreach entry $found {
+    lassign $entry name slack
+    for {set count 0} {$count < 4 && $slack < $margin} {incr count} {
+      set setup [get_property [get_pins $name] slack_max]
+      if {$setup < $setup_aim + 50} {
+        puts [format "hold buffer: %s left at %.1f ps, its setup %.1f ps too short" $name $slack $setup]
+        break
+      }
+      # insert_buffer crashes without names of its own
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $name] -buffer_name hold_left_$inserted \
+        -net_name hold_left_net_$inserted
+      incr inserted
+      set slack [get_property [get_pins $name] slack_min]
+      puts [format "hold buffer: %s now %.1f ps" $name $slack]
+    }
+  }
+  set_dont_use [get_lib_cells $hold_cells]
+  return $inserted
+}
+
+puts "eco: [buffer_hold_left $eco_hold_margin $setup_margin] hold buffers on the endpoints that the repair left"
 # after the repair, so that it sees the same database as before; the latch's two nets are routed again
 puts "eco: [rehang_late_latches $balance_tolerance $cluster_diameter $latch_net_slew] latches moved"
 report_corners "eco, after repair"
