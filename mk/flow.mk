@@ -174,9 +174,10 @@ test-eco-access:
 .PHONY: test-eco-access
 
 # threshold swaps for the setup and slew misses left after the ECO, one mode at a time at the slow
-# corner, as sign-off times them; the wires stay as routed
+# corner, as sign-off times them, then for the hold misses in func at the fast corner; the wires stay
+# as routed
 PATCH_MODES := func bist
-$(eval $(call content,patch,$(FLOW)/eco.odb $(FLOW)/eco.spef flow/patch.tcl flow/hold_guard.tcl flow/corner_libraries.tcl \
+$(eval $(call content,patch,$(FLOW)/eco.odb $(FLOW)/eco.spef flow/patch.tcl flow/patch_hold.tcl flow/hold_guard.tcl flow/corner_libraries.tcl \
   flow/open_corner.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc \
   $(foreach mode,$(PATCH_MODES),constraints/alaotra_btb_$(mode).sdc)))
 $(FLOW)/final.odb: $(FLOW)/patch.inputs
@@ -188,7 +189,11 @@ $(FLOW)/final.odb: $(FLOW)/patch.inputs
 	    GUARD=$(FLOW)/patch_guard.txt OUT=$(FLOW)/patch_$$mode.odb $(OPENROAD) flow/patch.tcl > $(FLOW)/patch_$$mode.log 2>&1 \
 	    || { tail -20 $(FLOW)/patch_$$mode.log; exit 1; }; \
 	  grep '^patch' $(FLOW)/patch_$$mode.log; in=$(FLOW)/patch_$$mode.odb; \
-	done; cp $$in $@
+	done; \
+	IN=$$in SPEF=$(FLOW)/eco.spef SDC=$(CURDIR)/constraints/alaotra_btb_func.sdc MODE=func CORNER=fast \
+	  OUT=$(FLOW)/patch_hold.odb $(OPENROAD) flow/patch_hold.tcl > $(FLOW)/patch_hold.log 2>&1 \
+	  || { tail -20 $(FLOW)/patch_hold.log; exit 1; }; \
+	grep '^patch hold' $(FLOW)/patch_hold.log; cp $(FLOW)/patch_hold.odb $@
 patch: $(FLOW)/final.odb
 
 # final reports by mode and corner, one corner a session, on extracted parasitics
