@@ -300,3 +300,11 @@ folder at ``beb5e9f``, which differs only in the performance bin's sign-off conf
 against 33.7 ps at SS), and the final layout holds 589 hold buffers (590 in 1.1.1), 277 of them on port
 inputs. Hold margins stay thin (+3.4 ps at FF), since the repair aims close to zero. The delivered SDCs are
 one per bin, mode and corner. The bump pitch is to be settled with chip integration.
+
+Release 1.2 takes a ``bist_start`` rise and an AHB FLUSH or BIST command together when the rise is decided at
+the edge at which the core accepts the command: the write gets OKAY while only the pin's run starts, without
+inject, or a BIST run follows the flush. A test controller should not raise ``bist_start`` while a command may
+be under way. Commit ``d708c30`` refuses the command in that case (Interface Specification, Flush, BIST and
+commands), and its layout, run ``full_pass_10``, passes sign-off in both bins but misses the clock-path slew
+target at SS (62.2 ps against 60 ps), so it is not yet a release. Release 1.2 also doubles M8 over the upper arm
+only up to y = 183.3 um; ``full_pass_10`` doubles it to the core's upper edge.

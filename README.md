@@ -9,32 +9,37 @@ fabric clock holds the enables, flush and memory BIST control. The block is one 
 L-shaped outline, with March C- BIST on every macro and eight scan chains. One layout serves two speed bins:
 the efficiency bin at 933 MHz (1,072 ps) and the performance bin at 1,066.7 MHz (937 ps).
 
-![routed layout of run full_pass_9 (release 1.2), with the M8 (green) and M9 (orange) grid over the SRAMs (blue)](runs/final.png)
+![routed layout of run full_pass_10 (commit 9e12adf), with the M8 (green) and M9 (orange) grid over the SRAMs (blue)](runs/final.png)
 
-This is **release 1.2**, commit `46bb990`, built by run `full_pass_9`. `make signoff SIGNOFF_ARGS=--record`
-gave **SIGNOFF PASS in both speed bins** on one final layout: the performance bin at 937 ps
-(`signoff/alaotra_btb.toml`, 27 checks passed) and the efficiency bin at 1,072 ps
-(`signoff/alaotra_btb_efficiency.toml`, 27 passed), with `lock`, `frozen`, `antenna`, `rebuilt`, `levels`,
-`faults` and `record` not applicable; `signoff run signoff/alaotra_btb.toml --release` on the same build gave
-SIGNOFF PASS at 937 ps (28 passed), and every project check passed (`runs/release_1_2.rst`). The flow ran from
-an empty folder at commit `beb5e9f`; `46bb990` only passes the bin's period to the workload run that gives
-sign-off's power and drop, and `make signoff` at `46bb990` in the same folder rebuilt no stage. No timing
-exception was added; the ports, the latency, the outline, the pin order, the macros, the grid's layers, the
-margins and the port budgets in picoseconds are those of 1.1.1.
+The last release is **release 1.2**, commit `46bb990` (run `full_pass_9`, `runs/release_1_2.rst`). The current
+layout is run `full_pass_10` at commit `9e12adf` (`runs/full_pass_10.rst`), which is not released: `signoff run`
+gives **SIGNOFF PASS in both speed bins** on it (937 ps and 1,072 ps, each with `--record`) and `signoff run
+signoff/alaotra_btb.toml --release` gives SIGNOFF PASS at 937 ps, but the project's `make check-clocks` fails at
+SS, where the clock-path slew reaches 62.2 ps at the inputs of early-leaf buffers against the 60 ps target,
+and the register skew at SS reads 56.9 ps against the planned 50 ps.
 
-| Figure (estimates where they rest on the SRAM model) | 1.1 (`full_pass_7`) | 1.1.1 (`full_pass_8`) | 1.2 (`full_pass_9`) |
+Against 1.2 the current layout carries two fixes. A `bist_start` rise and an AHB FLUSH or BIST command never
+both start: the command gets ERROR when the rise is taken at the edge that would accept it, and a rise one edge
+after a command's acceptance is ignored. M8 is doubled over the whole upper arm (five extra pairs, four in
+1.2). The ECO gives hold buffers of their own to endpoints that the hold repair leaves, and the patch stage
+mends a last hold miss at the fast corner by threshold swaps. The flow ran from an empty folder at `d708c30`
+through the filled layout; the ECO and the later stages ran at `5ea1b98` and `9e12adf` in the same folder,
+since those commits change only the ECO and the patch stage. No timing exception was added; the ports, the
+latency, the outline, the pin order, the macros, the margins and the port budgets are those of 1.2.
+
+| Figure (estimates where they rest on the SRAM model) | 1.1.1 (`full_pass_8`) | 1.2 (`full_pass_9`) | full_pass_10 (9e12adf, not released) |
 |---|---|---|---|
-| Setup WNS at SS, `func` and `bist`, at 937 ps | not timed | not signed off (-119.8 ps) | **+14.1 ps** |
-| Setup WNS at SS, `func` and `bist`, at 1,072 ps | +15.2 ps | +15.2 ps | +149.1 ps |
-| Hold WNS at FF, TT, SS (every mode), at 937 ps | not timed | not timed | +3.4, +8.8, +10.3 ps |
-| Sign-off `clock_skew_ns` at SS (registers and the lockup latch) | 51.7 ps | 33.7 ps | 45.2 ps |
-| Mean clock arrival at SS (sign-off) | 312.3 ps | 312.3 ps | 343.2 ps |
-| Worst clock slew at any pin of the tree | 54.1 ps | 54.1 ps | 50.1 ps |
-| Hold buffers in the final layout | 590 | 590 | 589 (312 scan, 277 port input) |
-| Cells, cell area | 54,510, 7,429.4 um2 | 54,510, 7,429.4 um2 | 56,234, 7,744.7 um2 |
-| Power at TT, 1,072 ps / 937 ps | 104.6 mW / not run | 104.6 mW / not run | 105.5 mW / 113.4 mW |
-| Static drop VDD / VSS | 1.39 / 1.55% | 1.39 / 1.55% | 1.56 / 1.59% at 937 ps |
-| SLVT share | 0.6% | 0.6% | 2.8% (1,551 cells) |
+| Setup WNS at SS, `func` and `bist`, at 937 ps | not signed off (-119.8 ps) | **+14.1 ps** | +13.2 ps |
+| Setup WNS at SS, `func` and `bist`, at 1,072 ps | +15.2 ps | +149.1 ps | +148.2 ps |
+| Hold WNS at FF, TT, SS (every mode), at 937 ps | not timed | +3.4, +8.8, +10.3 ps | +2.2, +6.7, +12.6 ps |
+| Sign-off `clock_skew_ns` at SS (registers and the lockup latch) | 33.7 ps | 45.2 ps | **56.9 ps** |
+| Mean clock arrival at SS (sign-off) | 312.3 ps | 343.2 ps | 342.3 ps |
+| Worst clock slew at any pin of the tree | 54.1 ps | 50.1 ps | **62.2 ps** at SS |
+| Hold buffers in the final layout | 590 | 589 (312 scan, 277 port input) | 643 (344 scan, 283 port input, 16 register) |
+| Cells, cell area | 54,510, 7,429.4 um2 | 56,234, 7,744.7 um2 | 56,556, 7,814.0 um2 |
+| Power at TT, 1,072 ps / 937 ps | 104.6 mW / not run | 105.5 mW / 113.4 mW | 105.6 mW / 113.5 mW |
+| Static drop VDD / VSS | 1.39 / 1.55% | 1.56 / 1.59% at 937 ps | 1.57 / 1.60% at 937 ps |
+| SLVT share | 0.6% | 2.8% (1,551 cells) | 3.9% |
 
 Release 1.0 is commit `8232a77` (run `full_pass_4`, `runs/release_1_0.rst`), release 1.0.1 commit `8056be8`
 (runs `full_pass_5` and `full_pass_6`, `runs/release_1_0_1.rst`), release 1.1 commit `b5b3d72` (run
@@ -52,20 +57,30 @@ but the tree missed its skew limits); late registers of gated branches on leaves
 +20 ps bar that detailed routing asks for, since the estimate scatters by about 13 ps on single paths and the
 ECO repairs on the extraction; the final layout reads +14.1 ps.
 
-Open in release 1.2 (`runs/release_1_2.rst` lists each with its cause):
+Open in the current layout, `full_pass_10` (`runs/full_pass_10.rst` lists each with its cause):
 
-- The release commit has not itself been built from an empty folder (see above).
+- The project's clock-path slew target is missed at SS: 62.2 ps at the inputs of `clkbuf_early_14`, `_15`,
+  `_17` and `_18` and at the output of the delay buffer that drives them, and 60.2 ps at four more early-leaf
+  buffers, against 60 ps (`make check-clocks` fails in every mode at SS; TT and FF read 45.1 and 43.7 ps).
+  Sign-off's own `clocks` check passes. The register skew at SS reads 56.9 ps (sign-off `clock_skew_ns`,
+  45.2 ps in 1.2) against the planned 50 ps. The tree was not reworked in this build, so the layout is not
+  released.
+- Commit `9e12adf` has not itself been built from an empty folder: the flow ran from an empty folder at
+  `d708c30` through the filled layout, and the ECO and the later stages ran at `5ea1b98` and `9e12adf` in the
+  same folder. The build is one run at eight threads.
+- `make signoff` did not run as one command for this build: the two bins' `signoff run --record`, the release
+  run and the project checks were started by hand on the same build folder, and the checks that
+  `runs/full_pass_10.rst` lists as not run were not run.
 - Mutants caught by the locked bench alone are 26 of 30 and 19 of 20 (sign-off's release limits 85% and 70%
-  pass), under release 1.1's 29 of 30 and 20 of 20. `tb/alaotra_btb_update_tb.sv` catches the rest (29 of 30,
-  20 of 20 in `make signoff`), but an extra bench does not count at a release.
-- 277 of the 589 hold buffers sit on port inputs and 312 on scan links; none sits on a fetch or training path
-  under +20 ps at 937 ps (worst +35.4 ps).
-- The register skew at SS reads 45.2 ps (33.7 in 1.1.1), and the worst setup paths of the push and the L2
-  compare pay 30 to 50 ps of it.
-- Hold at FF is +3.4 ps by design of the lower repair margins; the flow neither repairs nor compares hold at
-  TT.
-- The global-route estimate scatters by about 13 ps either way on single paths against the extraction, and the
-  build is one run at eight threads.
+  pass), under release 1.1's 29 of 30 and 20 of 20. `tb/alaotra_btb_update_tb.sv` catches the rest, but an
+  extra bench does not count at a release.
+- 643 hold buffers: 344 on scan links, 283 on port inputs and 16 on register paths. Whether any port-input
+  buffer sits on a fetch or training path under +20 ps at 937 ps was not measured on this build.
+- Hold at FF is a few picoseconds by design of the lower repair margins, and one port-input endpoint was
+  mended by threshold swaps after the route; the flow neither repairs nor compares hold at TT.
+- The worst static drop did not move with the fifth M8 pair over the upper arm (1.57% and 1.60% at 937 ps,
+  1.56% and 1.59% in 1.2), so the worst point lies elsewhere; where was not read.
+- The global-route estimate scatters by about 13 ps either way on single paths against the extraction.
 - The training rate misses 0.25 a cycle in loops whose OTA lookups hold one bank while the path history
   settles. `make sim-rate` runs ten two-block loops of 1,200 cycles whose two OTA indices lie in one bank, with
   the history changing for the first 64 iterations of each and one indirect training offered every four cycles:
@@ -113,7 +128,7 @@ the performance bin (937 ps) and the efficiency bin (1,072 ps). Earlier releases
 | Cells | about 48,000 | 51,958 after synthesis (sign-off's count); 56,234 in the final layout | `full_pass_9`, 46bb990 |
 | Outline | the L of side 212.22 um, bounding box at most 45,040 um2 | 45,037 um2 | `full_pass_9`, 46bb990 |
 | Starting utilization | 53% | 52.9% of the L at the floorplan (`full_pass_1`) | `full_pass_1` |
-| SLVT share | at most 35% of cells | 2.8% of the final layout (1,551 cells); leakage 2.16 mW at TT (estimate) | `full_pass_9`, 46bb990 |
+| SLVT share | 2.8% of the final layout (1,551 cells); leakage 2.16 mW at TT (estimate) | `full_pass_9`, 46bb990 | 3.9% |
 | Block lookups per cycle (one training in four cycles) | at least 1.5 | 1.75 | sign-off bench, `full_pass_9` |
 | Indirect predictions per cycle | at least 1.0, less only where an update takes the bank (at most one bank-cycle in four) | 1.0 in the bench's workload run; 0.922 to 0.962 in ten two-block loops that hold one OTA bank | sign-off bench, `full_pass_9`; `make sim-rate`, a472e3c |
 | Trainings accepted per cycle, one offered every four cycles | at least 0.25 | **missed** in ten two-block loops that hold one OTA bank while the history settles: 0.062 to 0.081 with held offers (backlog about 2,000), 0.214 with dropped offers (14.5% dropped); 0.25 in the bench's workload run, whose loops do not hold one OTA bank | `make sim-rate`, a472e3c; sign-off bench, `full_pass_9` |
