@@ -173,27 +173,32 @@ test-eco-access:
 	openroad -no_init -exit -python scripts/eco_access.py $(FLOW)/missing.odb; test $$? -eq 2
 .PHONY: test-eco-access
 
-# threshold swaps for the setup and slew misses left after the ECO, one mode at a time at the slow
-# corner, as sign-off times them, then for the hold misses in func at the fast corner; the wires stay
-# as routed
+# threshold swaps after the ECO, with the wires as routed: first for the hold misses in func at the
+# fast corner, then for the clock tree's slew and skew at the slow corner (flow/patch_clock.tcl), then
+# for the setup and slew misses, one mode at a time at the slow corner, as sign-off times them
 PATCH_MODES := func bist
-$(eval $(call content,patch,$(FLOW)/eco.odb $(FLOW)/eco.spef flow/patch.tcl flow/patch_hold.tcl flow/hold_guard.tcl flow/corner_libraries.tcl \
-  flow/open_corner.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc constraints/alaotra_btb_flow.sdc \
-  $(foreach mode,$(PATCH_MODES),constraints/alaotra_btb_$(mode).sdc)))
+$(eval $(call content,patch,$(FLOW)/eco.odb $(FLOW)/eco.spef flow/patch.tcl flow/patch_hold.tcl flow/patch_clock.tcl \
+  flow/hold_guard.tcl flow/corner_libraries.tcl flow/open_corner.tcl $(POST_CTS_TCL) constraints/alaotra_btb.sdc \
+  constraints/alaotra_btb_flow.sdc $(foreach mode,$(PATCH_MODES),constraints/alaotra_btb_$(mode).sdc)))
 $(FLOW)/final.odb: $(FLOW)/patch.inputs
 	IN=$(FLOW)/eco.odb SPEF=$(FLOW)/eco.spef SDC=$(FLOW_SDC) CORNER=fast OUT=$(FLOW)/patch_guard.txt \
 	  $(OPENROAD) flow/hold_guard.tcl > $(FLOW)/patch_guard.log 2>&1 || { tail -20 $(FLOW)/patch_guard.log; exit 1; }
 	grep '^hold guard' $(FLOW)/patch_guard.log
-	in=$(FLOW)/eco.odb; for mode in $(PATCH_MODES); do \
+	IN=$(FLOW)/eco.odb SPEF=$(FLOW)/eco.spef SDC=$(CURDIR)/constraints/alaotra_btb_func.sdc MODE=func CORNER=fast \
+	  OUT=$(FLOW)/patch_hold.odb $(OPENROAD) flow/patch_hold.tcl > $(FLOW)/patch_hold.log 2>&1 \
+	  || { tail -20 $(FLOW)/patch_hold.log; exit 1; }
+	grep '^patch hold' $(FLOW)/patch_hold.log
+	IN=$(FLOW)/patch_hold.odb SPEF=$(FLOW)/eco.spef SDC=$(CURDIR)/constraints/alaotra_btb_func.sdc MODE=func CORNER=slow \
+	  GUARD=$(FLOW)/patch_guard.txt OUT=$(FLOW)/patch_clock.odb $(OPENROAD) flow/patch_clock.tcl > $(FLOW)/patch_clock.log 2>&1 \
+	  || { tail -20 $(FLOW)/patch_clock.log; exit 1; }
+	grep '^patch clock' $(FLOW)/patch_clock.log
+	in=$(FLOW)/patch_clock.odb; for mode in $(PATCH_MODES); do \
 	  IN=$$in SPEF=$(FLOW)/eco.spef SDC=$(CURDIR)/constraints/alaotra_btb_$$mode.sdc MODE=$$mode CORNER=slow \
 	    GUARD=$(FLOW)/patch_guard.txt OUT=$(FLOW)/patch_$$mode.odb $(OPENROAD) flow/patch.tcl > $(FLOW)/patch_$$mode.log 2>&1 \
 	    || { tail -20 $(FLOW)/patch_$$mode.log; exit 1; }; \
 	  grep '^patch' $(FLOW)/patch_$$mode.log; in=$(FLOW)/patch_$$mode.odb; \
 	done; \
-	IN=$$in SPEF=$(FLOW)/eco.spef SDC=$(CURDIR)/constraints/alaotra_btb_func.sdc MODE=func CORNER=fast \
-	  OUT=$(FLOW)/patch_hold.odb $(OPENROAD) flow/patch_hold.tcl > $(FLOW)/patch_hold.log 2>&1 \
-	  || { tail -20 $(FLOW)/patch_hold.log; exit 1; }; \
-	grep '^patch hold' $(FLOW)/patch_hold.log; cp $(FLOW)/patch_hold.odb $@
+	cp $$in $@
 patch: $(FLOW)/final.odb
 
 # final reports by mode and corner, one corner a session, on extracted parasitics
