@@ -149,12 +149,3 @@ set setup_margin 15
 set patch_setup_margin 5
 set patch_rounds 4
 set patch_hold_guard 20
-# the clock patch after the ECO (flow/patch_clock.tcl) aims 3 ps inside the constraints' clock-path
-# slew limit of 60 ps and the specification's 50 ps of register skew at the slow corner, in at most
-# 40 swaps for skew; a swap for skew is kept only while every register below the buffer keeps 20 ps
-# of setup in the mode patched
-set clock_slew_limit 60
-set clock_skew_target 50
-set patch_clock_margin 3
-set patch_clock_rounds 40
-set patch_clock_setup_floor 20

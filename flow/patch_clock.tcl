@@ -11,6 +11,16 @@
 source $::env(FLOW_DIR)/open_corner.tcl
 source $::env(FLOW_DIR)/clock_settings.tcl
 
+# the aims: 3 ps inside the constraints' clock-path slew limit of 60 ps and the specification's 50 ps
+# of register skew at the slow corner, in at most 40 swaps for skew; a swap for skew is kept only
+# while every register below the buffer keeps 20 ps of setup in the mode patched. They stand here,
+# not among the tree's settings, which the earlier stages read
+set clock_slew_limit 60
+set clock_skew_target 50
+set patch_clock_margin 3
+set patch_clock_rounds 40
+set patch_clock_setup_floor 20
+
 set label "patch clock $::env(MODE) $::env(CORNER)"
 set block [ord::get_db_block]
 
