@@ -62,12 +62,14 @@ $(FLOW)/scan_links_%.tsv: $(FLOW)/%.odb scripts/scan_links.tcl
 scan-links: $(foreach stage,$(SCAN_LINK_STAGES),$(FLOW)/scan_links_$(stage).tsv)
 .PHONY: scan-links
 
-# hold buffers on port inputs at the tree stage and at global route, each with the setup slack at SS of
-# the paths through it in func; one on a fetch or training input under 20 ps of setup fails
-PORT_HOLD_STAGES := cts grt
+# hold buffers on port inputs at the tree stage and at global route, on their wire estimates, and in the
+# final layout, on its extraction, each with the setup slack at SS of the paths through it in func; one
+# on a fetch or training input under 20 ps of setup fails
+PORT_HOLD_STAGES := cts grt final
 $(FLOW)/port_hold_%.tsv: $(FLOW)/%.odb scripts/port_hold_buffers.tcl $(SDC_FILES)
-	estimate=$$(case $* in cts) echo placement;; *) echo global_routing;; esac); \
-	  IN=$< SDC=$(CURDIR)/constraints/alaotra_btb_func.sdc ESTIMATE=$$estimate OUT=$@ FLOW_HOME=$(FLOW_HOME) \
+	parasitics=$$(case $* in cts) echo ESTIMATE=placement;; grt) echo ESTIMATE=global_routing;; \
+	  *) echo SPEF=$(FLOW)/$*.spef;; esac); \
+	  env $$parasitics IN=$< SDC=$(CURDIR)/constraints/alaotra_btb_func.sdc OUT=$@ FLOW_HOME=$(FLOW_HOME) \
 	  FLOW_DIR=$(CURDIR)/flow THREADS=$(THREADS) REPAIR_TNS=$(REPAIR_TNS) \
 	  openroad -no_init -exit scripts/port_hold_buffers.tcl > $(FLOW)/port_hold_$*.log 2>&1; status=$$?; \
 	  grep -E '^(FAIL|port)' $(FLOW)/port_hold_$*.log; exit $$status
