@@ -74,6 +74,35 @@ for {set round 1} {$round <= $patch_rounds} {incr round} {
   if {!$count} break
 }
 
+# a fetch or training input path that carries a hold buffer keeps 20 ps of setup at 937 ps (Alaotra-BTB
+# Design Review, item 13), here with 5 ps of margin: the path's other cells move one step faster. The aim
+# stands here, not among the tree's settings, which the earlier stages read
+set patch_port_setup 25
+set port_paths 0
+set count 0
+set outputs {}
+foreach inst [get_cells -quiet hold*] {
+  set output [get_pins -of_objects $inst -filter "direction == output"]
+  set slack [get_property $output slack_max]
+  if {$slack ne "" && $slack ne "INF" && $slack < $patch_port_setup} { lappend outputs [get_full_name $output] }
+}
+# each path is read whole as soon as it is found: a later search invalidates it
+set cells {}
+foreach output $outputs {
+  foreach end [find_timing_paths -through [get_pins $output] -path_delay max -group_path_count 1] {
+    set start [get_full_name [get_property $end startpoint]]
+    if {![regexp {^(fetch|train)_} $start]} continue
+    incr port_paths
+    foreach pin [[$end path] pins] {
+      if {![$pin is_driver] || [$pin is_top_level_port]} continue
+      set name [get_full_name [$pin instance]]
+      if {![string match hold* $name]} { lappend cells $name }
+    }
+  }
+}
+foreach name $cells { incr count [swap [get_cells $name] port] }
+puts "$label: $port_paths port paths through a hold buffer under $patch_port_setup ps, $count swaps"
+
 # drivers of nets with a pin over its slew limit, read from the violators' report
 sta::redirect_string_begin
 report_check_types -max_slew -violators
