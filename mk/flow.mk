@@ -279,5 +279,6 @@ signoff: $(FLOW)/synth.v final views
 	$(MAKE) check-pin-order || status=1; \
 	$(MAKE) check-hold-coverage || status=1; \
 	$(MAKE) check-handoff-timing || status=1; \
+	$(MAKE) port-hold-buffers || status=1; \
 	exit $$status
 .PHONY: signoff
