@@ -279,6 +279,6 @@ signoff: $(FLOW)/synth.v final views
 	$(MAKE) check-pin-order || status=1; \
 	$(MAKE) check-hold-coverage || status=1; \
 	$(MAKE) check-handoff-timing || status=1; \
-	$(MAKE) port-hold-buffers || status=1; \
+	rm -f $(FLOW)/port_hold_final.tsv; $(MAKE) $(FLOW)/port_hold_final.tsv || status=1; \
 	exit $$status
 .PHONY: signoff

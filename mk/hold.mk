@@ -64,7 +64,8 @@ scan-links: $(foreach stage,$(SCAN_LINK_STAGES),$(FLOW)/scan_links_$(stage).tsv)
 
 # hold buffers on port inputs at the tree stage and at global route, on their wire estimates, and in the
 # final layout, on its extraction, each with the setup slack at SS of the paths through it in func; one
-# on a fetch or training input under 20 ps of setup fails
+# on a fetch or training input under 20 ps of setup fails. The target binds the final layout, which make
+# signoff checks; the tree stage's table comes before the repairs at global route and in the ECO
 PORT_HOLD_STAGES := cts grt final
 $(FLOW)/port_hold_%.tsv: $(FLOW)/%.odb scripts/port_hold_buffers.tcl $(SDC_FILES)
 	parasitics=$$(case $* in cts) echo ESTIMATE=placement;; grt) echo ESTIMATE=global_routing;; \
