@@ -143,13 +143,15 @@ run whose result settles the row.
        every path's setup at or above its stage's aim. No hold buffer may sit on a fetch or training input path
        whose setup at 937 ps is under +20 ps.
      - the failing-endpoint table by stage; ``make hold-buffers`` by class with each port path's setup
-     - met in run full_pass_9 (release 1.2): on the final database with its extraction at SS at 937 ps, 277 of
-       the 589 hold buffers sit on port inputs and none on a fetch or training path under +20 ps, the worst
-       through one reading +35.4 ps (``scripts/port_hold_buffers.tcl``); the fetch-address input stage reads
-       +20.8 ps. Hold repair keeps setup at each stage's aim since ``4a3b111``; with release 1.1's flow 141 such
-       buffers sat on paths under +20 ps at global route (run ``perf_base``,
-       ``runs/performance_bin_attempts.rst``). The port-input buffers themselves remain (277, against 273 in
-       release 1.1)
+     - met in run full_pass_12 (release 1.3): on the final database with its extraction at SS at 937 ps, 283 of
+       the 643 hold buffers sit on port inputs and none on a fetch or training path under +20 ps, the worst
+       through one reading +25.9 ps (``make port-hold-buffers``). That holds since the patch stage moves the
+       other cells of such a path under +25 ps one threshold step faster (``12c7af3``, six swaps on three
+       paths); without it, in run full_pass_11, ``fetch_history[9]`` to ``u_index.ota_index_q[0]`` read +17.7 ps
+       through ``hold26997``. Release 1.2 (full_pass_9) read +35.4 ps at worst. Hold repair keeps setup at each
+       stage's aim since ``4a3b111``; with release 1.1's flow 141 such buffers sat on paths under +20 ps at
+       global route (run ``perf_base``, ``runs/performance_bin_attempts.rst``). The port-input buffers
+       themselves remain (283, against 277 in release 1.2 and 273 in release 1.1)
    * - 14
      - The worst path at 937 ps runs from the trainer's decision to the update buffer's entry word, about
        -120 ps. Deciding a cycle earlier or later looks like a fix, but the entries' select, location and age are

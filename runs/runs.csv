@@ -40,3 +40,5 @@ perf_attempt3b,2026-12-26,2864b77 with outlier rehang at 15 ps and 80 um and a r
 perf_attempt3c,2026-12-26,5e49b51 (tree and global route at eight threads from perf_region's placement),grt,18.6,0,5.1,0,,,"late registers with no balanced leaf in reach get leaves of their own on earlier taps: register skew 43.4 ps at the tree and 45.6 ps at global route, port registers 17.9 ps from the mean, clock-path slew 56.0 ps, make tree-clocks passes; 588 hold buffers; setup 1.4 ps under the +20 ps routing bar; see runs/performance_bin_attempts.rst"
 full_pass_9,2026-12-26,"beb5e9f for the flow (make signoff SIGNOFF_ARGS=--record from an empty folder with an empty home); 46bb990 for sign-off (make signoff in the same folder, no stage rebuilt; signoff run --release on the same build)","GDS, views, both bins' signoff runs and own checks",14.1,0,3.4,0,0 after the ECO's route,7745,"release 1.2: performance bin (937 ps) SIGNOFF PASS (27 passed), efficiency bin (1,072 ps) SIGNOFF PASS (27 passed), release run at 937 ps SIGNOFF PASS (28 passed, 21 min); at beb5e9f the performance bin failed power and ir since the workload ran at 1.072 ns; global route +18.6 ps (as perf_attempt3c), ECO +15.7 ps, final +14.1 ps at SS at 937 ps and +149.1 ps at 1,072 ps; 589 hold buffers (312 scan, 277 port input, none on a fetch or training path under +20 ps); sign-off clock_skew_ns 45.2 ps; SLVT 2.8%; 113.4 and 105.5 mW; see runs/release_1_2.rst"
 full_pass_10,2026-12-27,"d708c30 for the flow through fill (make signoff SIGNOFF_ARGS=--record from an empty folder); 5ea1b98 for the ECO and 9e12adf for the patch stage and later, in the same folder; final, views, both bins' signoff run --record, the release run and the project checks by hand","GDS, views, both bins' signoff runs and own checks",13.2,0,2.2,0,0 after the ECO's route,7814,"not released: SIGNOFF PASS in both bins and in the release run at 937 ps (28 passed), but make check-clocks fails at SS (clock-path slew 62.2 ps at early-leaf buffer inputs against 60) and sign-off clock_skew_ns reads 56.9 ps against the planned 50; bist_start against a command and M8 over the whole upper arm (five pairs); global route +19.2 ps, ECO +15.1 ps, final +13.2 ps at SS at 937 ps; the ECO left three port-input hold endpoints (repair_timing RSZ-0064) until 5ea1b98, and the route after it one at -3.6 ps at FF until 9e12adf's swaps (+2.2 ps); 643 hold buffers; SLVT 3.9%; 113.5 mW; drop 1.57/1.60%; see runs/full_pass_10.rst"
+full_pass_11,2026-12-27,"41632ca (make signoff SIGNOFF_ARGS=--record in full_pass_10's folder: the patch stage and later rebuilt, earlier stages unchanged by content)","GDS, views, both bins' signoff runs and own checks",13.2,0,3.3,0,0 after the ECO's route,7814,"not released: SIGNOFF PASS in both bins (27 passed each) and in the release run at 937 ps (28 passed), every check of make signoff passed (check-clocks: slew 53.3 ps at SS, register skew 46.6 ps; sign-off clock_skew_ns 46.6 ps), but make port-hold-buffers on the final layout (run by hand) read hold26997 on fetch_history[9] at +17.7 ps of setup, under +20 ps (17.4 ps on full_pass_10's layout); the clock patch made 4 slew and 12 skew swaps to SLVT; see runs/release_1_3.rst"
+full_pass_12,2026-12-27,"12c7af3 (make signoff SIGNOFF_ARGS=--record in full_pass_10's folder: the patch stage and later rebuilt, earlier stages unchanged by content; signoff run --release on the same build)","GDS, views, both bins' signoff runs and own checks",13.2,0,3.3,0,0 after the ECO's route,7814,"release 1.3: performance bin (937 ps) SIGNOFF PASS (27 passed), efficiency bin (1,072 ps) SIGNOFF PASS (27 passed, setup +148.2 ps), release run at 937 ps SIGNOFF PASS (28 passed); check-clocks passes (clock slew 53.3 ps at SS, register skew 46.6 ps); the patch stage made 3 hold swaps at FF, 4 slew and 12 skew swaps on the clock tree and 6 swaps on three fetch and training paths through hold buffers; port-input hold buffers: worst setup +25.9 ps in the final layout; hold +3.3/+8.1/+12.6 ps at FF/TT/SS; 643 hold buffers; SLVT 3.9%; 113.5 and 105.6 mW; drop 1.57/1.60%; see runs/release_1_3.rst"

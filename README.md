@@ -9,42 +9,46 @@ fabric clock holds the enables, flush and memory BIST control. The block is one 
 L-shaped outline, with March C- BIST on every macro and eight scan chains. One layout serves two speed bins:
 the efficiency bin at 933 MHz (1,072 ps) and the performance bin at 1,066.7 MHz (937 ps).
 
-![routed layout of run full_pass_10 (commit 9e12adf), with the M8 (green) and M9 (orange) grid over the SRAMs (blue)](runs/final.png)
+![routed layout of run full_pass_12 (release 1.3, commit 12c7af3), with the M8 (green) and M9 (orange) grid over the SRAMs (blue)](runs/final.png)
 
-The last release is **release 1.2**, commit `46bb990` (run `full_pass_9`, `runs/release_1_2.rst`). The current
-layout is run `full_pass_10` at commit `9e12adf` (`runs/full_pass_10.rst`), which is not released: `signoff run`
-gives **SIGNOFF PASS in both speed bins** on it (937 ps and 1,072 ps, each with `--record`) and `signoff run
-signoff/alaotra_btb.toml --release` gives SIGNOFF PASS at 937 ps, but the project's `make check-clocks` fails at
-SS, where the clock-path slew reaches 62.2 ps at the inputs of early-leaf buffers against the 60 ps target,
-and the register skew at SS reads 56.9 ps against the planned 50 ps.
+The last release is **release 1.3**, run `full_pass_12`, the layout of commit `12c7af3` (`runs/release_1_3.rst`).
+`make signoff SIGNOFF_ARGS=--record` on it gives **SIGNOFF PASS in both speed bins** (937 ps and 1,072 ps) and
+passes every project check that it ran, and `signoff run signoff/alaotra_btb.toml --release` gives SIGNOFF PASS
+at 937 ps. The port-input hold buffers of its final layout meet their target (worst +25.9 ps), by
+`scripts/port_hold_buffers.tcl` run by hand; `make signoff` runs that check from commit `7d89f19` on.
 
-Against 1.2 the current layout carries two fixes. A `bist_start` rise and an AHB FLUSH or BIST command never
+Against release 1.2 (commit `46bb990`, run `full_pass_9`, `runs/release_1_2.rst`), release 1.3 carries two
+fixes and three changes to the flow's last stages. A `bist_start` rise and an AHB FLUSH or BIST command never
 both start: the command gets ERROR when the rise is taken at the edge that would accept it, and a rise one edge
 after a command's acceptance is ignored. M8 is doubled over the whole upper arm (five extra pairs, four in
-1.2). The ECO gives hold buffers of their own to endpoints that the hold repair leaves, and the patch stage
-mends a last hold miss at the fast corner by threshold swaps. The flow ran from an empty folder at `d708c30`
-through the filled layout; the ECO and the later stages ran at `5ea1b98` and `9e12adf` in the same folder,
-since those commits change only the ECO and the patch stage. No timing exception was added; the ports, the
-latency, the outline, the pin order, the macros, the margins and the port budgets are those of 1.2.
+1.2). The ECO gives hold buffers of their own to endpoints that the hold repair leaves. The patch stage, after
+the ECO's route, makes threshold swaps only, with no wire moved: for a last hold miss at FF, for the clock
+tree's slew and skew at SS (`flow/patch_clock.tcl`), and for setup, including 25 ps on any fetch or training
+path that carries a hold buffer. No timing exception was added; the ports, the latency, the outline, the pin
+order, the macros, the margins and the port budgets are those of 1.2.
 
-| Figure (estimates where they rest on the SRAM model) | 1.1.1 (`full_pass_8`) | 1.2 (`full_pass_9`) | full_pass_10 (9e12adf, not released) |
+| Figure (estimates where they rest on the SRAM model) | 1.1.1 (`full_pass_8`) | 1.2 (`full_pass_9`) | 1.3 (`full_pass_12`) |
 |---|---|---|---|
-| Setup WNS at SS, `func` and `bist`, at 937 ps | not signed off (-119.8 ps) | **+14.1 ps** | +13.2 ps |
+| Setup WNS at SS, `func` and `bist`, at 937 ps | not signed off (-119.8 ps) | +14.1 ps | +13.2 ps |
 | Setup WNS at SS, `func` and `bist`, at 1,072 ps | +15.2 ps | +149.1 ps | +148.2 ps |
-| Hold WNS at FF, TT, SS (every mode), at 937 ps | not timed | +3.4, +8.8, +10.3 ps | +2.2, +6.7, +12.6 ps |
-| Sign-off `clock_skew_ns` at SS (registers and the lockup latch) | 33.7 ps | 45.2 ps | **56.9 ps** |
-| Mean clock arrival at SS (sign-off) | 312.3 ps | 343.2 ps | 342.3 ps |
-| Worst clock slew at any pin of the tree | 54.1 ps | 50.1 ps | **62.2 ps** at SS |
+| Hold WNS at FF, TT, SS (every mode), at 937 ps | not timed | +3.4, +8.8, +10.3 ps | +3.3, +8.1, +12.6 ps |
+| Sign-off `clock_skew_ns` at SS (registers and the lockup latch) | 33.7 ps | 45.2 ps | 46.6 ps |
+| Mean clock arrival at SS (sign-off) | 312.3 ps | 343.2 ps | 342.1 ps |
+| Worst clock slew at any pin of the tree, SS | 54.1 ps | 50.1 ps | 53.3 ps |
 | Hold buffers in the final layout | 590 | 589 (312 scan, 277 port input) | 643 (344 scan, 283 port input, 16 register) |
+| Worst setup through a port-input hold buffer, SS, 937 ps | not measured | +35.4 ps | +25.9 ps |
 | Cells, cell area | 54,510, 7,429.4 um2 | 56,234, 7,744.7 um2 | 56,556, 7,814.0 um2 |
 | Power at TT, 1,072 ps / 937 ps | 104.6 mW / not run | 105.5 mW / 113.4 mW | 105.6 mW / 113.5 mW |
 | Static drop VDD / VSS | 1.39 / 1.55% | 1.56 / 1.59% at 937 ps | 1.57 / 1.60% at 937 ps |
-| SLVT share | 0.6% | 2.8% (1,551 cells) | 3.9% |
+| SLVT share | 0.6% | 2.8% (1,551 cells) | 3.9% (2,225 cells) |
 
 Release 1.0 is commit `8232a77` (run `full_pass_4`, `runs/release_1_0.rst`), release 1.0.1 commit `8056be8`
 (runs `full_pass_5` and `full_pass_6`, `runs/release_1_0_1.rst`), release 1.1 commit `b5b3d72` (run
 `full_pass_7`, `runs/release_1_1.rst`) and release 1.1.1 commit `f4a4b8e` (run `full_pass_8`,
-`runs/release_1_1_1.rst`). Release 1.1.1 is signed off in the efficiency bin only.
+`runs/release_1_1_1.rst`). Release 1.1.1 is signed off in the efficiency bin only. Runs `full_pass_10`
+(`runs/full_pass_10.rst`) and `full_pass_11` (`runs/release_1_3.rst`) are the builds on the way to 1.3 and are
+not releases: `full_pass_10` missed the clock-path slew target at SS (62.2 ps against 60) and `full_pass_11`
+put a port-input hold buffer on a fetch path with +17.7 ps of setup, under +20 ps.
 
 How 1.2 reaches 937 ps (`runs/performance_bin_measure.rst`, `runs/performance_bin_attempts.rst`): timed at
 937 ps, 1.1.1's layout missed setup by 119.8 ps on 2,495 endpoints, mostly logic depth in the trainer's push
@@ -57,29 +61,24 @@ but the tree missed its skew limits); late registers of gated branches on leaves
 +20 ps bar that detailed routing asks for, since the estimate scatters by about 13 ps on single paths and the
 ECO repairs on the extraction; the final layout reads +14.1 ps.
 
-Open in the current layout, `full_pass_10` (`runs/full_pass_10.rst` lists each with its cause):
+Open in release 1.3 (`runs/release_1_3.rst` lists each with its cause):
 
-- The project's clock-path slew target is missed at SS: 62.2 ps at the inputs of `clkbuf_early_14`, `_15`,
-  `_17` and `_18` and at the output of the delay buffer that drives them, and 60.2 ps at four more early-leaf
-  buffers, against 60 ps (`make check-clocks` fails in every mode at SS; TT and FF read 45.1 and 43.7 ps).
-  Sign-off's own `clocks` check passes. The register skew at SS reads 56.9 ps (sign-off `clock_skew_ns`,
-  45.2 ps in 1.2) against the planned 50 ps. The tree was not reworked in this build, so the layout is not
-  released.
-- Commit `9e12adf` has not itself been built from an empty folder: the flow ran from an empty folder at
-  `d708c30` through the filled layout, and the ECO and the later stages ran at `5ea1b98` and `9e12adf` in the
-  same folder. The build is one run at eight threads.
-- `make signoff` did not run as one command for this build: the two bins' `signoff run --record`, the release
-  run and the project checks were started by hand on the same build folder, and the checks that
-  `runs/full_pass_10.rst` lists as not run were not run.
+- Release 1.3 was built in one folder in steps: the flow ran from an empty folder at `d708c30` through the
+  filled layout, the ECO at `5ea1b98`, and `make signoff SIGNOFF_ARGS=--record` at `12c7af3` reran the patch
+  stage and every later one. A build from an empty folder at `12c7af3` has not run, and the build is one run
+  at eight threads.
+- The tree stage still hangs up to four early leaves on one BUFx2 delay buffer, which reached 62.2 ps of slew
+  once routed; the patch stage's threshold swaps mend it (53.3 ps), but the tree was not rebuilt.
 - Mutants caught by the locked bench alone are 26 of 30 and 19 of 20 (sign-off's release limits 85% and 70%
   pass), under release 1.1's 29 of 30 and 20 of 20. `tb/alaotra_btb_update_tb.sv` catches the rest, but an
   extra bench does not count at a release.
-- 643 hold buffers: 344 on scan links, 283 on port inputs and 16 on register paths. Whether any port-input
-  buffer sits on a fetch or training path under +20 ps at 937 ps was not measured on this build.
-- Hold at FF is a few picoseconds by design of the lower repair margins, and one port-input endpoint was
-  mended by threshold swaps after the route; the flow neither repairs nor compares hold at TT.
-- The worst static drop did not move with the fifth M8 pair over the upper arm (1.57% and 1.60% at 937 ps,
-  1.56% and 1.59% in 1.2), so the worst point lies elsewhere; where was not read.
+- 643 hold buffers: 344 on scan links, 283 on port inputs and 16 on register paths.
+- Hold at FF is a few picoseconds by design of the lower repair margins, and one port-input endpoint
+  (`train_target[39]` to `u_trainer.entry_fill[141]`) is mended by threshold swaps after the route; the flow
+  neither repairs nor compares hold at TT.
+- The worst static drop lies outside the upper arm, so the fifth M8 pair does not move it: on VDD at the clock
+  buffer `clkbuf_macro_6` at (128.8, 95.3) um in the logic below the arm, on VSS at the lower edge of macro
+  `g_array[1].g_bank[1].g_way[0]` at (166.3, 25.6) um.
 - The global-route estimate scatters by about 13 ps either way on single paths against the extraction.
 - The training rate misses 0.25 a cycle in loops whose OTA lookups hold one bank while the path history
   settles. `make sim-rate` runs ten two-block loops of 1,200 cycles whose two OTA indices lie in one bank, with
@@ -109,38 +108,39 @@ are present, it passes on `signoff/alaotra_btb.limits.toml`.
 
 ## Targets and results
 
-Figures are from run `full_pass_9` (release 1.2, commit `46bb990`: `make signoff` with both bins' sign-off and
-the release run on that build), unless a row names another run. A row that depends on the core period gives
-the performance bin (937 ps) and the efficiency bin (1,072 ps). Earlier releases are set beside it in
-`runs/release_1_1.rst`, `runs/release_1_1_1.rst` and `runs/release_1_2.rst`.
+Figures are from run `full_pass_12` (release 1.3, commit `12c7af3`: `make signoff SIGNOFF_ARGS=--record` with
+both bins' sign-off and every project check, and the release run on that build), unless a row names another
+run. A row that depends on the core period gives the performance bin (937 ps) and the efficiency bin
+(1,072 ps). Earlier releases are set beside it in `runs/release_1_1.rst`, `runs/release_1_1_1.rst`,
+`runs/release_1_2.rst` and `runs/release_1_3.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, performance bin | 937 ps, WNS >= 0 | +14.1 ps in func and bist (sign-off, extracted final database); the patch stage swapped no cell | `full_pass_9`, 46bb990 |
-| Core clock at SS, efficiency bin | 1.072 ns, WNS >= 0 | +149.1 ps in func and bist | `full_pass_9`, 46bb990 |
-| Hold at FF (and SS, TT), every mode, both bins | >= 0 | +3.4 ps at FF, +8.8 ps at TT, +10.3 ps at SS, in every mode | `full_pass_9`, 46bb990 |
-| Crossings and `bist_start` (sign-off's longest `set_max_delay`) | one core period | 0.937 ns in the performance bin, 1.072 ns in the efficiency bin | `full_pass_9`, 46bb990 |
-| Data-pin slew and load | within the Liberty limits, every mode and corner | none over (sign-off electrical), both bins | `full_pass_9`, 46bb990 |
-| Clock-path slew | at most 60 ps at every pin of the clock tree, every mode and corner | 50.1 ps at SS, 45.7 ps at TT, 45.6 ps at FF (`make check-clocks`, 8,564 pins) | `full_pass_9`, 46bb990 |
-| Sign-off clock skew (every sink of `clk`, the lockup latch included) | at most 50 ps | 45.2 ps at SS in every mode | `full_pass_9`, 46bb990 |
-| Port registers near the clock mean | within 5% of the period: 46.85 ps at 937 ps | 19.8 ps at SS, 14.4 ps at TT, 11.5 ps at FF | `full_pass_9`, 46bb990 |
-| Hold buffers | at most 1,000; none on a fetch or training path under +20 ps at 937 ps | 589 (312 scan, 277 port input); the worst setup through a port-input buffer is +35.4 ps | `full_pass_9`, 46bb990 |
-| Cells | about 48,000 | 51,958 after synthesis (sign-off's count); 56,234 in the final layout | `full_pass_9`, 46bb990 |
-| Outline | the L of side 212.22 um, bounding box at most 45,040 um2 | 45,037 um2 | `full_pass_9`, 46bb990 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, performance bin | 937 ps, WNS >= 0 | +13.2 ps in func, +15.4 ps in bist (sign-off, extracted final database) | `full_pass_12`, 12c7af3 |
+| Core clock at SS, efficiency bin | 1.072 ns, WNS >= 0 | +148.2 ps in func | `full_pass_12`, 12c7af3 |
+| Hold at FF (and SS, TT), every mode, both bins | >= 0 | +3.3 ps at FF, +8.1 ps at TT, +12.6 ps at SS, in every mode | `full_pass_12`, 12c7af3 |
+| Crossings and `bist_start` (sign-off's longest `set_max_delay`) | one core period | 0.937 ns in the performance bin, 1.072 ns in the efficiency bin | `full_pass_12`, 12c7af3 |
+| Data-pin slew and load | within the Liberty limits, every mode and corner | none over (sign-off electrical), both bins | `full_pass_12`, 12c7af3 |
+| Clock-path slew | at most 60 ps at every pin of the clock tree, every mode and corner | 53.3 ps at SS, 45.1 ps at TT, 43.7 ps at FF (`make check-clocks`, 8,548 pins) | `full_pass_12`, 12c7af3 |
+| Sign-off clock skew (every sink of `clk`, the lockup latch included) | at most 50 ps | 46.6 ps at SS in every mode | `full_pass_12`, 12c7af3 |
+| Port registers near the clock mean | within 5% of the period: 46.85 ps at 937 ps | 28.9 ps at SS, 22.4 ps at TT, 18.5 ps at FF | `full_pass_12`, 12c7af3 |
+| Hold buffers | at most 1,000; none on a fetch or training path under +20 ps at 937 ps | 643 (344 scan, 283 port input, 16 register); the worst setup through a port-input buffer is +25.9 ps (`make port-hold-buffers` on the final layout) | `full_pass_12`, 12c7af3 |
+| Cells | about 48,000 | 51,998 after synthesis (sign-off's count); 56,556 in the final layout | `full_pass_12`, 12c7af3 |
+| Outline | the L of side 212.22 um, bounding box at most 45,040 um2 | 45,037 um2 | `full_pass_12`, 12c7af3 |
 | Starting utilization | 53% | 52.9% of the L at the floorplan (`full_pass_1`) | `full_pass_1` |
-| SLVT share | 2.8% of the final layout (1,551 cells); leakage 2.16 mW at TT (estimate) | `full_pass_9`, 46bb990 | 3.9% |
-| Block lookups per cycle (one training in four cycles) | at least 1.5 | 1.75 | sign-off bench, `full_pass_9` |
-| Indirect predictions per cycle | at least 1.0, less only where an update takes the bank (at most one bank-cycle in four) | 1.0 in the bench's workload run; 0.922 to 0.962 in ten two-block loops that hold one OTA bank | sign-off bench, `full_pass_9`; `make sim-rate`, a472e3c |
-| Trainings accepted per cycle, one offered every four cycles | at least 0.25 | **missed** in ten two-block loops that hold one OTA bank while the history settles: 0.062 to 0.081 with held offers (backlog about 2,000), 0.214 with dropped offers (14.5% dropped); 0.25 in the bench's workload run, whose loops do not hold one OTA bank | `make sim-rate`, a472e3c; sign-off bench, `full_pass_9` |
-| Fetch to prediction | at most 5 cycles | 4 | sign-off bench, `full_pass_9` |
-| BIST, March C-, two backgrounds, 16 macros | under 6,000 cycles | 5,389 | sign-off bench, `full_pass_9` |
-| BIST on all 16 macros in netlist simulation, and a fault in each macro raising exactly its fail bit | passes | passes on the synthesis and final netlists (sign-off gatesim, 24 of 24) | `full_pass_9`, 46bb990 |
-| Scan chains | 8, lengths within 5% | 8 chains, one of 605 registers and seven of 604; a shift through each passes on the final netlist | `full_pass_9`, 46bb990 |
-| Static IR drop per rail | at most 2%, with the logic's power at the faster clock | VDD 1.56%, VSS 1.59% at 937 ps; 1.41% and 1.49% at 1,072 ps (bump model of the plan) | `full_pass_9`, 46bb990 |
+| SLVT share | at most 35% of cells | 3.9% (2,225 cells) of the final layout; leakage 2.17 mW at TT (estimate) | `full_pass_12`, 12c7af3 |
+| Block lookups per cycle (one training in four cycles) | at least 1.5 | 1.75 | sign-off bench, `full_pass_12` |
+| Indirect predictions per cycle | at least 1.0, less only where an update takes the bank (at most one bank-cycle in four) | 1.0 in the bench's workload run; 0.922 to 0.962 in ten two-block loops that hold one OTA bank | sign-off bench, `full_pass_12`; `make sim-rate`, a472e3c |
+| Trainings accepted per cycle, one offered every four cycles | at least 0.25 | **missed** in ten two-block loops that hold one OTA bank while the history settles: 0.062 to 0.081 with held offers (backlog about 2,000), 0.214 with dropped offers (14.5% dropped); 0.25 in the bench's workload run, whose loops do not hold one OTA bank | `make sim-rate`, a472e3c; sign-off bench, `full_pass_12` |
+| Fetch to prediction | at most 5 cycles | 4 | sign-off bench, `full_pass_12` |
+| BIST, March C-, two backgrounds, 16 macros | under 6,000 cycles | 5,389 | sign-off bench, `full_pass_12` |
+| BIST on all 16 macros in netlist simulation, and a fault in each macro raising exactly its fail bit | passes | passes on the synthesis and final netlists (sign-off gatesim, 24 of 24) | `full_pass_12`, 12c7af3 |
+| Scan chains | 8, lengths within 5% | 8 chains, one of 605 registers and seven of 604; a shift through each passes on the final netlist | `full_pass_12`, 12c7af3 |
+| Static IR drop per rail | at most 2%, with the logic's power at the faster clock | VDD 1.57%, VSS 1.60% at 937 ps; 1.42% and 1.49% at 1,072 ps (bump model of the plan) | `full_pass_12`, 12c7af3 |
 | Update-buffer depth | 8 to 24, 16 planned | 16 | synthesis, 8a5bea1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 with the locked bench (release run); 29 of 30, 20 of 20 with the update-path bench | `full_pass_9`, 46bb990 |
-| Line and branch coverage | 90% | 99.7% of lines, 99.4% of branches | `full_pass_9`, 46bb990 |
-| Power | no limit | 113.4 mW at TT at 937 ps, 105.5 mW at 1,072 ps (estimates), 97.2 and 91.3 mW of it in the macros | `full_pass_9`, 46bb990 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 with the locked bench (release run); 29 of 30, 20 of 20 with the update-path bench | `full_pass_12`, 12c7af3 |
+| Line and branch coverage | 90% | 99.7% of lines, 99.4% of branches | `full_pass_12`, 12c7af3 |
+| Power | no limit | 113.5 mW at TT at 937 ps, 105.6 mW at 1,072 ps (estimates), 97.2 and 91.3 mW of it in the macros | `full_pass_12`, 12c7af3 |
 
 Figures that rest on the SRAM Liberty, which has a typical corner only, are estimates. `runs/` holds the run
 table and a record of each run that decided something.
@@ -164,14 +164,14 @@ Debian's packages.
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stage by stage, each rerun only when its inputs change |
 | `make check-floorplan`, `make check-slvt` | the project's own checks of the placed design |
 | `make scan-sim` | traces the eight chains in the placed netlist and shifts a pattern through them |
-| `make route`, `make eco`, `make patch`, `make final` | clock tree, routing and fill; the ECO (repair and reroute); threshold swaps for the last setup and slew misses, one mode at a time at SS; the GDS and the final reports (one mode and corner a session) |
+| `make route`, `make eco`, `make patch`, `make final` | clock tree, routing and fill; the ECO (repair and reroute); threshold swaps on the routed database, with no wire moved: a last hold miss at FF, the clock tree's slew and skew at SS, then setup and data slew one mode at a time at SS; the GDS and the final reports (one mode and corner a session) |
 | `make views` | the hand-off views in `build/flow/views`: GDS, LEF abstract, Liberty at SS, TT and FF, netlists, a SPEF per corner and an SDC for each speed bin, each mode at each corner |
 | `make check-views`, `make check-pin-order`, `make check-arcs` | each view read by the tool that consumes it, with its ports compared with the netlist and the Interface Specification; the placed pin order against the planned one; the corner libraries' timing arcs of every used cell |
 | `make check-clocks`, `make scan-sim` | skew, insertion delay and the slew at every pin of the clock tree in every mode at every corner; the eight chains traced and shifted in the final netlist |
 | `make tree-clocks` | the same clock figures at SS on the tree stage's and global route's databases, with the flow's wire estimate, to judge a tree before routing |
 | `make compare-parasitics` | the flow's wire estimate against the extraction of a routed build, layer by layer |
 | `make repeat-test` | each stage from synthesis through global route run twice from a build's saved input and compared by content (`REPEAT_FROM`, `REPEAT_STAGES`) |
-| `make port-hold-buffers`, `make test-port-hold-buffers` | each hold buffer on a port input at the tree and at global route with the setup of the paths through it, failing under +20 ps on a fetch or training input; its bad case |
+| `make port-hold-buffers`, `make test-port-hold-buffers` | each hold buffer on a port input at the tree, at global route and in the final layout with the setup of the paths through it, failing under +20 ps on a fetch or training input; its bad case |
 | `make check-hold-coverage`, `make hold-buffers` | every hold endpoint that sign-off times, in each mode at SS and FF, against the flow's own table; the hold buffers of the final layout by the kind of path that needed them |
 | `make check-handoff-timing` | the delivered netlist, SPEF and SDCs timed at each corner against the final database, port group by port group |
 | `make hold-estimate`, `make scan-links` | hold at FF on global route's estimate against the extraction, endpoint by endpoint, and what each repair margin would leave to the ECO; the hold at every scan link on the tree before and after repair |
@@ -198,7 +198,7 @@ folder runs the whole flow (about three hours at eight threads). The hand-off vi
 ## Verification notes
 
 The bench is written from the specification, and every prediction is checked against its own model of the
-policy. In the release run of 1.2 the locked bench misses four mutants of the sign-off draw: the region table's
+policy. In the release runs of 1.2 and 1.3 the locked bench misses four mutants of the sign-off draw: the region table's
 `written_q` stuck at 0, bit 2 of the update buffer's `btb_here_way` stuck at 0, the trainer's
 `kept_aged_word_q[56]` stuck at 1, and an inverted set bit of update-buffer entry 15 in the BTB coalescing
 compare; one control mutant survives too. `tb/alaotra_btb_update_tb.sv` catches all but the last. BTB pushes
@@ -238,22 +238,25 @@ drain term of the update buffer's BTB coalescing compare through a wrongly predi
 0.2497, one training short in the measuring window; that catch rests on the throughput figure, not on a wrong
 prediction. No seed of the six tests catches the other four survivors.
 
-Open items and weak points of release 1.2, measured on `full_pass_9` unless named:
+Open items and weak points of release 1.3, measured on `full_pass_12` unless named:
 
-- Release 1.2 was built once, at eight threads, and its flow stages ran from an empty folder at `beb5e9f`, not at
-  the release commit `46bb990`, which changes only the performance bin's sign-off configuration. Its global
-  route repeats run `perf_attempt3c`'s figures; its later stages were not compared with another build.
-  Releases 1.1 and 1.1.1 were equal stage for stage (`runs/release_1_1_1.rst`).
-- Sign-off's `clock_skew_ns` counts the lockup latch at its falling edge less the half period. The ECO moves the
-  latch onto a leaf that opens it 9.6 ps after the register mean at SS, so it reads 45.2 ps, the registers'
-  skew; the worst setup paths of the push and the L2 compare pay 30 to 50 ps of it at 937 ps.
-- 589 hold buffers remain: 312 on scan links between leaves and 277 on port inputs. The port-input class comes
-  from the budgets' minimum delay of 0 after the reference register against capture registers whose clock
-  arrives later at FF (`runs/hold_margin.rst`); none sits on a fetch or training path under +20 ps at 937 ps.
+- Release 1.3 was built once, at eight threads, in steps in one folder (see the open items above); a build from
+  an empty folder at its commit has not run. Releases 1.1 and 1.1.1 were equal stage for stage
+  (`runs/release_1_1_1.rst`), and the stages of `full_pass_10` through the ECO were not compared with another
+  build.
+- Sign-off's `clock_skew_ns` counts the lockup latch at its falling edge less the half period; it opens 8.5 ps
+  after the register mean at SS, inside the registers' spread, so `clock_skew_ns` is the registers' skew,
+  46.6 ps. The earliest registers are the five of `clkbuf_early_2`, which the hold swaps at FF moved 4 ps
+  earlier; the clock patch brings the latest ones earlier instead (`runs/release_1_3.rst`, The clock patch).
+- 643 hold buffers remain: 344 on scan links between leaves, 283 on port inputs and 16 on register paths. The
+  port-input class comes from the budgets' minimum delay of 0 after the reference register against capture
+  registers whose clock arrives later at FF (`runs/hold_margin.rst`). In the final layout none sits on a fetch
+  or training path under +20 ps at 937 ps once the patch stage has swapped the other cells of three such paths
+  (the worst read +17.7 ps without it, in `full_pass_11`).
 - The flow's own `shift` reports leave every register behind a clock gate untimed, since OpenSTA passes no edge
   through a gate whose SE is held at 1. The flow's repair sees them with `test_mode` free, and `make
   check-hold-coverage` finds every `shift` hold endpoint at FF that sign-off times in the flow's table, 10,868 of
-  10,869 within 1 ps (release 1.1). Hold at TT is not repaired or compared by the flow; sign-off reads +8.8 ps.
+  10,869 within 1 ps (release 1.1). Hold at TT is not repaired or compared by the flow; sign-off reads +8.1 ps.
 - The wire estimate reads near-critical endpoints within 1.4 ps of the extraction on average, but single paths
   scatter by about 13 ps either way (`runs/parasitics_calibration.rst`). In `full_pass_7` global route read
   +20.5 ps at SS where the extraction read -28.3 ps; the ECO repaired it with 11 cells.
